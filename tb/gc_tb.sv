@@ -1326,17 +1326,19 @@ module gc_tb;
     prepare_plan(p);
     p.step_changes.push_back(step);
 
-    // New eAxC numbers on lane 2 from the strobe with sym_index 0
-    change = new();
-    change.lane = 2;
-    change.strobe = 1;
-    for (int k = 0; k < 16; k++) begin
-      change.entries[k] = p.map[2][k];
-      if (p.map_used[2][k]) begin
-        change.entries[k][15:0] = p.map[2][k][15:0] ^ 16'h0F00;
+    // New eAxC numbers on every lane from the strobe with sym_index 0
+    for (int lane = 0; lane < 4; lane++) begin
+      change = new();
+      change.lane = lane;
+      change.strobe = 1;
+      for (int k = 0; k < 16; k++) begin
+        change.entries[k] = p.map[lane][k];
+        if (p.map_used[lane][k]) begin
+          change.entries[k][15:0] = p.map[lane][k][15:0] ^ 16'h0F00;
+        end
       end
+      p.map_changes.push_back(change);
     end
-    p.map_changes.push_back(change);
 
     // Every lane first sees REs of subframe 0 in both numerologies, from symbols outside every window. They arrive about
     // 2,050 cycles after the step write, ahead of the commit of a fill that takes about 2,200.
@@ -1376,17 +1378,21 @@ module gc_tb;
           apb_setting(ADDRESS_PART_FIRST_BIN[n], 32'(p.new_first_bin[n]));
           apb_setting(ADDRESS_PART_NUM_PRB[n], 32'(p.new_num_prb[n]));
         end
-        for (int k = 0; k < 16; k++) begin
-          if (p.map_used[2][k]) begin
-            apb_setting(lane_address(2, k), change.entries[k]);
+        foreach (p.map_changes[c]) begin
+          for (int k = 0; k < 16; k++) begin
+            if (p.map_used[p.map_changes[c].lane][k]) begin
+              apb_setting(lane_address(p.map_changes[c].lane, k), p.map_changes[c].entries[k]);
+            end
           end
         end
       end
     join
     settle_traffic(p);
     check_drops(p, 4, 1);
-    check_lane_summary(p, 2);
-    check_lane_counter(2, LANE_UNKNOWN_EAXC, "UNKNOWN_EAXC", p.counts[2].unknown_eaxc);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_lane_summary(p, lane);
+      check_lane_counter(lane, LANE_UNKNOWN_EAXC, "UNKNOWN_EAXC", p.counts[lane].unknown_eaxc);
+    end
 
     // Check the FCS of the 1-PRB frames at 8 bits, whose 57 bytes end one byte into a word
     for (int lane = 0; lane < 4; lane++) begin
