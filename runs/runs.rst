@@ -507,3 +507,4 @@ The top of run e13 was stopped before detailed routing, so it has no row.
 * `First whole sign-off of the top <2026-12-21-top-signoff.rst>`__ covers the top's first whole sign-off run.
 * `Lane sign-off pass <2026-12-21-lane-signoff-pass.rst>`__ covers the lane's whole sign-off run that passed.
 * `Top sign-off on the final layout <2026-12-21-top-signoff-final.rst>`__ covers the top's whole sign-off runs of 16:25 (stopped) and 17:16.
+* `Top sign-off pass <2026-12-21-top-signoff-pass.rst>`__ covers the top's mutant run of 18:57 and its whole run of 19:08, which passed.

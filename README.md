@@ -13,12 +13,11 @@ four times.
 Status
 ------
 
-The block is **not signed off**. The lane partition is: its whole sign-off run gives SIGNOFF PASS.
-The top passes every check of its whole sign-off run but one: its testbench catches 25 of the 30
-mutants drawn at the top, against a bar of 26. Both levels meet timing after routing at every corner
-and in both modes, route with no violation, and pass DRC, LVS, IR drop, the clock and electrical
-checks. The second review's staggered read schedule for eight antennas and its per-numerology eAxC
-map are also open. `signoff/pending` lists every open item with its figure.
+Both levels are signed off: each gives SIGNOFF PASS in a whole sign-off run, the lane on commit
+64ec3ca and the top on commit e057638. Both meet timing after routing at every corner and in both
+modes, route with no violation, and pass DRC, LVS, IR drop, the clock and electrical checks, coverage
+and the mutant bars. Two cases of the second review stay open: the staggered read schedule for eight
+antennas, and the eAxC map applied per numerology. `signoff/pending` lists them.
 
 **RTL freeze.** The RTL is frozen at commit 48fb606. From here on an RTL change needs a reason from a
 report, a review finding or a failing test. The measured outline, for the limits:
@@ -30,8 +29,8 @@ report, a review finding or a failing test. The measured outline, for the limits
 
 Lane figures come from the lane laid out at 15:33 on commit 20a5853 and its whole sign-off run of
 about 16:45 on commit 64ec3ca, whose layout inputs are the same. Top figures come from the top laid out at
-17:05 on commit 949d968, on that lane, and its whole sign-off run of 17:16 on the same commit, slow
-corner unless marked. The project's own checks ran on these layouts at 15:45 (lane) and 17:20 (top). `runs/runs.rst` has every
+17:05 on commit 949d968, on that lane, and its whole sign-off runs of 17:16 on the same commit and of
+19:08 on commit e057638, whose layout inputs are the same (slow corner unless marked). The project's own checks ran on these layouts at 15:45 (lane) and 17:20 (top). `runs/runs.rst` has every
 run, and `runs/signoff.csv` the figures that sign-off recorded.
 
 | Target | Limit | gc_lane | gc_top |
@@ -53,11 +52,11 @@ run, and `runs/signoff.csv` the figures that sign-off recorded.
 | Burst throughput, 6-bit mantissas | >= 2.2 RE per cycle | - | 2.26 in the workload run |
 | Testbench | bit-exact | 12 of 12 runs (the top's bench, through each lane) | 12 of 12 runs pass, 36.4 s of processor time together |
 | Coverage | 90% of lines and branches | 98.7% of lines, 97.2% of branches | 99.2% of lines, 98.3% of branches |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control | 26 of 30, 17 of 20 | 25 of 30 (open), 16 of 20 |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 (commit e057638) |
 | Cells | lane about 57,000, top about 35,000 | 51,936 synthesized, 65,572 routed | 76,369 synthesized, 147,627 routed (own logic) |
 | Equivalence of the routed netlist | proved | proved | proved |
 | Scan shift through every chain, four-state reset | pass | pass (4 chains) | pass (21 chains, 100,195 registers); reset check passes |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on the mutant check alone, listed (open) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (commit e057638) |
 
 Using the repository
 --------------------
