@@ -12,7 +12,16 @@ detailed_route {*}$route_options -verbose 1
 # Repair setup and hold on extracted wires, routing each round again, by the router's own step where the tools give one
 if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
   source $::env(STAGE_HOOK)
-  report_slow_timing "after repair on extracted wires"
 }
+
+# Report on a fresh extraction, read back for each corner
+# The repair ends on its own working parasitics, which read the top's routed setup 15 ps better than sign-off.
+extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+set parasitics [file join $build_dir route_check.spef]
+write_spef $parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $parasitics
+}
+report_slow_timing "routed, on extracted wires"
 
 save_checkpoint $::env(OUTPUT_DB) $::env(OUTPUT_DEF)
