@@ -140,8 +140,8 @@ block's own insertion, which the timing view gives.
 
 The PHY drives both rx_clkL and rx_dataL, and its clock cannot be balanced with the lane's tree.
 The lane's capture of ``rx_data`` must therefore hold against the rx_clkL edge at the pin with
-the tree's insertion propagated, about 250 ps on the first routed lane, at both corners. No
-script checks this yet, so treat the lane's ``rx_data`` timing as open until it does.
+the tree's insertion propagated, about 250 ps on the first routed lane, at both corners.
+``make rx-pin-timing`` checks both references on the routed layouts.
 
 The release path, from ``sym_strobe`` at the west end to the first ``ifft_valid`` on the north
 edge, takes 6 core cycles.
@@ -158,6 +158,10 @@ A lane has its ``rx_`` pins (``rx_clk``, ``rx_rst_n``, ``rx_data``) on its south
 block's rx pins, and every other pin on its north edge. Pin placement spreads each group of pins
 over its interval, and the resulting order is in each level's routed database
 (``build/LEVEL/final.def``) and, for the lane, in its LEF.
+
+The top's global placement holds the logic of ``sym_strobe`` and ``sym_index`` next to their pins,
+and the first or last register behind each of a lane's core pins next to that pin, so that the wire
+across the strip lies between registers of the top. Legalization and repair may move them a little.
 
 Layers and power
 ----------------
