@@ -529,14 +529,30 @@ package gc_model_pkg;
     return int'({bytes[position], bytes[position + 1]});
   endfunction
 
-  // Parse a U-plane frame as the lane does, cut-through
+  // Whether a frame reads a symbol of the first half of a subframe under a map entry
+  function automatic bit first_half_target(input logic [31:0] entry, input logic [5:0] slot, input logic [5:0] symbol_id);
+    return entry[19] ? symbol_id < 7 : !slot[0];
+  endfunction
+
+  // Parse a U-plane frame as the lane does, with one map
   function automatic void parse_frame(input byte_q_t bytes, input bit aborted, input logic [31:0] map [16],
                                       inout lane_counts_t counts, output lane_write_q_t writes);
+    parse_frame_staged(bytes, aborted, map, map, 0, counts, writes);
+  endfunction
+
+  // Parse a U-plane frame as the lane does, cut-through, with the active and staged maps of its lookup
+  // In the second half of a subframe a frame for the second half takes its entry from the active map, then one
+  // for the first half from the staged map, and any other frame is unknown.
+  function automatic void parse_frame_staged(input byte_q_t bytes, input bit aborted, input logic [31:0] active [16],
+                                             input logic [31:0] staged [16], input bit second_half,
+                                             inout lane_counts_t counts, output lane_write_q_t writes);
     int position;
     int ether_type;
     int payload_size;
     int payload_end;
     int entry;
+    int staged_entry;
+    logic [31:0] chosen;
     int iq_width;
     int section_end;
     int start_prb;
@@ -603,16 +619,15 @@ package gc_model_pkg;
       counts.format_errors += aborted ? 0 : 1;
       return;
     end
-    entry = map_lookup(map, 16'(field16(bytes, position)));
-    if (entry < 0) begin
+    entry = map_lookup(active, 16'(field16(bytes, position)));
+    staged_entry = second_half ? map_lookup(staged, 16'(field16(bytes, position))) : -1;
+    if (entry < 0 && staged_entry < 0) begin
       counts.unknown_eaxc++;
       return;
     end
-    antenna = map[entry][18:16];
-    numerology = map[entry][19];
     position += 4;
 
-    // O-RAN common header
+    // O-RAN common header, and the entry that its slot and symbol choose
     if (bytes.size() < position + 4) begin
       counts.format_errors += aborted ? 0 : 1;
       return;
@@ -620,6 +635,16 @@ package gc_model_pkg;
     subframe = bytes[position + 2][7:4];
     slot = {bytes[position + 2][3:0], bytes[position + 3][7:6]};
     symbol_id = bytes[position + 3][5:0];
+    if (entry >= 0 && !(second_half && first_half_target(active[entry], slot, symbol_id))) begin
+      chosen = active[entry];
+    end else if (staged_entry >= 0 && first_half_target(staged[staged_entry], slot, symbol_id)) begin
+      chosen = staged[staged_entry];
+    end else begin
+      counts.unknown_eaxc++;
+      return;
+    end
+    antenna = chosen[18:16];
+    numerology = chosen[19];
     if (bytes[position] != 8'h90 || symbol_id > 13) begin
       counts.format_errors++;
       return;
