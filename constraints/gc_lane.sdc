@@ -61,7 +61,7 @@ set test_budget 4000.0
 
 # Budget the register bus, phasor table, write port and core reset on core_clk
 # Both sides of the boundary register these ports. The top takes 35% of the period and the lane 35%, which leaves 30% for skew, uncertainty and variation.
-set core_inputs [get_ports {core_rst reg_valid reg_write reg_address* reg_write_data* reg_apply phs_valid phs_index* phs_data* phs_commit wr_credit}]
+set core_inputs [get_ports {core_rst reg_valid reg_write reg_address* reg_write_data* reg_apply* phs_valid phs_index* phs_data* phs_commit wr_credit}]
 set core_outputs [get_ports {reg_read_data* reg_ready phs_pending wr_valid wr_antenna* wr_numerology wr_symbol* wr_word* wr_data*}]
 set core_budget [expr {$mode eq "shift" ? $test_budget : 0.65 * $core_period}]
 set_input_delay {*}$core_outside -max $core_budget $core_inputs

@@ -33,12 +33,12 @@ module gc_apb (
   output logic [5:0]             counter_clear,
 
   // Lane register buses
-  input  logic                   reg_apply,
+  input  logic [1:0]             reg_apply,
   output logic [gc_pkg::LANES-1:0]       lane_reg_valid,
   output logic [gc_pkg::LANES-1:0]       lane_reg_write,
   output logic [gc_pkg::LANES-1:0][7:0]  lane_reg_address,
   output logic [gc_pkg::LANES-1:0][31:0] lane_reg_write_data,
-  output logic [gc_pkg::LANES-1:0]       lane_reg_apply,
+  output logic [gc_pkg::LANES-1:0][1:0]  lane_reg_apply,
   input  logic [gc_pkg::LANES-1:0][31:0] lane_reg_read_data,
   input  logic [gc_pkg::LANES-1:0]       lane_reg_ready
 );
@@ -444,10 +444,10 @@ module gc_apb (
   assign lane_reg_address = tap_address;
   assign lane_reg_write_data = tap_write_data;
 
-  // Send the map apply to every lane through two stages
+  // Send the map stage and activate to every lane through two stages
   for (genvar lane = 0; lane < LANES; lane++) begin : g_apply
     gc_control_pipe #(
-      .WIDTH  (1),
+      .WIDTH  (2),
       .STAGES (APPLY_STAGES)
     ) u_apply (
       .clk (core_clk),

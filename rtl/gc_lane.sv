@@ -11,7 +11,7 @@ module gc_lane (
   input  logic          reg_write,
   input  logic [7:0]    reg_address,
   input  logic [31:0]   reg_write_data,
-  input  logic          reg_apply,
+  input  logic [1:0]    reg_apply,
   output logic [31:0]   reg_read_data,
   output logic          reg_ready,
 
@@ -70,7 +70,7 @@ module gc_lane (
   logic reg_write_in;
   logic [7:0] reg_address_in;
   logic [31:0] reg_write_data_in;
-  logic reg_apply_in;
+  logic [1:0] reg_apply_in;
   logic phs_valid_in;
   logic [5:0] phs_index_in;
   logic [31:0] phs_data_in;
@@ -80,7 +80,7 @@ module gc_lane (
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       reg_valid_in <= 1'b0;
-      reg_apply_in <= 1'b0;
+      reg_apply_in <= '0;
       phs_valid_in <= 1'b0;
       phs_commit_in <= 1'b0;
       wr_credit_in <= 1'b0;
@@ -141,10 +141,15 @@ module gc_lane (
   );
 
   // Parse frames
-  logic [15:0] map_valid;
-  logic [15:0][15:0] map_eaxc;
-  logic [15:0][2:0] map_antenna;
-  logic [15:0] map_numerology;
+  logic [15:0] active_valid;
+  logic [15:0][15:0] active_eaxc;
+  logic [15:0][2:0] active_antenna;
+  logic [15:0] active_numerology;
+  logic [15:0] staged_valid;
+  logic [15:0][15:0] staged_eaxc;
+  logic [15:0][2:0] staged_antenna;
+  logic [15:0] staged_numerology;
+  logic second_half;
   logic chunk_valid;
   logic chunk_ready;
   logic [63:0] chunk_data;
@@ -174,10 +179,15 @@ module gc_lane (
     .read_valid(buffer_valid),
     .read_word(buffer_word),
     .read_ready(buffer_ready),
-    .map_valid(map_valid),
-    .map_eaxc(map_eaxc),
-    .map_antenna(map_antenna),
-    .map_numerology(map_numerology),
+    .active_valid(active_valid),
+    .active_eaxc(active_eaxc),
+    .active_antenna(active_antenna),
+    .active_numerology(active_numerology),
+    .staged_valid(staged_valid),
+    .staged_eaxc(staged_eaxc),
+    .staged_antenna(staged_antenna),
+    .staged_numerology(staged_numerology),
+    .second_half(second_half),
     .chunk_valid(chunk_valid),
     .chunk_ready(chunk_ready),
     .chunk_data(chunk_data),
@@ -344,10 +354,15 @@ module gc_lane (
     .reg_apply(reg_apply_in),
     .reg_read_data(read_data),
     .reg_ready(read_ready),
-    .map_valid(map_valid),
-    .map_eaxc(map_eaxc),
-    .map_antenna(map_antenna),
-    .map_numerology(map_numerology),
+    .active_valid(active_valid),
+    .active_eaxc(active_eaxc),
+    .active_antenna(active_antenna),
+    .active_numerology(active_numerology),
+    .staged_valid(staged_valid),
+    .staged_eaxc(staged_eaxc),
+    .staged_antenna(staged_antenna),
+    .staged_numerology(staged_numerology),
+    .second_half(second_half),
     .block_error_event(block_error_event),
     .frame_event(frame_event),
     .fcs_error_event(fcs_error_event),

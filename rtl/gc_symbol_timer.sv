@@ -18,7 +18,7 @@ module gc_symbol_timer (
   input  logic             release_count_clear,
   output logic [31:0]      early_strobe_count,
   output logic [31:0]      release_count,
-  output logic             reg_apply,
+  output logic [1:0]       reg_apply,
 
   // Slot schedule
   output logic             slot_valid,
@@ -52,6 +52,7 @@ module gc_symbol_timer (
   localparam logic [6:0] LAST_SLOT = 7'd95;
   localparam logic [12:0] MINIMUM_ROUND = 13'd96;
   localparam logic [4:0] LAST_SYMBOL_30K = 5'd27;
+  localparam logic [4:0] HALF_SYMBOL_30K = 5'd14;
   localparam logic [3:0] LAST_SYMBOL_15K = 4'd13;
 
   logic        strobe;
@@ -322,11 +323,12 @@ module gc_symbol_timer (
     if (rst) begin
       period_start <= 1'b0;
       early_strobe <= 1'b0;
-      reg_apply <= 1'b0;
+      reg_apply <= '0;
     end else begin
       period_start <= releasing;
       early_strobe <= early;
-      reg_apply <= strobe_valid && index == 5'd0;
+      reg_apply[0] <= strobe_valid && (idle || index == HALF_SYMBOL_30K);
+      reg_apply[1] <= strobe_valid && (idle || index == 5'd0);
     end
   end
 

@@ -84,13 +84,13 @@ module gc_top (
   logic                          phasor_busy;
   logic [5:0][31:0]              counter_value;
   logic [5:0]                    counter_clear;
-  logic                          reg_apply;
+  logic [1:0]                    reg_apply;
 
   logic [LANES-1:0]              lane_reg_valid;
   logic [LANES-1:0]              lane_reg_write;
   logic [LANES-1:0][7:0]         lane_reg_address;
   logic [LANES-1:0][31:0]        lane_reg_write_data;
-  logic [LANES-1:0]              lane_reg_apply;
+  logic [LANES-1:0][1:0]         lane_reg_apply;
   logic [LANES-1:0][31:0]        lane_reg_read_data;
   logic [LANES-1:0]              lane_reg_ready;
 

@@ -11,14 +11,19 @@ module lane_regs (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]        reg_write_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic               reg_apply,
+  input  logic [1:0]         reg_apply,
   output logic [31:0]        reg_read_data,
   output logic               reg_ready,
 
-  output logic [15:0]        map_valid,
-  output logic [15:0][15:0]  map_eaxc,
-  output logic [15:0][2:0]   map_antenna,
-  output logic [15:0]        map_numerology,
+  output logic [15:0]        active_valid,
+  output logic [15:0][15:0]  active_eaxc,
+  output logic [15:0][2:0]   active_antenna,
+  output logic [15:0]        active_numerology,
+  output logic [15:0]        staged_valid,
+  output logic [15:0][15:0]  staged_eaxc,
+  output logic [15:0][2:0]   staged_antenna,
+  output logic [15:0]        staged_numerology,
+  output logic               second_half,
 
   input  logic               block_error_event,
   input  logic               frame_event,
@@ -45,17 +50,27 @@ module lane_regs (
 
   assign write_request = reg_valid && reg_write;
 
-  // Shadow and active eAxC maps, {valid, numerology, antenna, eAxC}
+  // Shadow, staged and active eAxC maps, {valid, numerology, antenna, eAxC}
+  // A stage (bit 0) copies the shadow and an activate (bit 1) the staged map, so the next subframe's frames find
+  // their entries before the active map changes. Both at once copy the shadow into both and end the second half.
   logic [MAP_ENTRIES-1:0][20:0] shadow;
+  logic [MAP_ENTRIES-1:0][20:0] staged;
   logic [MAP_ENTRIES-1:0][20:0] active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       shadow <= '0;
+      staged <= '0;
       active <= '0;
+      second_half <= 1'b0;
     end else begin
-      if (reg_apply) begin
-        active <= shadow;
+      if (reg_apply[0]) begin
+        staged <= shadow;
+        second_half <= 1'b1;
+      end
+      if (reg_apply[1]) begin
+        active <= reg_apply[0] ? shadow : staged;
+        second_half <= 1'b0;
       end
       for (int k = 0; k < MAP_ENTRIES; k++) begin
         if (write_request && reg_address == 8'(k)) begin
@@ -67,7 +82,8 @@ module lane_regs (
 
   always_comb begin
     for (int k = 0; k < MAP_ENTRIES; k++) begin
-      {map_valid[k], map_numerology[k], map_antenna[k], map_eaxc[k]} = active[k];
+      {active_valid[k], active_numerology[k], active_antenna[k], active_eaxc[k]} = active[k];
+      {staged_valid[k], staged_numerology[k], staged_antenna[k], staged_eaxc[k]} = staged[k];
     end
   end
 

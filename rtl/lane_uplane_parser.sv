@@ -8,10 +8,15 @@ module lane_uplane_parser (
   input  logic [70:0]        read_word,
   output logic               read_ready,
 
-  input  logic [15:0]        map_valid,
-  input  logic [15:0][15:0]  map_eaxc,
-  input  logic [15:0][2:0]   map_antenna,
-  input  logic [15:0]        map_numerology,
+  input  logic [15:0]        active_valid,
+  input  logic [15:0][15:0]  active_eaxc,
+  input  logic [15:0][2:0]   active_antenna,
+  input  logic [15:0]        active_numerology,
+  input  logic [15:0]        staged_valid,
+  input  logic [15:0][15:0]  staged_eaxc,
+  input  logic [15:0][2:0]   staged_antenna,
+  input  logic [15:0]        staged_numerology,
+  input  logic               second_half,
 
   output logic               chunk_valid,
   input  logic               chunk_ready,
@@ -134,7 +139,12 @@ module lane_uplane_parser (
   logic [15:0] payload_size;
   logic signed [16:0] payload_left;
   logic [15:0] eaxc;
-  logic [15:0] hits;
+  logic [15:0] active_hits;
+  logic [15:0] staged_hits;
+  logic active_found;
+  logic staged_found;
+  logic lookup_second_half;
+  logic candidate;
   logic [2:0] antenna;
   logic numerology;
   logic [3:0] subframe;
@@ -201,7 +211,7 @@ module lane_uplane_parser (
       VLAN: enough = fits[4];
       ECPRI: enough = fits[4];
       EAXC: enough = fits[2];
-      ORAN: enough = !found || fits[6];
+      ORAN: enough = !candidate || fits[6];
       SECTION: enough = payload_empty || payload_short || fits[6];
       DATA: enough = section_done ? last_fits : fits[8];
       default: enough = 1'b1;
@@ -232,12 +242,16 @@ module lane_uplane_parser (
   logic [7:0] ecpri_header_at;
   logic [7:0] oran_header_at;
   logic [7:0] bfp_method_at;
+  logic [7:0] even_slot_at;
+  logic [7:0] early_symbol_at;
   logic vlan_type;
   logic ecpri_type;
   logic ecpri_type_after_vlan;
   logic ecpri_header;
   logic oran_header;
   logic bfp_method;
+  logic even_slot;
+  logic early_symbol;
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
@@ -249,6 +263,8 @@ module lane_uplane_parser (
       ecpri_header_at[n] = bytes[0] == 8'h10 && bytes[1] == 8'h00;
       oran_header_at[n] = bytes[2] == 8'h90 && bytes[5][5:0] <= 6'd13;
       bfp_method_at[n] = bytes[4][3:0] == 4'd1;
+      even_slot_at[n] = !bytes[5][6];
+      early_symbol_at[n] = bytes[5][5:0] < 6'd7;
     end
   end
 
@@ -258,26 +274,65 @@ module lane_uplane_parser (
   assign ecpri_header = ecpri_header_at[offset];
   assign oran_header = oran_header_at[offset];
   assign bfp_method = bfp_method_at[offset];
+  assign even_slot = even_slot_at[offset];
+  assign early_symbol = early_symbol_at[offset];
 
-  // Match the eAxC against the active map
-  logic [15:0] eaxc_equal;
+  // Match the eAxC against the active and the staged map
+  logic [15:0] active_equal;
+  logic [15:0] staged_equal;
+  logic [15:0] active_matches;
+  logic [15:0] staged_matches;
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      eaxc_equal[k] = map_eaxc[k] == eaxc;
+      active_equal[k] = active_eaxc[k] == eaxc;
+      staged_equal[k] = staged_eaxc[k] == eaxc;
     end
   end
 
+  assign active_matches = active_valid & active_equal;
+  assign staged_matches = staged_valid & staged_equal;
+
+  // Take the lowest hit of each map
+  logic [2:0] active_hit_antenna;
+  logic active_hit_numerology;
+  logic [2:0] staged_hit_antenna;
+  logic staged_hit_numerology;
+
   always_comb begin
-    found_antenna = '0;
-    found_numerology = 1'b0;
+    active_hit_antenna = '0;
+    active_hit_numerology = 1'b0;
+    staged_hit_antenna = '0;
+    staged_hit_numerology = 1'b0;
     for (int k = 15; k >= 0; k--) begin
-      if (hits[k]) begin
-        found_antenna = map_antenna[k];
-        found_numerology = map_numerology[k];
+      if (active_hits[k]) begin
+        active_hit_antenna = active_antenna[k];
+        active_hit_numerology = active_numerology[k];
+      end
+      if (staged_hits[k]) begin
+        staged_hit_antenna = staged_antenna[k];
+        staged_hit_numerology = staged_numerology[k];
       end
     end
   end
+
+  // Choose the map from the slot and symbol in the header
+  // In the second half of a subframe a frame for the second half still takes the active map, and one for the
+  // first half belongs to the next subframe and takes the staged map. The active map is asked first, because a
+  // frame of the next subframe is for symbol 0, which reads as the first half under any entry, while a frame of
+  // this subframe can read as the first half under a staged entry of the other numerology.
+  logic staged_first_half;
+  logic active_first_half;
+  logic use_staged;
+  logic use_active;
+
+  assign staged_first_half = staged_hit_numerology ? early_symbol : even_slot;
+  assign active_first_half = active_hit_numerology ? early_symbol : even_slot;
+  assign use_active = active_found && !(lookup_second_half && active_first_half);
+  assign use_staged = lookup_second_half && staged_found && staged_first_half && !use_active;
+  assign found = use_staged || use_active;
+  assign found_antenna = use_staged ? staged_hit_antenna : active_hit_antenna;
+  assign found_numerology = use_staged ? staged_hit_numerology : active_hit_numerology;
 
   // Derive the symbol of the frame
   logic [4:0] frame_symbol;
@@ -382,7 +437,7 @@ module lane_uplane_parser (
       VLAN: need = 4'd4;
       ECPRI: need = 4'd4;
       EAXC: need = 4'd2;
-      ORAN: need = found ? 4'd6 : 4'd0;
+      ORAN: need = candidate ? 4'd6 : 4'd0;
       SECTION: need = (payload_empty || payload_short) ? 4'd0 : 4'd6;
       DATA: need = chunk_bytes;
       default: need = 4'd0;
@@ -459,13 +514,16 @@ module lane_uplane_parser (
         state_next = ORAN;
       end
       ORAN: begin
-        if (!found) begin
+        if (!candidate) begin
           unknown_frame = 1'b1;
           state_next = DROP;
         end else begin
           if (enough) begin
             take = 1'b1;
-            if (oran_header) begin
+            if (!found) begin
+              unknown_frame = 1'b1;
+              state_next = DROP;
+            end else if (oran_header) begin
               state_next = SECTION;
             end else begin
               hard_error = 1'b1;
@@ -559,7 +617,7 @@ module lane_uplane_parser (
       VLAN: field_release = fits[4] && offset >= 3'd4;
       ECPRI: field_release = fits[4] && offset >= 3'd4;
       EAXC: field_release = fits[2] && offset >= 3'd6;
-      ORAN: field_release = found && fits[6] && offset >= 3'd2;
+      ORAN: field_release = candidate && fits[6] && offset >= 3'd2;
       SECTION: field_release = !payload_empty && !payload_short && fits[6] && offset >= 3'd2;
       DATA: field_release = chunk_free_early && (section_done ? last_fits && last_wrap : fits[8]);
       default: field_release = 1'b0;
@@ -745,10 +803,12 @@ module lane_uplane_parser (
         eaxc <= {view[0], view[1]};
       end
       LOOKUP: begin
-        for (int k = 0; k < 16; k++) begin
-          hits[k] <= map_valid[k] && eaxc_equal[k];
-        end
-        found <= |(map_valid & eaxc_equal);
+        active_hits <= active_matches;
+        staged_hits <= staged_matches;
+        active_found <= |active_matches;
+        staged_found <= |staged_matches;
+        lookup_second_half <= second_half;
+        candidate <= |active_matches || (second_half && |staged_matches);
       end
       ORAN: begin
         antenna <= found_antenna;

@@ -50,12 +50,12 @@ module gc_apb_tb;
   logic                   phasor_busy = 1'b0;
   logic [5:0][31:0]       counter_value = '0;
   logic [5:0]             counter_clear;
-  logic                   reg_apply = 1'b0;
+  logic [1:0]             reg_apply = 2'b00;
   logic [LANES-1:0]       lane_reg_valid;
   logic [LANES-1:0]       lane_reg_write;
   logic [LANES-1:0][7:0]  lane_reg_address;
   logic [LANES-1:0][31:0] lane_reg_write_data;
-  logic [LANES-1:0]       lane_reg_apply;
+  logic [LANES-1:0][1:0]  lane_reg_apply;
   logic [LANES-1:0][31:0] lane_reg_read_data;
   logic [LANES-1:0]       lane_reg_ready;
 
@@ -97,7 +97,9 @@ module gc_apb_tb;
   int          answer_delay [LANES];
   logic [31:0] answer_data [LANES];
   int          lane_requests [LANES];
-  int          lane_applies [LANES];
+  int          lane_stages [LANES];
+  int          lane_activates [LANES];
+  logic [1:0]  apply_pattern [6] = '{2'b01, 2'b01, 2'b10, 2'b11, 2'b01, 2'b00};
 
   function automatic logic [31:0] lane_counter(int lane, int register);
     return {8'(lane), 8'(register), 16'hc0de};
@@ -140,8 +142,11 @@ module gc_apb_tb;
             answer_data[lane] = lane_counter(lane, int'(lane_reg_address[lane]));
           end
         end
-        if (lane_reg_apply[lane]) begin
-          lane_applies[lane]++;
+        if (lane_reg_apply[lane][0]) begin
+          lane_stages[lane]++;
+        end
+        if (lane_reg_apply[lane][1]) begin
+          lane_activates[lane]++;
         end
       end
     end
@@ -464,7 +469,8 @@ module gc_apb_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       answer_delay[lane] = 0;
       lane_requests[lane] = 0;
-      lane_applies[lane] = 0;
+      lane_stages[lane] = 0;
+      lane_activates[lane] = 0;
     end
     for (int k = 0; k < 6; k++) begin
       clear_writes[k] = 0;
@@ -537,20 +543,21 @@ module gc_apb_tb;
     end
     $display("access: %0d accesses after the register checks", accesses);
 
-    // Send the map apply to every lane
-    for (int i = 0; i < 5; i++) begin
+    // Send stages, activates and both to every lane
+    foreach (apply_pattern[i]) begin
       @(posedge core_clk);
       #1;
-      reg_apply = 1'b1;
+      reg_apply = apply_pattern[i];
       @(posedge core_clk);
       #1;
-      reg_apply = 1'b0;
+      reg_apply = 2'b00;
       repeat (3) @(posedge core_clk);
     end
     repeat (5) @(posedge core_clk);
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_applies[lane] != 5) begin
-        fail($sformatf("lane %0d saw %0d applies", lane, lane_applies[lane]));
+      if (lane_stages[lane] != 4 || lane_activates[lane] != 2) begin
+        fail($sformatf("lane %0d saw %0d stages and %0d activates, expected 4 and 2", lane, lane_stages[lane],
+                       lane_activates[lane]));
       end
     end
 

@@ -24,7 +24,7 @@ module gc_lane_tb;
   logic reg_write;
   logic [7:0] reg_address;
   logic [31:0] reg_write_data;
-  logic reg_apply;
+  logic [1:0] reg_apply;
   logic [31:0] reg_read_data;
   logic reg_ready;
   logic phs_valid;
@@ -154,8 +154,42 @@ module gc_lane_tb;
     pending_copy = copy;
   endtask
 
+  // Maps as the lane should hold them: shadow, staged and active
+  logic [31:0] shadow_map [16];
+  logic [31:0] staged_map [16];
   logic [31:0] map [16];
+  bit second_half;
   lane_counts_t counts;
+
+  // Write the shadow map
+  task automatic write_map(input logic [31:0] entries [16]);
+    logic [31:0] result;
+    for (int k = 0; k < 16; k++) begin
+      access(1'b1, k, entries[k], result);
+    end
+    shadow_map = entries;
+  endtask
+
+  // Pulse the stage and activate bits once no frame is in the lane
+  task automatic apply(input logic [1:0] bits);
+    while (block_queue.size() > 0) begin
+      @(negedge core_clk);
+    end
+    repeat (100) @(negedge core_clk);
+    reg_apply = bits;
+    @(negedge core_clk);
+    reg_apply = 2'b00;
+    if (bits[1]) begin
+      map = bits[0] ? shadow_map : staged_map;
+      second_half = 0;
+    end else if (bits[0]) begin
+      second_half = 1;
+    end
+    if (bits[0]) begin
+      staged_map = shadow_map;
+    end
+    repeat (4) @(negedge core_clk);
+  endtask
 
   // Model a frame, rotate its words, and queue its blocks
   task automatic send_frame(input byte_q_t bytes, input int idles);
@@ -164,7 +198,7 @@ module gc_lane_tb;
     write_t write;
     int copy;
     int n;
-    parse_frame(bytes, 1'b0, map, counts, writes);
+    parse_frame_staged(bytes, 1'b0, map, staged_map, second_half, counts, writes);
     foreach (writes[w]) begin
       n = writes[w].numerology;
       if (pending && (!seen[n] || last_subframe[n] != int'(writes[w].subframe)) && active[n] != pending_copy) begin
@@ -194,7 +228,7 @@ module gc_lane_tb;
 
   // Build a frame of U-plane sections
   function automatic byte_q_t make_frame(input int sections, input int prbs, input int width, input int subframe,
-                                         input int eaxc_entry);
+                                         input logic [15:0] eaxc);
     frame_header_t header;
     byte_q_t body;
     int_q_t exponents;
@@ -206,7 +240,7 @@ module gc_lane_tb;
     header.ether_type = 16'hAEFE;
     header.ecpri_revision = 8'h10;
     header.ecpri_message = 8'h00;
-    header.eaxc = map[eaxc_entry][15:0];
+    header.eaxc = eaxc;
     header.sequence_id = 16'($urandom());
     header.oran_flags = 8'h90;
     header.frame_id = 8'($urandom());
@@ -228,7 +262,37 @@ module gc_lane_tb;
     return build_frame(header, body, 0);
   endfunction
 
+  // Count the map that a frame of the second half takes, from its eAxC, slot and symbol
+  int staged_taken = 0;
+  int active_kept = 0;
+  int refused = 0;
+
+  task automatic count_choice(input byte_q_t bytes);
+    int position;
+    int active_entry;
+    int staged_entry;
+    logic [15:0] eaxc;
+    logic [5:0] slot;
+    logic [5:0] symbol_id;
+    position = {bytes[12], bytes[13]} == 16'h8100 ? 22 : 18;
+    eaxc = {bytes[position], bytes[position + 1]};
+    slot = {bytes[position + 6][3:0], bytes[position + 7][7:6]};
+    symbol_id = bytes[position + 7][5:0];
+    active_entry = map_lookup(map, eaxc);
+    staged_entry = map_lookup(staged_map, eaxc);
+    if (active_entry >= 0 && !first_half_target(map[active_entry], slot, symbol_id)) begin
+      active_kept++;
+    end else if (staged_entry >= 0 && first_half_target(staged_map[staged_entry], slot, symbol_id)) begin
+      staged_taken++;
+    end else begin
+      refused++;
+    end
+  endtask
+
+  logic [31:0] entries [16];
+  logic [31:0] remapped [16];
   logic [31:0] result;
+  byte_q_t bytes;
   longint burst_start;
   longint burst_res;
 
@@ -241,7 +305,7 @@ module gc_lane_tb;
     reg_write = 1'b0;
     reg_address = '0;
     reg_write_data = '0;
-    reg_apply = 1'b0;
+    reg_apply = 2'b00;
     phs_valid = 1'b0;
     phs_index = '0;
     phs_data = '0;
@@ -264,15 +328,12 @@ module gc_lane_tb;
     repeat (60) @(negedge core_clk);
     $display("gc_lane_tb: %0d frames, then a burst of %0d", FRAMES, BURST_FRAMES);
 
-    // Program and apply the eAxC map
+    // Program the eAxC map and take it into both copies at once
     for (int k = 0; k < 16; k++) begin
-      map[k] = {1'b1, 11'd0, 1'(k % 2), 3'(k / 2), 16'h0100 + 16'(k)};
-      access(1'b1, k, map[k], result);
+      entries[k] = {1'b1, 11'd0, 1'(k % 2), 3'(k / 2), 16'h0100 + 16'(k)};
     end
-    @(negedge core_clk);
-    reg_apply = 1'b1;
-    @(negedge core_clk);
-    reg_apply = 1'b0;
+    write_map(entries);
+    apply(2'b11);
     access(1'b0, 5, '0, result);
     if (result != map[5]) begin
       $display("FAIL map entry 5 reads %h", result);
@@ -289,7 +350,7 @@ module gc_lane_tb;
         fill_table();
       end
       send_frame(make_frame($urandom_range(1, 3), $urandom_range(1, 4), $urandom_range(1, 16), f / 20,
-                            $urandom_range(0, 15)), $urandom_range(1, 4));
+                            map[$urandom_range(0, 15)][15:0]), $urandom_range(1, 4));
       while (block_queue.size() > 100) begin
         @(negedge core_clk);
       end
@@ -306,7 +367,7 @@ module gc_lane_tb;
     // Line-rate burst of 16-PRB sections at 6-bit mantissas
     burst_res = 0;
     for (int f = 0; f < BURST_FRAMES; f++) begin
-      send_frame(make_frame(1, 16, 6, 9, f % 16), 1);
+      send_frame(make_frame(1, 16, 6, 9, map[f % 16][15:0]), 1);
       burst_res += 192;
     end
     burst_start = $time;
@@ -324,9 +385,55 @@ module gc_lane_tb;
       errors++;
     end
 
+    // Remap every eAxC to the other antenna of its pair in the other numerology, then stage the new map and
+    // send old and new eAxCs to both halves of a subframe before and after the activate
+    for (int k = 0; k < 16; k++) begin
+      remapped[k] = map[k];
+      remapped[k][15:0] = map[k ^ 3][15:0];
+    end
+    write_map(remapped);
+    for (int step = 0; step < 3; step++) begin
+      if (step == 1) begin
+        apply(2'b01);
+      end else if (step == 2) begin
+        apply(2'b10);
+      end
+      for (int f = 0; f < 60; f++) begin
+        bytes = make_frame($urandom_range(1, 2), $urandom_range(1, 3), $urandom_range(1, 16), 10,
+                           16'h0100 + 16'($urandom_range(0, 15)));
+        if (second_half) begin
+          count_choice(bytes);
+        end
+        send_frame(bytes, 1);
+        while (block_queue.size() > 100) begin
+          @(negedge core_clk);
+        end
+      end
+    end
+    while (block_queue.size() > 0) begin
+      @(negedge core_clk);
+    end
+    repeat (300) @(negedge core_clk);
+    if (expected.size() != 0) begin
+      $display("FAIL %0d words missing after the remap", expected.size());
+      errors++;
+    end
+    access(1'b0, 19, '0, result);
+    if (result != 32'(counts.unknown_eaxc)) begin
+      $display("FAIL UNKNOWN_EAXC %0d after the remap, expected %0d", result, counts.unknown_eaxc);
+      errors++;
+    end
+    $display("second half: %0d frames took the staged map, %0d kept the active map, %0d refused", staged_taken,
+             active_kept, refused);
+    if (staged_taken == 0 || active_kept == 0 || refused == 0) begin
+      $display("FAIL the second half did not see every choice of map");
+      errors++;
+    end
+    entries = map;
+
     // Reset each side alone in mid-frame, then check fresh traffic
     for (int side = 0; side < 2; side++) begin
-      send_frame(make_frame(3, 4, 9, 11, 2), 1);
+      send_frame(make_frame(3, 4, 9, 11, map[2][15:0]), 1);
       repeat (60) @(negedge core_clk);
       checking = 0;
       if (side == 0) begin
@@ -344,13 +451,11 @@ module gc_lane_tb;
           $display("FAIL first access after the core reset: ready %0d, FRAMES %0d", reg_ready, reg_read_data);
           errors++;
         end
-        for (int k = 0; k < 16; k++) begin
-          access(1'b1, k, map[k], result);
-        end
-        @(negedge core_clk);
-        reg_apply = 1'b1;
-        @(negedge core_clk);
-        reg_apply = 1'b0;
+        staged_map = '{default: '0};
+        map = '{default: '0};
+        second_half = 0;
+        write_map(entries);
+        apply(2'b11);
         for (int c = 0; c < 2; c++) begin
           for (int e = 0; e < 42; e++) begin
             tables[c][e] = identity_entry();
@@ -377,7 +482,7 @@ module gc_lane_tb;
       access(1'b1, 20, '0, result);
       for (int f = 0; f < 20; f++) begin
         send_frame(make_frame($urandom_range(1, 3), $urandom_range(1, 4), $urandom_range(1, 16), 12,
-                              $urandom_range(0, 15)), 1);
+                              map[$urandom_range(0, 15)][15:0]), 1);
       end
       while (block_queue.size() > 0) begin
         @(negedge core_clk);

@@ -18,7 +18,7 @@ module gc_symbol_timer_tb;
   logic             release_count_clear = 1'b0;
   logic [31:0]      early_strobe_count;
   logic [31:0]      release_count;
-  logic             reg_apply;
+  logic [1:0]       reg_apply;
   logic             slot_valid;
   logic             slot_read;
   logic [8:0]       slot_round;
@@ -88,7 +88,8 @@ module gc_symbol_timer_tb;
   int     early_pending = 0;
   bit     expect_period_start = 0;
   bit     expect_early = 0;
-  bit     expect_apply = 0;
+  logic [1:0] expect_apply = 2'b00;
+  int     applies [4] = '{0, 0, 0, 0};
   longint strobe_cycle = 0;
   longint worst_release = 0;
   int     rounds_announced = 0;
@@ -165,11 +166,14 @@ module gc_symbol_timer_tb;
     longint cut_slots [$];
     expect_period_start = 0;
     expect_early = 0;
-    expect_apply = 0;
+    expect_apply = 2'b00;
     if (!strobe_2 || index_2 > 27) begin
       return;
     end
-    expect_apply = index_2 == 0;
+
+    // Stage the map at symbol 14 and activate it at symbol 0, or both at once while idle
+    expect_apply = {index_2 == 0 || idle_1, index_2 == 14 || idle_1};
+    applies[expect_apply]++;
     if (!enable_1) begin
       pending_15k = 0;
       return;
@@ -245,7 +249,7 @@ module gc_symbol_timer_tb;
       active_num_prb = '{0, 0};
       expect_period_start = 0;
       expect_early = 0;
-      expect_apply = 0;
+      expect_apply = 2'b00;
       idle_1 = !readout_enable;
     end else begin
       if (early_clear_1) begin
@@ -476,6 +480,10 @@ module gc_symbol_timer_tb;
     readout_enable = 1'b0;
     strobe(0);
     wait_period_end();
+    strobe(9);
+    idle_cycles(10);
+    strobe(31);
+    idle_cycles(10);
 
     // Take the held grid size and round period while disabled
     idle_cycles(10);
@@ -559,8 +567,9 @@ module gc_symbol_timer_tb;
     $display("period start at most %0d cycles after the strobe at the pin, %0d rounds announced", worst_release,
              rounds_announced);
     $display("checked %0d counter clears in the cycle of a count", clears_with_release);
-    if (errors == 0 && slots_checked > 300000 && early_seen >= 5 && worst_release == 2 && clears_with_release > 0)
-    begin
+    $display("checked %0d map stages, %0d activates and %0d of both at once", applies[1], applies[2], applies[3]);
+    if (errors == 0 && slots_checked > 300000 && early_seen >= 5 && worst_release == 2 && clears_with_release > 0
+        && applies[1] > 0 && applies[2] > 0 && applies[3] > 0) begin
       $display("PASS gc_symbol_timer_tb");
     end else begin
       $display("FAIL gc_symbol_timer_tb: %0d errors", errors);

@@ -14,13 +14,18 @@ module lane_regs_tb;
   logic reg_write;
   logic [7:0] reg_address;
   logic [31:0] reg_write_data;
-  logic reg_apply;
+  logic [1:0] reg_apply;
   logic [31:0] reg_read_data;
   logic reg_ready;
-  logic [15:0] map_valid;
-  logic [15:0][15:0] map_eaxc;
-  logic [15:0][2:0] map_antenna;
-  logic [15:0] map_numerology;
+  logic [15:0] active_valid;
+  logic [15:0][15:0] active_eaxc;
+  logic [15:0][2:0] active_antenna;
+  logic [15:0] active_numerology;
+  logic [15:0] staged_valid;
+  logic [15:0][15:0] staged_eaxc;
+  logic [15:0][2:0] staged_antenna;
+  logic [15:0] staged_numerology;
+  logic second_half;
   logic block_error_event;
   logic frame_event;
   logic fcs_error_event;
@@ -37,7 +42,9 @@ module lane_regs_tb;
 
   int errors = 0;
   logic [31:0] shadow [16];
+  logic [31:0] staged [16];
   logic [31:0] active [16];
+  bit half;
   longint counts [26];
   int ready_delay;
 
@@ -57,6 +64,51 @@ module lane_regs_tb;
     @(negedge clk);
     if (reg_ready) begin
       $display("FAIL answer held for a second cycle");
+      errors++;
+    end
+  endtask
+
+  // Write every shadow entry with random values
+  task automatic write_shadow();
+    logic [31:0] value;
+    logic [31:0] result;
+    for (int k = 0; k < 16; k++) begin
+      value = $urandom();
+      shadow[k] = value & 32'h800F_FFFF;
+      access(1'b1, k, value, result);
+    end
+  endtask
+
+  // Pulse the stage and activate bits for one cycle and follow them in the model
+  task automatic apply(input logic [1:0] bits);
+    reg_apply = bits;
+    @(negedge clk);
+    reg_apply = 2'b00;
+    if (bits[1]) begin
+      active = bits[0] ? shadow : staged;
+      half = 0;
+    end else if (bits[0]) begin
+      half = 1;
+    end
+    if (bits[0]) begin
+      staged = shadow;
+    end
+  endtask
+
+  // Compare both copies and the second-half flag with the model
+  task automatic check_maps(input string step);
+    for (int k = 0; k < 16; k++) begin
+      if ({active_valid[k], active_numerology[k], active_antenna[k], active_eaxc[k]} != {active[k][31], active[k][19:0]}) begin
+        $display("FAIL %s: active map entry %0d", step, k);
+        errors++;
+      end
+      if ({staged_valid[k], staged_numerology[k], staged_antenna[k], staged_eaxc[k]} != {staged[k][31], staged[k][19:0]}) begin
+        $display("FAIL %s: staged map entry %0d", step, k);
+        errors++;
+      end
+    end
+    if (second_half != half) begin
+      $display("FAIL %s: second half %0d, expected %0d", step, second_half, half);
       errors++;
     end
   endtask
@@ -90,7 +142,7 @@ module lane_regs_tb;
     reg_write = 1'b0;
     reg_address = '0;
     reg_write_data = '0;
-    reg_apply = 1'b0;
+    reg_apply = 2'b00;
     high_water = 7'd0;
     {block_error_event, frame_event, fcs_error_event, unknown_event, format_event, fcs_format_event,
      aborted_event, overflow_event, section_event, other_event} = '0;
@@ -100,37 +152,64 @@ module lane_regs_tb;
     repeat (3) @(negedge clk);
     rst = 1'b0;
     @(negedge clk);
-    $display("lane_regs_tb: map, apply, counters");
+    $display("lane_regs_tb: map, stage and activate, counters");
 
     // Write the shadow map and read it back
     for (int k = 0; k < 16; k++) begin
-      value = $urandom();
-      shadow[k] = value & 32'h800F_FFFF;
+      staged[k] = '0;
       active[k] = '0;
-      access(1'b1, k, value, result);
     end
+    half = 0;
+    write_shadow();
     for (int k = 0; k < 16; k++) begin
       access(1'b0, k, '0, result);
       if (result != shadow[k]) begin
         $display("FAIL map entry %0d reads %h, expected %h", k, result, shadow[k]);
         errors++;
       end
-      if (map_valid[k] != 1'b0) begin
-        $display("FAIL map entry %0d active before apply", k);
-        errors++;
-      end
     end
+    check_maps("before any apply");
 
-    // Apply the map
-    reg_apply = 1'b1;
+    // Stage, write a new shadow, then activate the staged map
+    apply(2'b01);
+    check_maps("stage");
+    write_shadow();
+    check_maps("shadow write after the stage");
+    apply(2'b10);
+    check_maps("activate");
+
+    // Stage twice and activate once more
+    apply(2'b01);
+    write_shadow();
+    apply(2'b01);
+    check_maps("second stage");
+    apply(2'b10);
+    check_maps("activate after two stages");
+
+    // Both bits at once, from the second half, copy the shadow into both maps
+    write_shadow();
+    apply(2'b01);
+    write_shadow();
+    apply(2'b11);
+    check_maps("stage and activate at once");
+
+    // An activate alone with nothing staged keeps the active map
+    write_shadow();
+    apply(2'b10);
+    check_maps("activate without a stage");
+
+    // A stage in the cycle of an entry write copies the entry as it was
+    reg_valid = 1'b1;
+    reg_write = 1'b1;
+    reg_address = 8'd9;
+    reg_write_data = ~shadow[9];
+    apply(2'b01);
+    reg_valid = 1'b0;
+    shadow[9] = ~shadow[9] & 32'h800F_FFFF;
     @(negedge clk);
-    reg_apply = 1'b0;
-    for (int k = 0; k < 16; k++) begin
-      if ({map_valid[k], map_numerology[k], map_antenna[k], map_eaxc[k]} != {shadow[k][31], shadow[k][19:0]}) begin
-        $display("FAIL active map entry %0d", k);
-        errors++;
-      end
-    end
+    check_maps("stage with a write in its cycle");
+    apply(2'b10);
+    check_maps("activate after a stage with a write in its cycle");
 
     // Count, read, clear
     random_events(500);

@@ -17,10 +17,15 @@ module lane_uplane_parser_tb;
   logic read_valid;
   logic [70:0] read_word;
   logic read_ready;
-  logic [15:0] map_valid;
-  logic [15:0][15:0] map_eaxc;
-  logic [15:0][2:0] map_antenna;
-  logic [15:0] map_numerology;
+  logic [15:0] active_valid;
+  logic [15:0][15:0] active_eaxc;
+  logic [15:0][2:0] active_antenna;
+  logic [15:0] active_numerology;
+  logic [15:0] staged_valid;
+  logic [15:0][15:0] staged_eaxc;
+  logic [15:0][2:0] staged_antenna;
+  logic [15:0] staged_numerology;
+  logic second_half;
   logic chunk_valid;
   logic chunk_ready;
   logic [63:0] chunk_data;
@@ -285,12 +290,13 @@ module lane_uplane_parser_tb;
   endfunction
 
   logic [31:0] map [16];
+  logic [31:0] staged_map [16];
   lane_counts_t counts;
 
   // Model one frame and queue it
   task automatic send_frame(input byte_q_t bytes, input bit aborted);
     lane_write_q_t writes;
-    parse_frame(bytes, aborted, map, counts, writes);
+    parse_frame_staged(bytes, aborted, map, staged_map, second_half, counts, writes);
     foreach (writes[n]) begin
       expected.push_back(writes[n]);
     end
@@ -317,6 +323,30 @@ module lane_uplane_parser_tb;
     send_frame(bytes, 1'b0);
   endtask
 
+  // Count which map the second half gives a frame of a known eAxC
+  int staged_taken = 0;
+  int active_kept = 0;
+  int refused = 0;
+  int contested = 0;
+
+  task automatic count_choice(input frame_header_t header);
+    int active_entry;
+    int staged_entry;
+    active_entry = map_lookup(map, header.eaxc);
+    staged_entry = map_lookup(staged_map, header.eaxc);
+    if (active_entry >= 0 && !first_half_target(map[active_entry], header.slot_id, header.symbol_id)
+        && staged_entry >= 0 && first_half_target(staged_map[staged_entry], header.slot_id, header.symbol_id)) begin
+      contested++;
+    end
+    if (active_entry >= 0 && !first_half_target(map[active_entry], header.slot_id, header.symbol_id)) begin
+      active_kept++;
+    end else if (staged_entry >= 0 && first_half_target(staged_map[staged_entry], header.slot_id, header.symbol_id)) begin
+      staged_taken++;
+    end else if (active_entry >= 0 || staged_entry >= 0) begin
+      refused++;
+    end
+  endtask
+
   // Random frame with one of the error cases
   task automatic random_frame();
     frame_header_t header;
@@ -332,7 +362,7 @@ module lane_uplane_parser_tb;
     header.ether_type = 16'hAEFE;
     header.ecpri_revision = 8'h10;
     header.ecpri_message = 8'h00;
-    header.eaxc = map[$urandom_range(0, 5)][15:0];
+    header.eaxc = $urandom_range(0, 1) ? map[$urandom_range(0, 5)][15:0] : staged_map[$urandom_range(0, 5)][15:0];
     header.sequence_id = 16'($urandom());
     header.oran_flags = 8'h90;
     header.frame_id = 8'($urandom());
@@ -380,6 +410,9 @@ module lane_uplane_parser_tb;
       end
       default: ;
     endcase
+    if (second_half && kind >= 14) begin
+      count_choice(header);
+    end
     send_frame(bytes, kind == 12);
   endtask
 
@@ -394,9 +427,19 @@ module lane_uplane_parser_tb;
     end
     map[3][15:0] = map[1][15:0];
     map[6] = {1'b1, 11'd0, 1'b0, 3'd5, 16'h1234};
+
+    // Stage a map that shares most eAxCs with the active one under other antennas and numerologies
     for (int k = 0; k < 16; k++) begin
-      {map_valid[k], map_numerology[k], map_antenna[k], map_eaxc[k]} = {map[k][31], map[k][19:0]};
+      staged_map[k] = {1'($urandom_range(0, 3) != 0), 11'd0, 1'($urandom()), 3'($urandom()), 16'($urandom())};
+      if (k % 3 != 0) begin
+        staged_map[k][15:0] = map[(5 * k) % 6][15:0];
+      end
     end
+    for (int k = 0; k < 16; k++) begin
+      {active_valid[k], active_numerology[k], active_antenna[k], active_eaxc[k]} = {map[k][31], map[k][19:0]};
+      {staged_valid[k], staged_numerology[k], staged_antenna[k], staged_eaxc[k]} = {staged_map[k][31], staged_map[k][19:0]};
+    end
+    second_half = 1'b0;
 
     // Frames before the reset ends are dropped up to the next start
     word_queue.push_back({1'b0, 1'b0, 1'b0, 4'd8, 64'h0});
@@ -408,6 +451,15 @@ module lane_uplane_parser_tb;
     hand_frame();
     hand_frame();
     for (int f = 0; f < FRAMES; f++) begin
+
+      // Run the second half of the frames in the second half of a subframe, once the parser is idle
+      if (f == FRAMES / 2) begin
+        while (word_queue.size() > 0) begin
+          @(negedge clk);
+        end
+        repeat (20) @(negedge clk);
+        second_half = 1'b1;
+      end
       random_frame();
       while (word_queue.size() > 64) begin
         @(negedge clk);
@@ -417,6 +469,12 @@ module lane_uplane_parser_tb;
       @(negedge clk);
     end
     repeat (200) @(negedge clk);
+    $display("second half: %0d frames took the staged map, %0d kept the active map (%0d of them also for the first half under the staged map), %0d refused",
+             staged_taken, active_kept, contested, refused);
+    if (staged_taken == 0 || active_kept == 0 || contested == 0 || refused == 0) begin
+      $display("FAIL the second half did not see every choice of map");
+      errors++;
+    end
 
     if (expected.size() != 0) begin
       $display("FAIL %0d words never written", expected.size());
