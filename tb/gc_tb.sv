@@ -1295,25 +1295,59 @@ module gc_tb;
                 out_of_part_good);
   endtask
 
-  // Register changes during traffic: a new phasor table across a subframe boundary, parts at symbol 0, and an eAxC map
+  // Frames of a lane and symbol whose eAxC lookup falls before and after a strobe
+  function automatic void count_sides(tb_plan p, input int lane, input tb_symbol symbol, input int strobe,
+                                      output int earlier, output int later);
+    longint lookup;
+    earlier = 0;
+    later = 0;
+    foreach (p.frames[lane][f]) begin
+      if (p.frames[lane][f].target == symbol && p.frames[lane][f].bytes.size() > 0) begin
+        lookup = p.lookup_cycle(p.frames[lane][f], core_period_ns);
+        if (lookup < p.strobe_cycle[strobe]) begin
+          earlier++;
+        end else begin
+          later++;
+        end
+      end
+    end
+  endfunction
+
+  // Register changes during traffic: a new phasor table across a subframe boundary, parts at symbol 0, and eAxC maps
+  // staged at strobe 14 and active from strobe 0
   task automatic test_reprogram();
     tb_plan p;
     tb_map_change change;
     tb_step_change step;
     tb_symbol old_symbol;
+    tb_symbol sides_symbol [4];
+    int sides_strobe [4];
+    bit sides_ahead [4];
     tb_frame extra;
     logic [31:0] data;
+    int earlier;
+    int later;
+    bit sides_good;
     p = light_plan(4'b1111, 8'h04);
     p.num_prb = '{4, 4};
-    p.first_bin = '{120, 56};
+    p.first_bin = '{32, 8};
     p.new_first_bin = '{61, 8};
-    p.new_num_prb = '{10, 16};
+    p.new_num_prb = '{10, 8};
+    p.section_prbs = '{2, 2};
     p.preroll = 40;
-    p.gap_override[0] = int'(round_offset(27, p.round_period));
 
-    // Strobe 1 follows the last read of 30 kHz symbol 0, and strobes 2 and 3 come early to release 15 kHz symbol 2
-    p.strobe_count = 5;
-    p.traffic_symbols = '{2, 1};
+    // Strobes 13 and 14, then 25 and 27, and 0 and 1, each after the last read of the part in its period, then 2 and
+    // 3 early to release 15 kHz symbol 2
+    p.first_index = 13;
+    p.strobe_jump[2] = 25;
+    p.strobe_jump[3] = 27;
+    p.strobe_count = 8;
+    p.traffic_first = '{0, 0};
+    p.traffic_symbols = '{5, 3};
+    p.gap_override[14] = int'(round_offset(12, p.round_period));
+    p.gap_override[25] = int'(round_offset(11, p.round_period));
+    p.gap_override[27] = int'(round_offset(15, p.round_period));
+    p.gap_override[0] = int'(round_offset(27, p.round_period));
     p.gap_override[1] = int'(round_offset(24, p.round_period));
     p.gap_override[2] = 200;
     p.gap_override[3] = 200;
@@ -1326,24 +1360,22 @@ module gc_tb;
     prepare_plan(p);
     p.step_changes.push_back(step);
 
-    // New eAxC numbers on every lane from the strobe with sym_index 0
+    // Remap antenna 2 on every lane from strobe 14 on, while its eAxCs stay in use: lanes 0 and 2 swap the eAxCs of
+    // its two numerologies, and lanes 1 and 3 move the 15 kHz eAxC to 30 kHz and give 15 kHz a new one
     for (int lane = 0; lane < 4; lane++) begin
       change = new();
       change.lane = lane;
       change.strobe = 1;
-      for (int k = 0; k < 16; k++) begin
-        change.entries[k] = p.map[lane][k];
-        if (p.map_used[lane][k]) begin
-          change.entries[k][15:0] = p.map[lane][k][15:0] ^ 16'h0F00;
-        end
-      end
+      change.entries = p.map[lane];
+      change.entries[4][15:0] = p.map[lane][5][15:0];
+      change.entries[5][15:0] = lane % 2 == 0 ? p.map[lane][4][15:0] : p.map[lane][4][15:0] ^ 16'h0F00;
       p.map_changes.push_back(change);
     end
 
     // Every lane first sees REs of subframe 0 in both numerologies, from symbols outside every window. They arrive about
     // 2,050 cycles after the step write, ahead of the commit of a fill that takes about 2,200.
     for (int n = 0; n < 2; n++) begin
-      old_symbol = new(n, 13, 0, p.first_bin[n], p.num_prb[n], p.first_subframe);
+      old_symbol = new(n, 11, 0, p.first_bin[n], p.num_prb[n], p.first_subframe);
       for (int lane = 0; lane < 4; lane++) begin
         extra = p.add_timed_section(lane, 2, old_symbol, 0, 1, p.iq_width[n], p.strobe_cycle[0] + 10 + 50 * n, core_period_ns);
         extra.outside = 1;
@@ -1352,32 +1384,65 @@ module gc_tb;
 
     // 15 kHz symbol 2 of subframe 1 on lanes 0 and 3, rotated with the entry of the new table that no other case reads
     for (int lane = 0; lane < 4; lane += 3) begin
-      void'(p.add_section(lane, 2, p.symbols[1][2], 0, p.num_prb[1], p.iq_width[1], core_period_ns));
-      p.watch_range("table", p.symbols[1][2], 8 * lane + 2, 0, p.fft_size() / 4 - 1, WATCH_DATA);
+      void'(p.add_section(lane, 2, p.symbols[1][4], 0, p.num_prb[1], p.iq_width[1], core_period_ns));
+      p.watch_range("table", p.symbols[1][4], 8 * lane + 2, 0, p.fft_size() / 4 - 1, WATCH_DATA);
     end
 
     // 15 kHz symbol 0 of subframe 1 arrives once the table is ready, and 30 kHz symbol 27 of subframe 0 after it
     p.rebuild_after_changes();
     for (int lane = 0; lane < 4; lane++) begin
       foreach (p.frames[lane][f]) begin
-        if (!p.frames[lane][f].timed && p.frames[lane][f].target == p.symbols[0][0]) begin
+        if (!p.frames[lane][f].timed && p.frames[lane][f].target == p.symbols[0][3]
+            && p.frames[lane][f].release_cycle < step.cycle + STEP_SETTLE + 200) begin
           p.frames[lane][f].release_cycle = step.cycle + STEP_SETTLE + 200;
         end
       end
     end
     for (int lane = 0; lane < 4; lane += 3) begin
-      p.watch_range("SR3", p.symbols[0][0], 8 * lane + 2, 0, p.fft_size() / 4 - 1, WATCH_DATA);
-      p.watch_range("SR3", p.symbols[1][0], 8 * lane + 2, 0, p.fft_size() / 4 - 1, WATCH_DATA);
-      p.watch_range("SR3", p.symbols[0][1], 8 * lane + 2, 0, p.fft_size() / 4 - 1, WATCH_DATA);
+      p.watch_range("SR3", p.symbols[0][3], 8 * lane + 2, 0, p.fft_size() / 4 - 1, WATCH_DATA);
+      p.watch_range("SR3", p.symbols[1][2], 8 * lane + 2, 0, p.fft_size() / 4 - 1, WATCH_DATA);
+      p.watch_range("SR3", p.symbols[0][4], 8 * lane + 2, 0, p.fft_size() / 4 - 1, WATCH_DATA);
+    end
+
+    // Send the later sections of a symbol after a strobe: 30 kHz symbol 14 after strobe 14, 15 kHz symbol 0 after
+    // strobe 27 and 30 kHz symbol 0 after strobe 0, while the earlier ones are written ahead. 30 kHz symbol 27 is
+    // reached by a jump, so all its sections come after strobe 27.
+    sides_symbol = '{p.symbols[0][1], p.symbols[1][2], p.symbols[0][3], p.symbols[0][4]};
+    sides_strobe = '{1, 3, 3, 4};
+    sides_ahead = '{1, 1, 0, 1};
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (p.frames[lane][f]) begin
+        for (int c = 0; c < 4; c++) begin
+          if (sides_ahead[c] && !p.frames[lane][f].timed && p.frames[lane][f].target == sides_symbol[c]
+              && p.frames[lane][f].start_prb >= sides_symbol[c].num_prb / 2
+              && p.frames[lane][f].release_cycle < p.strobe_cycle[sides_strobe[c]] + OPEN_MARGIN) begin
+            p.frames[lane][f].release_cycle = p.strobe_cycle[sides_strobe[c]] + OPEN_MARGIN;
+          end
+        end
+      end
+      foreach (sides_symbol[c]) begin
+        p.watch_range("SR5", sides_symbol[c], 8 * lane + 2, 0, p.fft_size() / 4 - 1, WATCH_DATA);
+      end
+      p.watch_range("SR5", p.symbols[1][1], 8 * lane + 2, 0, p.fft_size() / 4 - 1, WATCH_DATA);
     end
     launch_plan(p, 0);
+
+    // Check that each lane's frames of these symbols are looked up on both sides of their strobes
+    sides_good = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int c = 0; c < 4; c++) begin
+        count_sides(p, lane, sides_symbol[c], sides_strobe[c], earlier, later);
+        if ((sides_ahead[c] && earlier == 0) || later == 0) begin
+          fail($sformatf("case SR5: lane %0d sends %0d frames of numerology %0d symbol %0d before strobe %0d and %0d after it",
+                         lane, earlier, sides_symbol[c].numerology, sides_symbol[c].index, sides_strobe[c], later));
+          sides_good = 0;
+        end
+      end
+    end
+
+    // Write the new maps before strobe 14 and the parts before strobe 27
     fork
       begin
-        wait_cycle(p.strobe_cycle[0] + 600);
-        for (int n = 0; n < 2; n++) begin
-          apb_setting(ADDRESS_PART_FIRST_BIN[n], 32'(p.new_first_bin[n]));
-          apb_setting(ADDRESS_PART_NUM_PRB[n], 32'(p.new_num_prb[n]));
-        end
         foreach (p.map_changes[c]) begin
           for (int k = 0; k < 16; k++) begin
             if (p.map_used[p.map_changes[c].lane][k]) begin
@@ -1385,10 +1450,18 @@ module gc_tb;
             end
           end
         end
+        if (cycle + 20 > p.strobe_cycle[1]) begin
+          fail("the new eAxC maps were written after strobe 14");
+        end
+        wait_cycle(p.strobe_cycle[0] + 600);
+        for (int n = 0; n < 2; n++) begin
+          apb_setting(ADDRESS_PART_FIRST_BIN[n], 32'(p.new_first_bin[n]));
+          apb_setting(ADDRESS_PART_NUM_PRB[n], 32'(p.new_num_prb[n]));
+        end
       end
     join
     settle_traffic(p);
-    check_drops(p, 4, 1);
+    check_drops(p, 7, 1);
     for (int lane = 0; lane < 4; lane++) begin
       check_lane_summary(p, lane);
       check_lane_counter(lane, LANE_UNKNOWN_EAXC, "UNKNOWN_EAXC", p.counts[lane].unknown_eaxc);
@@ -1408,6 +1481,7 @@ module gc_tb;
     check_underrun(p);
     report_case("SR3", "new phasor table while 30 kHz symbol 27 of subframe 0 arrives after 15 kHz symbol 0 of subframe 1: each RE on its own numerology's table", 1);
     report_case("table", "15 kHz symbol 2 after early strobes 2 and 3, rotated with the new table", 1);
+    report_case("SR5", "eAxCs in use remapped on every lane, staged at strobe 14 and active from strobe 0: 30 kHz symbols 14 and 27 and 15 kHz symbol 13 on the old map, also where the staged map moves the eAxC to the other numerology, 15 kHz and 30 kHz symbol 0 on the new one, each looked up on both sides of its strobes", sides_good);
   endtask
 
   // First bins 1, 2 and 3 mod 4, a 30 kHz part below bin 8, and part settings written between strobes 27 and 0

@@ -20,6 +20,12 @@ package gc_tb_pkg;
   // Cycles from the end of a word's last block at the lane's pins to its grant at an idle crossbar
   localparam int WORD_TO_GRANT = 26;
 
+  // Cycles from a strobe at the pin to the lane maps that it stages or activates, and from the end of the block
+  // that carries a frame's eAxC to its lookup; the model takes a lookup within LOOKUP_SPREAD of either as unsure
+  localparam int MAP_APPLY_CYCLES = 6;
+  localparam int EAXC_TO_LOOKUP = 10;
+  localparam int LOOKUP_SPREAD = 24;
+
   // Line-rate bursts of the sender rule: at most BURST_RES REs, the next one R / W core cycles
   // after the start of the last at the earliest. Where a lane drains slower than the line rate, a
   // word waits in its elastic buffer for up to LANE_WAIT cycles, and the plan follows the lane.
@@ -140,7 +146,7 @@ package gc_tb_pkg;
     endfunction
   endclass
 
-  // A change of the eAxC map that takes effect at a strobe with sym_index 0
+  // A new eAxC map of a lane, staged at a strobe with sym_index 14 and active from the next one with sym_index 0
   class tb_map_change;
     int lane;
     int strobe;
@@ -161,6 +167,7 @@ package gc_tb_pkg;
     int round_period;
     longint origin;
     int first_index;
+    int strobe_jump [int];
     int strobe_count;
     int first_subframe;
     int preroll;
@@ -511,6 +518,10 @@ package gc_tb_pkg;
       end else if (previous == null) begin
         result = symbol.index == 0 ? origin : release_cycle(symbol);
 
+      // The window takes writes ahead only for the symbol after the current one, so one reached by a jump waits
+      end else if (symbol.index != (previous.index + 1) % (symbol.numerology == 0 ? SYMBOLS_30K : SYMBOLS_15K)) begin
+        result = release_cycle(symbol);
+
       // Written ahead while the previous symbol is read; its part size rounds up to whole windows
       end else begin
         rounded = (previous.part_words() + WINDOW_WORDS - 1) / WINDOW_WORDS * WINDOW_WORDS;
@@ -538,6 +549,9 @@ package gc_tb_pkg;
         strobe_cycle.push_back(cycle);
         strobe_index.push_back(index);
         index = (index + 1) % 28;
+        if (strobe_jump.exists(k + 1)) begin
+          index = strobe_jump[k + 1];
+        end
         if (index == 0) begin
           subframe = (subframe + 1) % 10;
         end
@@ -980,12 +994,9 @@ package gc_tb_pkg;
       sort_lane(lane);
     endfunction
 
-    // Make room for register changes: quiet lanes around a map change, and no new subframe before a table is ready
+    // Make room for a new phasor table: no new subframe before the table is ready
     function void rebuild_after_changes();
       tb_frame frame;
-      foreach (map_changes[c]) begin
-        add_gap(map_changes[c].lane, strobe_cycle[map_changes[c].strobe] - 200, 300);
-      end
       foreach (step_changes[c]) begin
         for (int lane = 0; lane < 4; lane++) begin
           foreach (frames[lane][f]) begin
@@ -1002,14 +1013,37 @@ package gc_tb_pkg;
       end
     endfunction
 
-    // Give frames after a map change the new eAxC of their antenna
+    // Strobe that activates a map change: the first with sym_index 0 after the one that stages it
+    function int activate_strobe(tb_map_change change);
+      if (strobe_index[change.strobe] != 14 && failure == "") begin
+        failure = $sformatf("the map change of lane %0d is staged at a strobe with sym_index %0d", change.lane,
+                            strobe_index[change.strobe]);
+      end
+      for (int k = change.strobe + 1; k < strobe_cycle.size(); k++) begin
+        if (strobe_index[k] == 0) begin
+          return k;
+        end
+      end
+      return strobe_cycle.size();
+    endfunction
+
+    // Give every frame of the subframes from the one that a map change starts the new eAxC of its antenna, whenever
+    // it is sent; 15 kHz symbol 0 is released one strobe before that subframe's 30 kHz symbol 0
     function void retag_for_map_changes();
       int entry;
+      int activate;
+      tb_frame frame;
       foreach (map_changes[c]) begin
+        activate = activate_strobe(map_changes[c]);
+        if (activate >= strobe_cycle.size()) begin
+          continue;
+        end
         foreach (frames[map_changes[c].lane][f]) begin
-          if (frames[map_changes[c].lane][f].bytes.size() > 0 && frames[map_changes[c].lane][f].start_cycle > strobe_cycle[map_changes[c].strobe]) begin
-            entry = 2 * frames[map_changes[c].lane][f].antenna + frames[map_changes[c].lane][f].target.numerology;
-            set_bytes(frames[map_changes[c].lane][f], with_eaxc(frames[map_changes[c].lane][f].bytes, map_changes[c].entries[entry][15:0]));
+          frame = frames[map_changes[c].lane][f];
+          if (frame.bytes.size() > 0 && (frame.target.strobe >= activate
+                                         || frame.target.subframe_id == release_30k[activate].subframe_id)) begin
+            entry = 2 * frame.antenna + frame.target.numerology;
+            set_bytes(frame, with_eaxc(frame.bytes, map_changes[c].entries[entry][15:0]));
           end
         end
       end
@@ -1021,13 +1055,58 @@ package gc_tb_pkg;
       frame.blocks = encode_frame(bytes);
     endfunction
 
-    // Active eAxC map of a lane for a frame that starts at a cycle
-    function void map_at(int lane, longint cycle, output logic [31:0] active [16]);
+    // Active and staged eAxC maps of a lane at a cycle, and whether the second half has begun
+    // The read-out runs through a plan, so every strobe stages or activates as in traffic. A change is written
+    // after the strobe with sym_index 14 before its own, so that strobe stages the latest change up to it.
+    function void maps_at(int lane, longint cycle, output logic [31:0] active [16], output logic [31:0] staged [16],
+                          output bit second_half);
       active = map[lane];
-      foreach (map_changes[c]) begin
-        if (map_changes[c].lane == lane && strobe_cycle[map_changes[c].strobe] < cycle) begin
-          active = map_changes[c].entries;
+      staged = map[lane];
+      second_half = 0;
+      for (int k = 0; k < strobe_cycle.size() && strobe_cycle[k] + MAP_APPLY_CYCLES <= cycle; k++) begin
+        if (strobe_index[k] == 14) begin
+          foreach (map_changes[c]) begin
+            if (map_changes[c].lane == lane && map_changes[c].strobe <= k) begin
+              staged = map_changes[c].entries;
+            end
+          end
+          second_half = 1;
+        end else if (strobe_index[k] == 0) begin
+          active = staged;
+          second_half = 0;
         end
+      end
+    endfunction
+
+    // Cycle at which a lane looks up the eAxC of a frame
+    function longint lookup_cycle(tb_frame frame, real core_period_ns);
+      return frame.start_cycle + longint'(byte_arrival(frame.lane, vlan ? 24 : 20, core_period_ns)) + EAXC_TO_LOOKUP;
+    endfunction
+
+    // Parse a frame with the lane's maps at its lookup, and fail the plan where the maps change close to it
+    function void parse_at_lookup(tb_frame frame, decoded_frame_t decoded, real core_period_ns,
+                                  inout lane_counts_t counts, output lane_write_q_t writes);
+      logic [31:0] active [16];
+      logic [31:0] staged [16];
+      bit second_half;
+      lane_counts_t other_counts;
+      lane_write_q_t other_writes;
+      longint lookup;
+      lookup = lookup_cycle(frame, core_period_ns);
+      other_counts = counts;
+      maps_at(frame.lane, lookup - LOOKUP_SPREAD, active, staged, second_half);
+      parse_frame_staged(decoded.bytes, decoded.aborted, active, staged, second_half, other_counts, other_writes);
+      maps_at(frame.lane, lookup + LOOKUP_SPREAD, active, staged, second_half);
+      parse_frame_staged(decoded.bytes, decoded.aborted, active, staged, second_half, counts, writes);
+      scratch_flag = other_counts != counts || other_writes.size() != writes.size();
+      foreach (writes[w]) begin
+        if (!scratch_flag && other_writes[w] != writes[w]) begin
+          scratch_flag = 1;
+        end
+      end
+      if (scratch_flag && failure == "") begin
+        failure = $sformatf("lane %0d antenna %0d numerology %0d symbol %0d: the eAxC lookup near cycle %0d meets a map change",
+                            frame.lane, frame.antenna, frame.target.numerology, frame.target.index, lookup);
       end
     endfunction
 
@@ -1035,7 +1114,6 @@ package gc_tb_pkg;
     function void run_model(real core_period_ns);
       decoded_frame_q_t decoded;
       lane_write_q_t writes;
-      logic [31:0] active_map [16];
       int block_errors;
       int key;
       int antenna;
@@ -1080,9 +1158,8 @@ package gc_tb_pkg;
           // Decode and parse
           decode_blocks(frame.blocks, decoded, block_errors);
           counts[lane].block_errors += block_errors;
-          map_at(lane, frame.start_cycle, active_map);
           foreach (decoded[d]) begin
-            parse_frame(decoded[d].bytes, decoded[d].aborted, active_map, counts[lane], writes);
+            parse_at_lookup(frame, decoded[d], core_period_ns, counts[lane], writes);
             foreach (writes[w]) begin
               antenna = 8 * lane + int'(writes[w].antenna);
               numerology = int'(writes[w].numerology);
