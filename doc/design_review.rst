@@ -140,10 +140,12 @@ report come from the layout flow. A row whose check fails or does not exist yet 
        between two configurations.
      - Medium
      - Part settings load per numerology at the release of its own symbol 0. FFT size and
-       round period change only while the read-out is stopped. The eAxC map still applies
-       whole at strobe 0, so this case is only partly fixed for it, and a stream must move to
-       a new eAxC instead of remapping one in use.
-     - ``+test=reprogram``, gc_symbol_timer_tb. Partly fixed for the eAxC map.
+       round period change only while the read-out is stopped. The eAxC map is staged at
+       strobe 14 and activated at strobe 0, and in between a frame for the first half of a
+       subframe takes the staged entry and one for the second half the active entry, so every
+       symbol uses one map, also when an eAxC in use is remapped.
+     - ``+test=reprogram`` (case SR5), ``+test=part_offsets``, gc_symbol_timer_tb,
+       lane_regs_tb, lane_uplane_parser_tb, gc_lane_tb, gc_apb_tb
    * - M1
      - The window's low bound counted the words read for the last time. With a first bin that
        is not a multiple of 4, a late word was accepted after its first read had sent zeros,

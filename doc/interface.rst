@@ -222,8 +222,10 @@ Lane ports
      - write data
    * - reg_apply
      - in
-     - 1
-     - one-cycle pulse that copies the shadow eAxC map to the active map
+     - 2
+     - one-cycle pulses: bit 0 copies the shadow eAxC map to the staged map (stage), bit 1
+       copies the staged map to the active map (activate), and both at once copy the shadow
+       map to both
    * - reg_read_data
      - out
      - 32
@@ -306,8 +308,11 @@ Register bus
 
 The top sends at most one request to a lane at a time, and waits for ``reg_ready`` before the
 next. The lane answers every request, including one to a register index from 26 to 255, which
-reads 0 and ignores a write. ``reg_apply`` comes at every strobe with
-sym_index 0, whether or not the read-out is enabled.
+reads 0 and ignores a write. ``reg_apply[0]`` comes at every strobe with sym_index 14 and
+``reg_apply[1]`` at every strobe with sym_index 0, whether or not the read-out is enabled. While
+the read-out is disabled and no period is open, every strobe with sym_index 0 to 27 sends both.
+They reach the ports of every lane in the same cycle, 4 cycles after the strobe at the top's
+pins, and the lane's copies change 2 cycles later.
 
 Phasor table port
 ~~~~~~~~~~~~~~~~~
@@ -439,7 +444,8 @@ Lane L's register k is at byte address ``0x1000 + 0x100 * L + 4 * k``.
      - RW
      - 0
      - shadow entry k: [15:0] eAxC, [18:16] antenna, [19] numerology, [31] valid. Bits 30
-       to 20 are reserved, ignored on a write and read as zero. A read returns the shadow entry
+       to 20 are reserved, ignored on a write and read as zero. A read returns the shadow entry.
+       The staged and active copies cannot be read
    * - 16
      - BLOCK_ERRORS
      - counter
@@ -539,11 +545,18 @@ Where requests meet
      - The register takes the value at once and a read returns it. The value takes effect as
        the specification's section "Programming during traffic" states. FFT size and round
        period wait until the read-out is disabled and no period is open, the part settings
-       until their numerology's symbol 0 is released, and the eAxC map until the next strobe
-       with sym_index 0.
-   * - ``reg_apply`` and a write to an ``EAXC_MAP`` entry in one cycle at a lane
-     - The apply copies the shadow map as it was before the write. The written entry becomes
-       active at the next strobe with sym_index 0.
+       until their numerology's symbol 0 is released, and the eAxC map until it is staged at
+       the next strobe with sym_index 14 and activated at the next strobe with sym_index 0
+       after that.
+   * - A stage (``reg_apply[0]``) and a write to an ``EAXC_MAP`` entry in one cycle at a lane
+     - The stage copies the shadow map as it was before the write. The written entry is staged
+       at the next strobe with sym_index 14.
+   * - A stage or an activate and a frame whose eAxC has been looked up, before its O-RAN
+       header is parsed (a few cycles later)
+     - The frame keeps the hits of its lookup, but takes the antenna and numerology from the
+       entry with the same index in the changed copy. With strobes in order and the read-out
+       running, only a frame for the second half of a subframe that has already ended can
+       meet an activate in this way, and it is far outside its arrival envelope.
    * - A ``CARRIER_STEP`` write while a fill is under way or pending
      - The fill under way completes with its step. A fill with the newest step follows once
        both numerologies of every lane have switched. Earlier steps that were never filled are

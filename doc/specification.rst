@@ -23,9 +23,11 @@ Normal operation
 ----------------
 
 After reset you program the part settings, the FFT size, the round period, the eAxC map of each
-lane and the carrier step, and then set ``CONTROL.readout_enable``. The 30 kHz part must start at
-bin 8 or above (see `Grid words and zero fill`_). The timing unit sends one ``sym_strobe`` per
-30 kHz symbol with ``sym_index`` (0 to 27, the 30 kHz symbol in the subframe).
+lane and the carrier step, and then set ``CONTROL.readout_enable``. The lanes take the eAxC map at
+a strobe that comes while the read-out is still disabled, so let one strobe pass before you set
+the bit (see `eAxC map changes`_). The 30 kHz part must start at bin 8 or above (see `Grid words
+and zero fill`_). The timing unit sends one ``sym_strobe`` per 30 kHz symbol with ``sym_index``
+(0 to 27, the 30 kHz symbol in the subframe).
 
 Each strobe releases one 30 kHz symbol. The 15 kHz symbol ``j`` is released one strobe early,
 at the strobe with ``sym_index`` equal to ``(2j - 1) mod 28``. Its first half of grid words is
@@ -109,7 +111,7 @@ lane_bfp_decompress       core_clk    bit unpacking for widths 1 to 16, exponent
 lane_rotator              core_clk    W complex multiplies by the phasor of the RE's
                                       numerology and symbol, two copies of a 42-entry table
 lane_word_pack            core_clk    4-RE bank words, write port with credits
-lane_regs                 core_clk    eAxC map (shadow and active) and counters
+lane_regs                 core_clk    eAxC map (shadow, staged and active copies), counters
 gc_apb                    pclk, core  APB slave, handshake crossing, register bus to the lanes
 gc_symbol_timer           core_clk    strobe capture, release, round schedule, shadow loads
 gc_phasor                 core_clk    phase accumulator and iterative CORDIC, table fill
@@ -158,10 +160,10 @@ Pipelines
 The register and phasor buses each run as one chain of stages along the strip, with a stage at
 each lane and a tap register between the chain and the lane, so lane L sits L + 2 stages from
 the register port. Answers and pending flags return on a second chain, merged by OR. The eAxC
-map's apply pulse has its own two stages, so every lane applies the map in the same cycle. The
-crossbar has the same number of stages for every lane, and the credits come back through as
-many. Every core-side lane port is registered inside the lane. The stages each lane adds at its
-ports are counted in the latencies that the Akagera-GC interface gives.
+map's stage and activate pulses have their own two stages, so every lane takes them in the same
+cycle. The crossbar has the same number of stages for every lane, and the credits come back
+through as many. Every core-side lane port is registered inside the lane. The stages each lane
+adds at its ports are counted in the latencies that the Akagera-GC interface gives.
 
 Clocks
 ------
@@ -547,8 +549,9 @@ byte first.
 
 The eAxC ID is looked up in the lane's 16-entry map ``{valid, eAxC, antenna, numerology}``. The
 lowest matching valid entry wins. A frame without a match is ignored and counted as an unknown
-eAxC. The symbol of a section is ``(slotId mod 2) * 14 + symbolId`` at 30 kHz and ``symbolId``
-at 15 kHz, and a symbolId above 13 is a format error.
+eAxC. While a new map is staged, the lane looks in two copies of the map (see `eAxC map
+changes`_). The symbol of a section is ``(slotId mod 2) * 14 + symbolId`` at 30 kHz and
+``symbolId`` at 15 kHz, and a symbolId above 13 is a format error.
 
 Block-floating-point decompression
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -637,8 +640,9 @@ the previous strobe released its first half. Otherwise the period reads no 15 kH
 
 A strobe with ``sym_index`` above 27 is ignored. A strobe while the read-out is disabled releases
 nothing, lets an open period run to its end and cancels a pending 15 kHz second half.
-``RELEASE_COUNT`` counts the releasing strobes. The eAxC map is applied at every strobe with
-``sym_index`` 0, whether the read-out is enabled or not.
+``RELEASE_COUNT`` counts the releasing strobes. Every strobe with ``sym_index`` 14 stages the eAxC
+map in every lane and every strobe with ``sym_index`` 0 activates it, whether the read-out is
+enabled or not (see `eAxC map changes`_).
 
 A release takes six cycles from the strobe at the pin (cycle 0) to the first word on the
 ``ifft_`` ports, one stage each for the following steps.
@@ -947,16 +951,50 @@ Settings that shape a symbol take effect for whole symbols of their own numerolo
    * - phasor table
      - for each numerology at its first RE of a new subframe (see `Phasor table switch`_)
    * - eAxC map
-     - written to a shadow copy, and applied as a whole in every lane at each strobe with
-       sym_index 0, for the frames whose eAxC field is parsed after it
+     - for the frames of each subframe from its symbol 0 on, staged at the strobe with
+       sym_index 14 and active from the strobe with sym_index 0 (see `eAxC map changes`_).
+       While the read-out is disabled and no period is open, at the next strobe
    * - CONTROL.readout_enable
      - at the next strobe (see `Release`_)
 
 A symbol is thus always read with one part setting, so the read position never jumps back
-within a symbol. The eAxC map is applied at one instant, while the frames of a 15 kHz symbol 0
-arrive on both sides of that strobe. To keep every symbol on one map, move a stream to a new
-eAxC rather than remapping an eAxC in use: write the new entry, let it apply, then switch the
-sender.
+within a symbol, and every symbol of a subframe is written with one eAxC map.
+
+eAxC map changes
+~~~~~~~~~~~~~~~~
+
+Each lane keeps three copies of its map. You write the shadow copy, and a read returns it. A
+strobe with sym_index 14 copies the shadow into the staged copy, and a strobe with sym_index 0
+copies the staged copy into the active one. A map that you write after a strobe with sym_index 14
+waits for the next one. While the read-out is disabled and no period is open, every strobe with
+sym_index 0 to 27 copies the shadow into both at once. The copies change in every lane 6 cycles
+after the strobe at the pins.
+
+From the strobe with sym_index 14 to the next with sym_index 0, the second half of the subframe,
+the lane looks each frame's eAxC up in both copies. Under an entry, a frame is for the first half
+of a subframe when the entry is 30 kHz and the slotId is even, or when it is 15 kHz and the
+symbolId is below 7. The lane takes, for each frame:
+
+1. the active entry, if the active copy matches and the frame is for the second half under it,
+2. otherwise the staged entry, if the staged copy matches and the frame is for the first half
+   under it,
+3. otherwise no entry, and the frame counts as an unknown eAxC.
+
+Outside the second half the active copy alone is used. The choice is made for each frame with
+the copies as they are in the cycle in which its eAxC is looked up. The sender must give every
+frame of a subframe the eAxC that the map of that subframe gives its antenna and numerology, so
+you can swap the eAxCs of two antennas, or move an eAxC to the other numerology, between two
+subframes while the eAxCs are in use.
+
+The rule follows from the read order. By the strobe with sym_index 14 every symbol of the first
+half of the subframe has been read: 30 kHz symbols 0 to 13 are read in periods 0 to 13, and
+15 kHz symbols 0 to 6 are released at strobes 27, 1, ..., 11 and read by strobe 13. A window is
+shorter than a symbol, so a frame is only ever for the current or the next symbol. In the second
+half a frame for the first half is therefore for symbol 0 of the next subframe and takes the new
+map, and a frame for the second half is of the current subframe and keeps the old one. The active
+copy is asked first, because a frame for symbol 0 (slotId and symbolId 0) is for the first half
+under an entry of either numerology, while a frame of the current subframe whose eAxC moves to the
+other numerology can be for the first half under its staged entry.
 
 Model-checked protocols
 -----------------------

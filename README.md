@@ -17,8 +17,8 @@ The block is **not signed off**. The lane partition is: its whole sign-off run g
 The top passes every check of its whole sign-off run but one: its testbench catches 25 of the 30
 mutants drawn at the top, against a bar of 26. Both levels meet timing after routing at every corner
 and in both modes, route with no violation, and pass DRC, LVS, IR drop, the clock and electrical
-checks. The second review's staggered read schedule for eight antennas and its per-numerology eAxC
-map are also open. `signoff/pending` lists every open item with its figure.
+checks. The second review's staggered read schedule for eight antennas is also open.
+`signoff/pending` lists every open item with its figure.
 
 **RTL freeze.** The RTL is frozen at commit 48fb606. From here on an RTL change needs a reason from a
 report, a review finding or a failing test. The measured outline, for the limits:
