@@ -13,11 +13,12 @@ four times.
 Status
 ------
 
-Both levels are signed off: each gives SIGNOFF PASS in a whole sign-off run, the lane on commit
-64ec3ca and the top on commit e057638. Both meet timing after routing at every corner and in both
-modes, route with no violation, and pass DRC, LVS, IR drop, the clock and electrical checks, coverage
-and the mutant bars. Two cases of the second review stay open: the staggered read schedule for eight
-antennas, and the eAxC map applied per numerology. `signoff/pending` lists them.
+Both levels were signed off on the RTL before the staged eAxC map: each gave SIGNOFF PASS in a whole
+sign-off run, the lane on commit 64ec3ca and the top on commit e057638. Both met timing after routing
+at every corner and in both modes, routed with no violation, and passed DRC, LVS, IR drop, the clock
+and electrical checks, coverage and the mutant bars. The staged eAxC map (second review, case 5)
+changes the lane and the top, which are laid out and signed off again. The staggered read schedule for
+eight antennas (case 2) stays open. `signoff/pending` lists it.
 
 **RTL freeze.** The RTL is frozen at commit 48fb606. From here on an RTL change needs a reason from a
 report, a review finding or a failing test. The measured outline, for the limits:
