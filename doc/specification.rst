@@ -982,8 +982,8 @@ symbolId is below 7. The lane takes, for each frame:
 
 A frame that neither copy matches counts as an unknown eAxC at once. A frame that one of them
 matches and that ends before its O-RAN header counts as a format error, as a frame with a match
-does outside the second half. Outside the second half the active copy alone is used. The choice is made for each frame with
-the copies as they are in the cycle in which its eAxC is looked up. The sender must give every
+does outside the second half. Outside the second half the active copy alone is used. The choice
+is made for each frame with the copies as they are in the cycle in which its eAxC is looked up. The sender must give every
 frame of a subframe the eAxC that the map of that subframe gives its antenna and numerology, so
 you can swap the eAxCs of two antennas, or move an eAxC to the other numerology, between two
 subframes while the eAxCs are in use.
