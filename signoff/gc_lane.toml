@@ -21,6 +21,13 @@ sdc = ["constraints/gc_lane.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The lane's own bench, which times the map copies and the credits cycle by cycle
+[[extra_bench]]
+top = "gc_lane_tb"
+files = ["tb/models/icg_cell.sv", "model/gc_model_pkg.sv", "tests/unit/gc_lane_tb.sv"]
+plusargs = ["+seed=1"]
+timescale = "1ps/1ps"
+
 # Scan chains, stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -47,6 +47,14 @@ module gc_lane_tb;
 
   int errors = 0;
 
+  // Stop a run that hangs
+  initial begin
+    #20_000_000_000;
+    $display("FAIL watchdog: the bench ran past 20 ms");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
   // Send scrambled blocks, idles when nothing is queued
   block_q_t block_queue;
   logic [57:0] scrambler;
@@ -57,16 +65,25 @@ module gc_lane_tb;
     rx_data <= {scramble(scrambler, block[65:2]), block[1:0]};
   end
 
-  // Return each landing credit a few cycles later
+  // Return each landing credit a few cycles later, or keep them while credit_hold is set
   logic [7:0] credit_pipe;
+  int owed_credits = 0;
+  bit credit_hold = 0;
 
   always @(posedge core_clk) begin
     if (core_rst) begin
       credit_pipe <= '0;
       wr_credit <= 1'b0;
+      owed_credits = 0;
     end else begin
-      credit_pipe <= {credit_pipe[6:0], wr_valid};
-      wr_credit <= credit_pipe[7];
+      credit_pipe <= {credit_pipe[6:0], wr_valid === 1'b1};
+      if (credit_pipe[7]) begin
+        owed_credits++;
+      end
+      wr_credit <= !credit_hold && owed_credits > 0;
+      if (!credit_hold && owed_credits > 0) begin
+        owed_credits--;
+      end
     end
   end
 
@@ -89,7 +106,7 @@ module gc_lane_tb;
 
   write_t expected [$];
   int words_seen = 0;
-  bit checking = 1;
+  bit checking = 0;
 
   always @(posedge core_clk) begin
     if (wr_valid && checking) begin
@@ -326,6 +343,7 @@ module gc_lane_tb;
     core_rst = 1'b0;
     rx_rst_n = 1'b1;
     repeat (60) @(negedge core_clk);
+    checking = 1;
     $display("gc_lane_tb: %0d frames, then a burst of %0d", FRAMES, BURST_FRAMES);
 
     // Program the eAxC map and take it into both copies at once
@@ -385,6 +403,25 @@ module gc_lane_tb;
       errors++;
     end
 
+    // Hold the credits back for 50 cycles in a line-rate burst, so that the write queue fills
+    // The burst's words must still come out whole and in order, and the elastic buffer must not overflow.
+    for (int f = 0; f < 12; f++) begin
+      send_frame(make_frame(1, 16, 6, 9, map[f % 16][15:0]), 1);
+    end
+    repeat (150) @(negedge core_clk);
+    credit_hold = 1;
+    repeat (50) @(negedge core_clk);
+    credit_hold = 0;
+    while (block_queue.size() > 0) begin
+      @(negedge core_clk);
+    end
+    repeat (400) @(negedge core_clk);
+    if (expected.size() != 0) begin
+      $display("FAIL %0d words missing after the held credits", expected.size());
+      errors++;
+    end
+    $display("credits held for 50 cycles in a burst");
+
     // Remap every eAxC to the other antenna of its pair in the other numerology, then stage the new map and
     // send old and new eAxCs to both halves of a subframe before and after the activate
     for (int k = 0; k < 16; k++) begin
@@ -398,9 +435,10 @@ module gc_lane_tb;
       end else if (step == 2) begin
         apply(2'b10);
       end
-      for (int f = 0; f < 60; f++) begin
+      // Send each eAxC once, then random ones
+      for (int f = 0; f < 76; f++) begin
         bytes = make_frame($urandom_range(1, 2), $urandom_range(1, 3), $urandom_range(1, 16), 10,
-                           16'h0100 + 16'($urandom_range(0, 15)));
+                           16'h0100 + 16'(f < 16 ? f : $urandom_range(0, 15)));
         if (second_half) begin
           count_choice(bytes);
         end
@@ -519,8 +557,10 @@ module gc_lane_tb;
 
     if (errors == 0 && words_seen > 0) begin
       $display("PASS gc_lane_tb (%0d words)", words_seen);
+      $display("BENCH PASS");
     end else begin
       $display("FAIL gc_lane_tb with %0d errors", errors);
+      $display("BENCH FAIL");
     end
     $finish;
   end
