@@ -159,10 +159,6 @@ block's rx pins, and every other pin on its north edge. Pin placement spreads ea
 over its interval, and the resulting order is in each level's routed database
 (``build/LEVEL/final.def``) and, for the lane, in its LEF.
 
-The top's global placement holds the logic of ``sym_strobe`` and ``sym_index`` next to their pins,
-and the first or last register behind each of a lane's core pins next to that pin, so that the wire
-across the strip lies between registers of the top. Legalization and repair may move them a little.
-
 Layers and power
 ----------------
 
