@@ -73,10 +73,10 @@ sender's burst rule (see `Line-rate bursts`_).
      - the first layout
    * - 4
      - 51,489
-     - 51,745 to 52,247
+     - 51,745 to 52,247, and 53,643 with the staged eAxC map
      - the design as built, nearest 57,000
 
-The top's own logic synthesizes to 70,550 cells, of which 21,859 are registers, against the plan's
+The top's own logic synthesizes to 76,520 cells, of which 25,916 are registers, against the plan's
 55,000. The landing FIFOs, the 4,096 slot valid bits and the read registers alone are about 15,000
 of those registers.
 

@@ -479,6 +479,116 @@ figure.
      - n/a
      - 0
      - 55%
+   * - Symbol ports held (A)
+     - 19:20
+     - commit e057638 with the symbol port logic held (not committed)
+     - gc_top
+     - route
+     - -12.9
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 55%
+   * - Boundary registers held (B)
+     - 19:35
+     - commit 13437cf, lane of 15:33
+     - gc_top
+     - route
+     - +9.7
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 55%
+   * - Staged map (lane)
+     - 20:20
+     - commit eb929aa
+     - gc_lane
+     - extract, GDS
+     - +16.7
+     - 0
+     - +4.2
+     - n/a
+     - 0
+     - 68%
+   * - Staged map (C)
+     - 20:45
+     - commit 2f78eb6, lane of 20:20
+     - gc_top
+     - extract, GDS
+     - +3.9
+     - 0
+     - +11.3
+     - n/a
+     - 0
+     - 55%
+   * - Write stages spread (D)
+     - 21:15
+     - as C with all write stages held towards the centre (not committed)
+     - gc_top
+     - global route
+     - -290.9 g
+     - -98,071.8 g
+     - +0.9 g
+     - 2,213
+     - n/a
+     - 55%
+   * - Second write stage held (E)
+     - 21:35
+     - as C with the second write stage held (not committed)
+     - gc_top
+     - route
+     - -20.9
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 55%
+   * - Repair derate (F)
+     - 21:37
+     - as C with a late derate of 1.08 in the routed repair (not committed)
+     - gc_top
+     - route
+     - +0.2
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 55%
+   * - Chain uncertainty (V2)
+     - 21:45
+     - as C with 40 ps setup uncertainty on the write chains in layout (not committed)
+     - gc_top
+     - route
+     - -15.5
+     - -93.7
+     - +9.8
+     - n/a
+     - 0
+     - 55%
+   * - End-lane chain uncertainty (V5)
+     - 22:01
+     - as C with 45 ps on the end lanes' chains in the routed repair (not committed)
+     - gc_top
+     - route
+     - -9.9
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 55%
+   * - Staged map, earlier flow (X1)
+     - 22:06
+     - commit 92efc86, lane of 20:20
+     - gc_top
+     - extract, GDS
+     - +2.0
+     - 0
+     - +9.2 s
+     - n/a
+     - 0
+     - 55%
 
 Records
 -------
@@ -508,3 +618,4 @@ The top of run e13 was stopped before detailed routing, so it has no row.
 * `Lane sign-off pass <2026-12-21-lane-signoff-pass.rst>`__ covers the lane's whole sign-off run that passed.
 * `Top sign-off on the final layout <2026-12-21-top-signoff-final.rst>`__ covers the top's whole sign-off runs of 16:25 (stopped) and 17:16.
 * `Top sign-off pass <2026-12-21-top-signoff-pass.rst>`__ covers the top's mutant run of 18:57 and its whole run of 19:08, which passed.
+* `Staged eAxC map: layout and sign-off <2026-12-21-staged-map-layout.rst>`__ covers runs A to X1 and the staged-map lane.
