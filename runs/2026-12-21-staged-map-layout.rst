@@ -65,6 +65,35 @@ The lane's layout is the same in every run (the staged-map lane of about 20:20).
 run gives SIGNOFF PASS with setup +14.9 ps and hold +4.2 ps, and with the lane's own bench as an extra
 bench its mutant check catches 26 of 30, against 24 without it.
 
+Sign-off of run X1
+------------------
+
+The whole top run on commit 7db0365 (``signoff run signoff/gc_top.toml --record``, from 22:47, on the
+layout of run X1 and the staged-map lane) gives::
+
+    PASS  slack        42 of 42 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS gc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ==================================================
+Figure                                 Value
+=====================================  ==================================================
+Setup, func, SS                        +8.3 ps
+Hold                                   +9.2 ps
+Mutants                                26 of 30, 16 of 20 in control
+Coverage                               99.1% of lines, 98.2% of branches
+Static IR drop                         1.58% on VDD, 1.52% on VSS (limit 2%)
+Power at TT, workload run              273.6 mW
+=====================================  ==================================================
+
+An earlier start of the same run, at 22:24, was killed for memory while the flat scan-shift
+simulation of the top compiled beside it and a lane run; the lane run lost its routing check to
+the same shortage. The top's levels check read the lane's report of 21:51 (commit ee1d5e9), whose
+lane layout files are the same by checksum as those of this commit.
+
 Left open: the extraction gap on long top-level wires stays, and the top's flow keeps no margin for
 it. Any change of placement moves the top's worst paths by tens of ps, so a top that the flow reads
 within a few ps of zero must be judged by sign-off.
