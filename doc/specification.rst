@@ -321,6 +321,12 @@ H is snapped to 0.54 um and the lane's width to 1.728 um, common multiples of th
 pitches and a row pair, so that a lane placed on that grid keeps the top's tracks and rails. The
 lane adds a margin of 1.08 um above and below its core and 1.728 um on each side.
 
+The outline was fixed at RTL freeze with this derivation from the frozen lane: 236.736 x
+63.720 um for the lane (15,085 um2) and 986.688 x 196.560 um for the strip (193,944 um2, 5.02 to 1).
+From there on the floorplan takes these two outlines as given, the derivation is only reported,
+and the floorplan check holds the die to them. Spare cells and repair buffers fill the rows that
+the 68% leave free.
+
 In the first layout the lane's cells cover about 8,100 um2, so A is about 11,920 um2, H is
 55.62 um and the lane is 217.7 x 57.8 um. At W = 4 the lane's area grows by about 10%, and the
 same derivation gives lanes of about 222.9 x 62.1 um and a strip of about 931 x 186 um.

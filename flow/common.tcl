@@ -28,6 +28,10 @@ set library_groups {
 }
 
 # Floorplan
+# Outlines fixed at RTL freeze, in um
+# The specification derives them from the synthesized lane at 68% start utilization and from the strip around four lanes.
+set lane_die_size {236.736 63.720}
+set top_die_size {986.688 196.560}
 # Lane outlines snap to 1.728 um in x and 0.54 um in y, common multiples of the site, the track pitches and a row pair, so that a lane placed on that grid keeps the top's tracks and rails.
 set start_utilization 0.68
 set strip_aspect 5.0

@@ -20,7 +20,9 @@ proc lane_outline {block} {
   set die_height [expr {$core_height + 2 * $::lane_core_margin_y}]
   step [format "cell area %.1f um2, core %.1f x %.1f um at %.0f%%" $cell_area \
     [expr {$die_width - 2 * $::lane_core_margin_x}] $core_height [expr {100 * $::start_utilization}]]
-  return [list $die_width $die_height $::lane_core_margin_x $::lane_core_margin_y]
+  lassign $::lane_die_size fixed_width fixed_height
+  step [format "derived die %.3f x %.3f um, fixed die %.3f x %.3f um" $die_width $die_height $fixed_width $fixed_height]
+  return [list $fixed_width $fixed_height $::lane_core_margin_x $::lane_core_margin_y]
 }
 
 # Size the strip around four lanes and the bank row
@@ -34,7 +36,9 @@ proc top_outline {} {
   set die_height [snap_up [expr {$bank_row_y + $::bank_height + $::north_margin}] $::y_grid]
   step [format "lane %.3f x %.3f um, strip %.3f x %.3f um (%.2f to 1)" $lane_width $lane_height \
     $die_width $die_height [expr {$die_width / $die_height}]]
-  return [list $die_width $die_height $::top_core_margin_x $::top_core_margin_y]
+  lassign $::top_die_size fixed_width fixed_height
+  step [format "fixed strip %.3f x %.3f um" $fixed_width $fixed_height]
+  return [list $fixed_width $fixed_height $::top_core_margin_x $::top_core_margin_y]
 }
 
 # Make a region and put instances into it

@@ -45,3 +45,8 @@ uncertainty_ns = [0.008, 0.035]
 name = "rx_data*"
 modes = ["func"]
 input_ns = [0.0, 0.510]
+
+# Outline fixed at RTL freeze: 236.736 x 63.720 um, sized for 68% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15085

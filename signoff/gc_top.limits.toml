@@ -90,3 +90,8 @@ min = 2.2
 [[goal]]
 figure = "bench_max_release_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: the strip of 986.688 x 196.560 um over the four lanes and their channels
+[[goal]]
+figure = "die_area_um2"
+max = 193944

@@ -45,6 +45,12 @@ proc matches {name patterns} {
   return 0
 }
 
+# Check the die against the outline fixed at RTL freeze
+set fixed [expr {$level eq "gc_lane" ? $lane_die_size : $top_die_size}]
+lassign $fixed fixed_width fixed_height
+verdict [expr {abs([um [$die dx]] - $fixed_width) < 0.001 && abs([um [$die dy]] - $fixed_height) < 0.001}] \
+  [format "die %.3f x %.3f um, fixed outline %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $fixed_width $fixed_height]
+
 # Check the start utilization against the synthesized netlist
 set recorded [odb::dbDoubleProperty_find $block synthesized_area]
 if {$recorded eq "NULL"} {
