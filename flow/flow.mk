@@ -117,3 +117,8 @@ $(BUILD)/gc_lane/gc_lane_%.lib: $(LANE_ABSTRACT_DB) $(FLOW_DIR)/abstract_lib.tcl
 .PHONY: layout FORCE
 layout: $(foreach level,$(LAYOUT_LEVELS),$(level)-layout)
 FORCE:
+
+# Fail the pin comparison of the floorplan check on two swapped pins, and pass it on the designed order
+.PHONY: pin-order-selftest
+pin-order-selftest: $(BUILD)/gc_lane/place.odb
+	@$(call layout_env,gc_lane) INPUT_DB=$< tests/pin_order_selftest.sh

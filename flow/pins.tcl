@@ -23,12 +23,15 @@ proc ports_matching {patterns} {
   return $found
 }
 
+set grouped_ports {}
+
 # Hold a group of ports to an interval of one edge
 proc pin_group {name ports edge from to} {
   if {[llength $ports] == 0} {
     error "no port for pin group $name"
   }
   set_io_pin_constraint -pin_names $ports -region $edge:[format "%.3f-%.3f" $from $to]
+  lappend ::grouped_ports {*}$ports
   step [format "%-14s %4d pins on %s from %.1f to %.1f" $name [llength $ports] $edge $from $to]
 }
 
@@ -69,18 +72,40 @@ if {$level eq "gc_lane"} {
   pin_group stream [ports_matching $top_north_centre_pins] top \
     [expr {$centre - $top_north_centre_width / 2}] [expr {$centre + $top_north_centre_width / 2}]
 
-  # Bring the core clock in at mid-north
-  # The pin takes the layer's least width, as M5 allows only the widths of its table.
-  set die_height [expr {double([$die yMax]) / $unit}]
-  place_pin -pin_name $top_clock_pin -layer $pin_layer_vertical -location [list $centre $die_height] \
-    -pin_size {0.024 0.192} -force_to_die_boundary
-  step [format "%-14s %4d pin  on top at %.1f" clock 1 $centre]
-
   # Put the register port, strobe, resets and scan on the west edge
+  set die_height [expr {double([$die yMax]) / $unit}]
   pin_group west [ports_matching $top_west_pins] left 0 $die_height
 }
 
-# Place the pins on the routing grid
+# Run the pin placer inside the groups above, as the closed layout was made
+# It also keeps a record of its own in the database, and without that every later stage would run again on a changed checkpoint.
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.192
+
+# Move every pin to its place in the designed order
+# The order was taken from the closed layout, where the pin placer had ordered each group along its edge by the nets behind it. A pin outside every group, the top's core_clk, stays fixed.
+set order_file [file join [file dirname [info script]] pins_$level.txt]
+set ordered {}
+set order [open $order_file]
+while {[gets $order line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line edge index name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "$order_file names $name, which is no port of $level"
+  }
+  set status [expr {$name in $grouped_ports ? "-placed_status" : ""}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] {*}$status
+  lappend ordered $name
+}
+close $order
+
+# Refuse a port that the order leaves out
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $ordered [$bterm getName]] < 0} {
+    error "$order_file has no place for port [$bterm getName]"
+  }
+}
+step "placed [llength $ordered] pins from [file tail $order_file]"
 
 save_checkpoint $::env(OUTPUT_DB)

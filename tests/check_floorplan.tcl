@@ -202,6 +202,88 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {$misplaced == 0}] "$misplaced pins off their edge, interval or layer"
 
+# Read the designed pin order
+# PIN_ORDER names another order file, which the self-test uses to feed in a bad one.
+set order_file [file join [file dirname [info script]] .. flow pins_$level.txt]
+if {[info exists ::env(PIN_ORDER)]} {
+  set order_file $::env(PIN_ORDER)
+}
+set designed [dict create]
+set designed_sequence [dict create]
+set order [open $order_file]
+while {[gets $order line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line edge index name layer x y width height
+  dict set designed $name [list $edge $layer $x $y $width $height]
+  dict lappend designed_sequence $edge [list $index $name]
+}
+close $order
+
+# Compare each placed pin with its designed place
+set placed_sequence [dict create]
+set missing 0
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set edge [pin_edge $bterm]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+  set here [list $edge [$layer getName] [format %.3f [um $x]] [format %.3f [um $y]] \
+    [format %.3f [um [$box dx]]] [format %.3f [um [$box dy]]]]
+  dict lappend placed_sequence $edge [list [expr {$edge in {top bottom} ? $x : $y}] $name]
+  if {![dict exists $designed $name]} {
+    incr missing
+    puts "  pin $name is not in [file tail $order_file]"
+    continue
+  }
+  set wanted [dict get $designed $name]
+  set same [expr {[lindex $wanted 0] eq [lindex $here 0] && [lindex $wanted 1] eq [lindex $here 1]}]
+  foreach a [lrange $wanted 2 end] b [lrange $here 2 end] {
+    set same [expr {$same && abs($a - $b) < 0.0005}]
+  }
+  if {!$same} {
+    incr moved
+    if {$moved <= 5} {
+      puts "  pin $name at {$here}, designed at {$wanted}"
+    }
+  }
+  dict unset designed $name
+}
+foreach name [dict keys $designed] {
+  incr missing
+  puts "  pin $name of [file tail $order_file] is no port"
+}
+
+# Compare the order along each edge
+set out_of_order 0
+foreach edge {bottom right top left} {
+  set placed_names {}
+  if {[dict exists $placed_sequence $edge]} {
+    set placed_names [lmap item [lsort -integer -index 0 [dict get $placed_sequence $edge]] {lindex $item 1}]
+  }
+  set designed_names {}
+  if {[dict exists $designed_sequence $edge]} {
+    set designed_names [lmap item [lsort -integer -index 0 [dict get $designed_sequence $edge]] {lindex $item 1}]
+  }
+  foreach placed_name $placed_names designed_name $designed_names {
+    if {$placed_name ne $designed_name} {
+      incr out_of_order
+      if {$out_of_order <= 5} {
+        puts "  $edge edge: $placed_name placed where the order has $designed_name"
+      }
+    }
+  }
+}
+verdict [expr {$missing == 0 && $moved == 0 && $out_of_order == 0}] \
+  "pins against [file tail $order_file]: $missing missing, $moved off their place, $out_of_order out of order"
+
 # Check the lanes along the south edge and the bank row's pairs
 if {$level eq "gc_top"} {
   set previous ""
