@@ -11,19 +11,98 @@ include tests/tests.mk
 include model/model.mk
 include signoff/scripts/checks.mk
 
-.PHONY: all views unit ci ci-signoff ci-signoff-gc_lane ci-signoff-gc_top ci-layout ci-early ci-floorplan ci-gate ci-equiv ci-function ci-implementation signoff signoff-lane signoff-top FORCE
+.PHONY: all views views-gc_lane views-gc_top views-selftest unit ci ci-signoff ci-signoff-gc_lane ci-signoff-gc_top ci-layout ci-early ci-floorplan ci-gate ci-equiv ci-function ci-implementation signoff signoff-lane signoff-top FORCE
 
 # Hand-off views of both levels
+# Each level's folder in build/views holds its routed database and DEF, GDS, routed netlist, SPEF per corner,
+# LEF, Liberty per corner, standalone SDC per mode and corner, pin order and scan chains.
 VIEWS_DIR := build/views
+VIEW_LEVELS := gc_lane gc_top
+VIEW_MODES := func shift
+VIEW_SDC_CORNERS := slow fast
+VIEW_LIB_CORNERS := slow typical fast
 all: views
 
-views: gc_lane-layout gc_top-layout
-	@mkdir -p $(VIEWS_DIR)/gc_lane $(VIEWS_DIR)/gc_top
-	cp build/gc_lane/final.gds build/gc_lane/gc_lane.lef build/gc_lane/final.v $(VIEWS_DIR)/gc_lane/
-	cp $(foreach corner,$(CORNERS),build/gc_lane/gc_lane_$(corner).lib) $(VIEWS_DIR)/gc_lane/
-	cp build/gc_lane/slow.spef build/gc_lane/fast.spef constraints/gc_lane.sdc $(VIEWS_DIR)/gc_lane/
-	cp build/gc_top/final.gds build/gc_top/final.v build/gc_top/slow.spef build/gc_top/fast.spef $(VIEWS_DIR)/gc_top/
-	cp constraints/gc_top.sdc $(VIEWS_DIR)/gc_top/
+views: $(foreach level,$(VIEW_LEVELS),views-$(level))
+
+# Keep the constraints and the slacks that each check compares
+.SECONDARY: $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),\
+  $(BUILD)/$(level)/views/$(level)_$(mode)_$(corner).sdc $(BUILD)/$(level)/views/$(level)_$(mode)_$(corner).slacks)))
+
+# Views of one level, and the checks that they pass
+define view_rules
+views-$(1): gc_lane-layout gc_top-layout \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(BUILD)/$(1)/views/$(1)_$(mode)_$(corner).checked)) \
+  $(BUILD)/$(1)/views/$(1)_pins.txt $(BUILD)/$(1)/views/$(1)_scan_chains.txt $(BUILD)/$(1)/$(1).lef \
+  $(foreach corner,$(VIEW_LIB_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+	@mkdir -p $(VIEWS_DIR)/$(1)
+	@echo "views: collecting $(1) into $(VIEWS_DIR)/$(1)"
+	cp $(BUILD)/$(1)/fill.odb $(VIEWS_DIR)/$(1)/$(1).odb
+	cp $(BUILD)/$(1)/final.def $(VIEWS_DIR)/$(1)/$(1).def
+	cp $(BUILD)/$(1)/final.gds $(VIEWS_DIR)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/final.v $(VIEWS_DIR)/$(1)/$(1).v
+	$(foreach corner,$(VIEW_SDC_CORNERS),cp $(BUILD)/$(1)/$(corner).spef $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef;)
+	cp $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_LIB_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(VIEWS_DIR)/$(1)/
+	cp $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(BUILD)/$(1)/views/$(1)_$(mode)_$(corner).sdc)) $(VIEWS_DIR)/$(1)/
+	cp $(BUILD)/$(1)/views/$(1)_pins.txt $(BUILD)/$(1)/views/$(1)_scan_chains.txt $(VIEWS_DIR)/$(1)/
+
+# Write the pin order of the routed level, and hold it to the designed order
+$(BUILD)/$(1)/views/$(1)_pins.txt: $(BUILD)/$(1)/fill.odb $(FLOW_DIR)/pin_order.tcl $(FLOW_DIR)/pins_$(1).txt
+	@mkdir -p $$(@D)
+	$$(call run_session,$(1),views_pins,$(LAYOUT_RUN),INPUT_DB=$$< OUTPUT_PINS=$$@.new,pin_order.tcl)
+	@if diff <(grep -v '^#' $(FLOW_DIR)/pins_$(1).txt) <(grep -v '^#' $$@.new); then \
+	  echo "views: $(1) pins PASS, at their places in $(FLOW_DIR)/pins_$(1).txt"; mv $$@.new $$@; \
+	else echo "views: $(1) pins FAIL, off their places in $(FLOW_DIR)/pins_$(1).txt"; exit 1; fi
+
+# Write the source constraints' port slacks of one mode and corner, then the standalone file, and compare them
+$(BUILD)/$(1)/views/$(1)_%.slacks: $(BUILD)/$(1)/fill.odb $(BUILD)/$(1)/slow.spef $(FLOW_DIR)/views_sdc_compare.tcl $(SDC_$(1))
+	@mkdir -p $$(@D)
+	$$(call run_session,$(1),views_slacks_$$*,$(LAYOUT_RUN),INPUT_DB=$$< MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  SPEF=$(BUILD)/$(1)/$$(word 2,$$(subst _, ,$$*)).spef OUTPUT=$$@,views_sdc_compare.tcl)
+
+$(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/fill.odb $(BUILD)/$(1)/slow.spef $(FLOW_DIR)/write_sdc.tcl $(SDC_$(1))
+	@mkdir -p $$(@D)
+	$$(call run_session,$(1),views_sdc_$$*,$(LAYOUT_RUN),INPUT_DB=$$< MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  SPEF=$(BUILD)/$(1)/$$(word 2,$$(subst _, ,$$*)).spef OUTPUT_SDC=$$@,write_sdc.tcl)
+
+$(BUILD)/$(1)/views/$(1)_%.checked: $(BUILD)/$(1)/views/$(1)_%.sdc $(BUILD)/$(1)/views/$(1)_%.slacks
+	$$(call run_session,$(1),views_check_$$*,$(LAYOUT_RUN),INPUT_DB=$(BUILD)/$(1)/fill.odb CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  SPEF=$(BUILD)/$(1)/$$(word 2,$$(subst _, ,$$*)).spef SDC_FILE=$$< REFERENCE=$$(word 2,$$^),views_sdc_compare.tcl)
+	@grep -h "^PASS\|^FAIL" $(BUILD)/$(1)/views_check_$$*.log
+	@touch $$@
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
+
+# Trace the scan chains of each routed level, the lane's first, since the top's chains run through it
+$(BUILD)/gc_lane/views/gc_lane_scan_chains.txt: $(BUILD)/gc_lane/fill.odb $(FLOW_DIR)/scan_chains.tcl
+	@mkdir -p $(@D)
+	$(call run_session,gc_lane,views_scan,$(LAYOUT_RUN),INPUT_DB=$< OUTPUT_CHAINS=$@,scan_chains.tcl)
+
+$(BUILD)/gc_top/views/gc_top_scan_chains.txt: $(BUILD)/gc_top/fill.odb $(FLOW_DIR)/scan_chains.tcl $(BUILD)/gc_lane/views/gc_lane_scan_chains.txt
+	@mkdir -p $(@D)
+	$(call run_session,gc_top,views_scan,$(LAYOUT_RUN),INPUT_DB=$< LANE_CHAINS=$(word 3,$^) OUTPUT_CHAINS=$@,scan_chains.tcl)
+
+# Write the top's outline view and its functional timing views, one corner a session, as the lane's are written
+$(BUILD)/gc_top/gc_top.lef: $(BUILD)/gc_top/fill.odb $(FLOW_DIR)/abstract_lef.tcl
+	$(call run_session,gc_top,abstract_lef,$(LAYOUT_RUN),INPUT_DB=$< OUTPUT_LEF=$@,abstract_lef.tcl)
+
+$(BUILD)/gc_top/gc_top_%.lib: $(BUILD)/gc_top/fill.odb $(FLOW_DIR)/abstract_lib.tcl $(SDC_gc_top)
+	$(call run_session,gc_top,abstract_$*,$(LAYOUT_RUN),INPUT_DB=$< CORNER=$* SIGNOFF_MODE=func OUTPUT_LIB=$@,abstract_lib.tcl)
+
+# Fail the comparison of the standalone constraints on an input budget moved by 5 ps and on a dropped exception
+views-selftest: $(BUILD)/gc_lane/views/gc_lane_func_slow.sdc $(BUILD)/gc_lane/views/gc_lane_func_slow.slacks
+	@awk '!done && /^set_input_delay .* -max / { $$5 = $$5 + 5; done = 1 } { print }' $< > $(BUILD)/gc_lane/views/bad_budget.sdc
+	@awk '!done && /^set_false_path -hold / { done = 1; next } { print }' $< > $(BUILD)/gc_lane/views/bad_exception.sdc
+	@for bad in budget exception; do \
+	  echo "views self-test: gc_lane func slow with a bad $$bad"; \
+	  ! cmp -s $< $(BUILD)/gc_lane/views/bad_$$bad.sdc || { echo "VIEWS SELFTEST FAIL: the $$bad was not changed"; exit 1; }; \
+	  if $(call layout_env,gc_lane) INPUT_DB=$(BUILD)/gc_lane/fill.odb CORNER=slow SPEF=$(BUILD)/gc_lane/slow.spef \
+	    SDC_FILE=$(BUILD)/gc_lane/views/bad_$$bad.sdc REFERENCE=$(word 2,$^) \
+	    $(LAYOUT_RUN) $(BUILD)/gc_lane/views_selftest_$$bad.log $(FLOW_DIR)/views_sdc_compare.tcl > /dev/null; then \
+	    echo "VIEWS SELFTEST FAIL: the bad $$bad passed"; exit 1; fi; \
+	  grep -h "^FAIL" $(BUILD)/gc_lane/views_selftest_$$bad.log; \
+	done
+	@echo "VIEWS SELFTEST PASS"
 
 # Unit benches of every module
 unit:

@@ -37,12 +37,34 @@ foreach delay {max min} {
 }
 step "[dict size $slacks] endpoint slacks"
 
-# Write the slacks, or compare them with those of the source constraints
+# Collect the constraints as the timer holds them, leaving out the port delays and comments
+proc held_constraints {} {
+  set file [file join $::build_dir views held_[pid].sdc]
+  write_sdc -no_timestamp $file
+  set channel [open $file]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  file delete $file
+  set held {}
+  foreach line [split $text "\n"] {
+    set line [regsub -all {\s+} [string trim $line] " "]
+    if {$line ne "" && ![string match "#*" $line] && ![regexp {^set_(input|output)_delay } $line]} {
+      lappend held $line
+    }
+  }
+  return $held
+}
+set held [held_constraints]
+
+# Write the slacks and constraints, or compare them with those of the source constraints
 if {![info exists ::env(REFERENCE)]} {
   set out [open $::env(OUTPUT) w]
   dict for {key slack} $slacks {
     puts $out [list $key $slack]
   }
+  close $out
+  set out [open $::env(OUTPUT).held w]
+  puts $out [join $held "\n"]
   close $out
   exit 0
 }
@@ -66,10 +88,17 @@ close $channel
 
 # Compare: inputs exactly, outputs and the whole design within the spread and never better
 set differ 0
+set shortfall 0.0
+set worst [dict create max 1e9 min 1e9]
 foreach key [lsort -unique [concat [dict keys $slacks] [dict keys $reference]]] {
   set ours [expr {[dict exists $slacks $key] ? [dict get $slacks $key] : "none"}]
   set theirs [expr {[dict exists $reference $key] ? [dict get $reference $key] : "none"}]
   set low [expr {[string match from_inputs* $key] ? -0.01 : -$spread - 0.01}]
+  if {"none" ni [list $ours $theirs]} {
+    set shortfall [expr {max($shortfall, $theirs - $ours)}]
+    set delay [lindex $key 1]
+    dict set worst $delay [expr {min([dict get $worst $delay], $ours)}]
+  }
   if {"none" in [list $ours $theirs] || $ours - $theirs < $low || $ours - $theirs > 0.01} {
     incr differ
     if {$differ <= 10} {
@@ -77,9 +106,32 @@ foreach key [lsort -unique [concat [dict keys $slacks] [dict keys $reference]]] 
     }
   }
 }
+
+# Compare every other constraint as the timer holds it
+set channel [open $::env(REFERENCE).held]
+set source_held [split [string trimright [read $channel] "\n"] "\n"]
+close $channel
+set unequal 0
+foreach line $held {
+  if {[lsearch -exact $source_held $line] < 0} {
+    incr unequal
+    puts "  only in [file tail $::env(SDC_FILE)]: [string range $line 0 160]"
+  }
+}
+foreach line $source_held {
+  if {[lsearch -exact $held $line] < 0} {
+    incr unequal
+    puts "  only in the source: [string range $line 0 160]"
+  }
+}
+if {$unequal > 0} {
+  puts "FAIL [file tail $::env(SDC_FILE)]: $unequal constraints besides the port delays differ from the source's"
+  exit 1
+}
+
 if {$differ > 0} {
   puts "FAIL [file tail $::env(SDC_FILE)]: $differ of [dict size $reference] slacks off those of the source constraints"
   exit 1
 }
-puts [format "PASS %s: %d slacks, inputs equal to the source constraints, outputs at most %.1f ps below" \
-  [file tail $::env(SDC_FILE)] [dict size $reference] $spread]
+puts [format "PASS %s: %d constraints as the source's, %d slacks, inputs equal to the source's, outputs %.1f ps below at most (bound %.1f), worst setup %.1f ps, hold %.1f ps" \
+  [file tail $::env(SDC_FILE)] [llength $held] [dict size $reference] $shortfall $spread [dict get $worst max] [dict get $worst min]]

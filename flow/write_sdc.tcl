@@ -15,6 +15,9 @@ read_spef $::env(SPEF)
 # Name a list of timing objects as an SDC query
 proc object_query {objects} {
   set kind [regsub {^.*_p_} [lindex $objects 0] {}]
+  if {$kind eq "LibertyCell"} {
+    return "\[get_lib_cells {[lsort -unique [lmap object $objects {string cat */ [$object name]}]]}\]"
+  }
   set names [lsort -dictionary [lmap object $objects {get_full_name $object}]]
   switch $kind {
     Port {
@@ -37,9 +40,6 @@ proc object_query {objects} {
     }
     Instance {
       return "\[get_cells {$names}\]"
-    }
-    LibertyCell {
-      return "\[get_lib_cells {[lmap name $names {string cat */ $name}]}\]"
     }
   }
   error "no SDC query for objects of kind $kind"
