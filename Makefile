@@ -21,6 +21,8 @@ VIEW_LEVELS := gc_lane gc_top
 VIEW_MODES := func shift
 VIEW_SDC_CORNERS := slow fast
 VIEW_LIB_CORNERS := slow typical fast
+VIEW_METAL_gc_lane := 5
+VIEW_METAL_gc_top := 7
 all: views
 
 views: $(foreach level,$(VIEW_LEVELS),views-$(level))
@@ -33,8 +35,7 @@ views: $(foreach level,$(VIEW_LEVELS),views-$(level))
 define view_rules
 views-$(1): gc_lane-layout gc_top-layout \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(BUILD)/$(1)/views/$(1)_$(mode)_$(corner).checked)) \
-  $(BUILD)/$(1)/views/$(1)_pins.txt $(BUILD)/$(1)/views/$(1)_scan_chains.txt $(BUILD)/$(1)/$(1).lef \
-  $(foreach corner,$(VIEW_LIB_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+  $(BUILD)/$(1)/views/$(1)_pins.txt $(BUILD)/$(1)/views/$(1)_scan_chains.txt $(BUILD)/$(1)/views/$(1)_abstract.checked
 	@mkdir -p $(VIEWS_DIR)/$(1)
 	@echo "views: collecting $(1) into $(VIEWS_DIR)/$(1)"
 	cp $(BUILD)/$(1)/fill.odb $(VIEWS_DIR)/$(1)/$(1).odb
@@ -45,6 +46,15 @@ views-$(1): gc_lane-layout gc_top-layout \
 	cp $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_LIB_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(VIEWS_DIR)/$(1)/
 	cp $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(BUILD)/$(1)/views/$(1)_$(mode)_$(corner).sdc)) $(VIEWS_DIR)/$(1)/
 	cp $(BUILD)/$(1)/views/$(1)_pins.txt $(BUILD)/$(1)/views/$(1)_scan_chains.txt $(VIEWS_DIR)/$(1)/
+
+# Hold the LEF and the Liberty views to the designed pins, the supply pins and the blockages
+$(BUILD)/$(1)/views/$(1)_abstract.checked: $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_LIB_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) \
+  $(FLOW_DIR)/pins_$(1).txt $(FLOW_DIR)/views_check.py
+	@mkdir -p $$(@D)
+	python3 $(FLOW_DIR)/views_check.py --level $(1) --pins $(FLOW_DIR)/pins_$(1).txt --lef $(BUILD)/$(1)/$(1).lef \
+	  --metal $(VIEW_METAL_$(1)) --supply-layer M$(VIEW_METAL_$(1)) \
+	  --liberty $(foreach corner,$(VIEW_LIB_CORNERS),$(corner)=$(BUILD)/$(1)/$(1)_$(corner).lib)
+	@touch $$@
 
 # Write the pin order of the routed level, and hold it to the designed order
 $(BUILD)/$(1)/views/$(1)_pins.txt: $(BUILD)/$(1)/fill.odb $(FLOW_DIR)/pin_order.tcl $(FLOW_DIR)/pins_$(1).txt
@@ -102,6 +112,11 @@ views-selftest: $(BUILD)/gc_lane/views/gc_lane_func_slow.sdc $(BUILD)/gc_lane/vi
 	    echo "VIEWS SELFTEST FAIL: the bad $$bad passed"; exit 1; fi; \
 	  grep -h "^FAIL" $(BUILD)/gc_lane/views_selftest_$$bad.log; \
 	done
+	@echo "views self-test: gc_lane LEF with core_clk moved by one track"
+	@sed 's/RECT  101.328 63.636 101.352 63.72 ;/RECT  101.52 63.636 101.544 63.72 ;/' $(BUILD)/gc_lane/gc_lane.lef > $(BUILD)/gc_lane/views/bad_pin.lef
+	@! cmp -s $(BUILD)/gc_lane/gc_lane.lef $(BUILD)/gc_lane/views/bad_pin.lef || { echo "VIEWS SELFTEST FAIL: no pin was moved"; exit 1; }
+	@if python3 $(FLOW_DIR)/views_check.py --level gc_lane --pins $(FLOW_DIR)/pins_gc_lane.txt --lef $(BUILD)/gc_lane/views/bad_pin.lef \
+	  --metal 5 --supply-layer M5; then echo "VIEWS SELFTEST FAIL: the moved pin passed"; exit 1; fi
 	@echo "VIEWS SELFTEST PASS"
 
 # Unit benches of every module
