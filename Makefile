@@ -76,6 +76,7 @@ $(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/fill.odb $(BUILD)/$(1)/slow.spef $
 	  SPEF=$(BUILD)/$(1)/$$(word 2,$$(subst _, ,$$*)).spef OUTPUT_SDC=$$@,write_sdc.tcl)
 
 $(BUILD)/$(1)/views/$(1)_%.checked: $(BUILD)/$(1)/views/$(1)_%.sdc $(BUILD)/$(1)/views/$(1)_%.slacks
+	@! grep -n '^[^#]*\(source \|env(\|\$$$$\)' $$< || { echo "views: $$< reads a file or a variable"; exit 1; }
 	$$(call run_session,$(1),views_check_$$*,$(LAYOUT_RUN),INPUT_DB=$(BUILD)/$(1)/fill.odb CORNER=$$(word 2,$$(subst _, ,$$*)) \
 	  SPEF=$(BUILD)/$(1)/$$(word 2,$$(subst _, ,$$*)).spef SDC_FILE=$$< REFERENCE=$$(word 2,$$^),views_sdc_compare.tcl)
 	@grep -h "^PASS\|^FAIL" $(BUILD)/$(1)/views_check_$$*.log
