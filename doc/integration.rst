@@ -2,9 +2,8 @@ Akagera-GC integration notes
 ============================
 
 Akagera-GC is a hard block that sits in a strip between the PHY row to the south and the front
-end to the north. The first layout measures 910.7 x 181.4 um (5.02 to 1), with lanes built at
-W = 3. The design is built at W = 4, which makes each lane about 10% larger and the strip about
-931 x 186 um. The block takes four 50GBASE-R lanes from the PHYs, the symbol strobe from the
+end to the north. The routed block, built at W = 4, measures 986.688 x 196.560 um (5.02 to 1),
+and each lane 236.736 x 63.720 um. The block takes four 50GBASE-R lanes from the PHYs, the symbol strobe from the
 timing unit and an APB register port, and sends a 128-bit valid stream of grid words to the
 front end's IFFTs. It contains four instances of one hardened lane partition (gc_lane) and 16
 single-port SRAM macros. This document gives what you need to place it in a chip. The ports and
