@@ -227,7 +227,8 @@ checks the views below and collects them into ``build/views/gc_lane`` and ``buil
      - Contents
    * - routed database
      - ``LEVEL.odb``, ``LEVEL.def``
-     - the final checkpoint after fill, and the same layout as DEF
+     - the final checkpoint after fill, which the project's flow reads, and the same layout as
+       DEF for other tools
    * - GDS
      - ``LEVEL.gds``
      - the top with the four lanes' layout merged in
@@ -240,7 +241,8 @@ checks the views below and collects them into ``build/views/gc_lane`` and ``buil
    * - LEF
      - ``LEVEL.lef``
      - outline, signal pins, supply pins, and blockages on every layer that the level uses
-       (M1 to M5 on the lane, M1 to M7 on the top) over the whole outline
+       (M1 to M5 on the lane, M1 to M7 on the top) over the whole outline. Chip wires can cross
+       the block on M8 and above only
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing views from the routed level, one corner per session, with no driving cell on the
