@@ -216,7 +216,7 @@ proc read_timing_constraints {{tree_built 0}} {
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
-  source [file join $::platform setRC.tcl]
+  source [file join [file dirname [dict get [info frame 0] file]] parasitics.tcl]
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
 }

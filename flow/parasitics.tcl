@@ -1,0 +1,76 @@
+# Wire parasitics of estimates and of the routed repair
+
+# Set each layer's values for global-route estimates, per micron of global route
+# They are fitted to sign-off's extraction of the routed levels by least squares, net by net against each
+# layer's global-route length, and raised by 3%. Resistance is in kohm and capacitance in fF per micron.
+# Global routes count more M2, M6 and M7 than the detailed router lays, so these values lie below the
+# metal's own figures on those layers. The lane has no M6 over its M5, which lowers M5's capacitance there.
+if {$::level eq "gc_lane"} {
+  set_layer_rc -layer M1 -resistance 0.04635 -capacitance 0.1796
+  set_layer_rc -layer M2 -resistance 0.04635 -capacitance 0.1796
+  set_layer_rc -layer M3 -resistance 0.06283 -capacitance 0.1449
+  set_layer_rc -layer M4 -resistance 0.02249 -capacitance 0.1658
+  set_layer_rc -layer M5 -resistance 0.02244 -capacitance 0.1372
+} else {
+  set_layer_rc -layer M1 -resistance 0.02562 -capacitance 0.1745
+  set_layer_rc -layer M2 -resistance 0.02562 -capacitance 0.1745
+  set_layer_rc -layer M3 -resistance 0.04398 -capacitance 0.1461
+  set_layer_rc -layer M4 -resistance 0.02120 -capacitance 0.1701
+  set_layer_rc -layer M5 -resistance 0.02321 -capacitance 0.1685
+  set_layer_rc -layer M6 -resistance 0.01458 -capacitance 0.1629
+  set_layer_rc -layer M7 -resistance 0.02164 -capacitance 0.1563
+}
+
+# Set the via resistances that sign-off's extraction gives each cut, in kohm
+foreach {via resistance} {V1 0.0172 V2 0.0172 V3 0.0172 V4 0.0118 V5 0.0118 V6 0.0082 V7 0.0082 V8 0.0063} {
+  set_layer_rc -via $via -resistance $resistance
+}
+
+# Set signal wires for placement estimates, per micron of Steiner tree
+# Fitted the same way against the tree lengths of the routed placement, and raised by 3%.
+if {$::level eq "gc_lane"} {
+  set_wire_rc -signal -resistance 0.05642 -capacitance 0.2255
+} else {
+  set_wire_rc -signal -resistance 0.03204 -capacitance 0.2076
+}
+
+# Scale the platform's extraction rules per layer for the routed repair: capacitance, then resistance
+# The router's own extractor reads short M2 and M3 nets about 20% above sign-off's extraction and long M6
+# and M7 wires 5 to 8% below it. With these factors it reads every layer 0 to 5% above sign-off.
+set ::repair_rule_factors {
+  M2 {0.83 1.04}
+  M3 {0.97 1.06}
+  M4 {0.99 1.04}
+  M5 {0.98 1.04}
+  M6 {1.075 1.04}
+  M7 {1.10 1.045}
+}
+
+# Write the scaled rules for the routed repair
+# Rows of a RESOVER table hold resistance alone in their last column. Rows of the other tables hold
+# spacing, coupling, fringe and resistance.
+proc write_repair_rules {path} {
+  set source [open [file join $::platform rcx_patterns.rules]]
+  set target [open $path w]
+  set factors {}
+  set kind ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^Metal (\d+) (\S+)} $line -> number kind]} {
+      set factors [expr {[dict exists $::repair_rule_factors M$number] ? [dict get $::repair_rule_factors M$number] : {}}]
+    } elseif {[string match END* $line]} {
+      set factors {}
+    } elseif {$factors ne {} && [llength $line] == 4 && [string is double -strict [lindex $line 3]]} {
+      lassign $line first second third resistance
+      lassign $factors capacitance_factor resistance_factor
+      if {$kind ne "RESOVER"} {
+        set second [expr {$second * $capacitance_factor}]
+        set third [expr {$third * $capacitance_factor}]
+      }
+      set line [format "%s %.6g %.6g %.6g" $first $second $third [expr {$resistance * $resistance_factor}]]
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  return $path
+}
