@@ -2,16 +2,41 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Read the routed and filled layout
-read_lefs
-read_db $::env(INPUT_DB)
+# Hand the extraction to OpenROAD's own extractor, which sign-off runs, on the final DEF
+# The router's extractor reads the same metal differently: about 20% high on short M2 and M3 nets, 5 to 8%
+# low on long M6 and M7 wires, and 1.5% low on resistance. On the routed top that moved the worst hundred
+# endpoint slacks by -10 to +6 ps against sign-off.
+set layout_def [file join $build_dir final.def]
+if {![info exists ::env(EXTRACT_SESSION)]} {
+  set session_log [file join $build_dir extract_openroad.log]
+  step "extracting $layout_def in OpenROAD, log $session_log"
+  foreach corner {slow fast} {
+    file delete [file join $build_dir $corner.spef]
+  }
+  exec env EXTRACT_SESSION=1 openroad -no_splash -no_init -threads 4 -exit -log $session_log \
+    [file normalize [info script]] > /dev/null 2>@ stderr
+  foreach corner {slow fast} {
+    if {![file exists [file join $build_dir $corner.spef]]} {
+      error "extraction wrote no $corner.spef"
+    }
+  }
+} else {
+  read_lefs
+  read_def $layout_def
 
-# Extract the routed wires with the platform's rules
-# The kit gives one set of rules, so the slow and the fast file hold the same parasitics.
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+  # Give each cut layer the via resistance in ohms that sign-off gives it, as the kit's LEF has none
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
 
-# Write one file per timing corner
-foreach corner {slow fast} {
-  write_spef [file join $build_dir $corner.spef]
-  step "wrote $corner.spef"
+  # Extract with the first and only model of the platform's rules
+  # The kit gives one set of rules, so the slow and the fast file hold the same parasitics.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+
+  # Write one file per timing corner
+  foreach corner {slow fast} {
+    write_spef [file join $build_dir $corner.spef]
+    step "wrote $corner.spef"
+  }
 }
