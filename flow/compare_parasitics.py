@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 from collections import defaultdict
@@ -190,6 +191,10 @@ def main():
     parser.add_argument("--min-length", type=float, default=20.0, help="shortest net, in um, that the fit takes")
     parser.add_argument("--worst", type=int, default=20, help="nets listed with the largest capacitance error")
     arguments = parser.parse_args()
+    for path in (arguments.def_file, arguments.flow, arguments.reference):
+        if not os.path.isfile(path):
+            print(f"compare: FAIL, {path} is missing", file=sys.stderr)
+            return 1
 
     # Read both extractions and the routed wires
     progress(f"reading {arguments.def_file}")
@@ -203,7 +208,7 @@ def main():
     routed = [net for net in common if sum(lengths[net].values()) > 0.0]
     progress(f"{len(flow)} flow nets, {len(reference)} reference nets, {len(routed)} routed nets in both")
     if not routed:
-        print("compare: FAIL, no routed net in both extractions")
+        print("compare: FAIL, no routed net in both extractions", file=sys.stderr)
         return 1
 
     # Whole level

@@ -117,3 +117,14 @@ $(BUILD)/gc_lane/gc_lane_%.lib: $(LANE_ABSTRACT_DB) $(FLOW_DIR)/abstract_lib.tcl
 .PHONY: layout FORCE
 layout: $(foreach level,$(LAYOUT_LEVELS),$(level)-layout)
 FORCE:
+
+# Compare each routed level's extraction with sign-off's, net by net, into parasitic_compare.txt beside it
+PARASITIC_SIGNOFF ?= $(BUILD)/signoff
+PARASITIC_SPEF ?= slow.spef
+.PHONY: parasitic-compare
+parasitic-compare:
+	@for level in $(LAYOUT_LEVELS); do \
+	  echo "parasitic-compare: $$level"; \
+	  python3 $(FLOW_DIR)/compare_parasitics.py --def $(BUILD)/$$level/final.def --flow $(BUILD)/$$level/$(PARASITIC_SPEF) \
+	    --reference $(PARASITIC_SIGNOFF)/$$level/parasitics/SS.spef > $(BUILD)/$$level/parasitic_compare.txt || exit 1; \
+	done
