@@ -1,24 +1,26 @@
 # Wire parasitics of estimates and of the routed repair
 
 # Set each layer's values for global-route estimates, per micron of global route
-# They are fitted to sign-off's extraction of the routed levels by least squares, net by net against each
-# layer's global-route length, and raised by 3%. Resistance is in kohm and capacitance in fF per micron.
-# Global routes count more M2, M6 and M7 than the detailed router lays, so these values lie below the
-# metal's own figures on those layers. The lane has no M6 over its M5, which lowers M5's capacitance there.
+# Capacitance is fitted to sign-off's extraction of the routed levels by least squares, net by net against
+# each layer's global-route length, and raised by 3%. Resistance is fitted against each layer's detailed
+# route with sign-off's via resistances held, and raised by 8% on the top and 15% on the lane, M4 more, as
+# long nets otherwise read 6 to 14% low. Resistance is in kohm and capacitance in fF per micron.
+# Global routes count more M2, M6 and M7 than the detailed router lays, so capacitance lies below the
+# metal's own figure on those layers. The lane has no M6 over its M5, which lowers M5's capacitance there.
 if {$::level eq "gc_lane"} {
-  set_layer_rc -layer M1 -resistance 0.04635 -capacitance 0.1796
-  set_layer_rc -layer M2 -resistance 0.04635 -capacitance 0.1796
-  set_layer_rc -layer M3 -resistance 0.06283 -capacitance 0.1449
-  set_layer_rc -layer M4 -resistance 0.02249 -capacitance 0.1658
-  set_layer_rc -layer M5 -resistance 0.02244 -capacitance 0.1372
+  set_layer_rc -layer M1 -resistance 0.03539 -capacitance 0.1796
+  set_layer_rc -layer M2 -resistance 0.03539 -capacitance 0.1796
+  set_layer_rc -layer M3 -resistance 0.03806 -capacitance 0.1449
+  set_layer_rc -layer M4 -resistance 0.02326 -capacitance 0.1658
+  set_layer_rc -layer M5 -resistance 0.02227 -capacitance 0.1372
 } else {
-  set_layer_rc -layer M1 -resistance 0.02562 -capacitance 0.1745
-  set_layer_rc -layer M2 -resistance 0.02562 -capacitance 0.1745
-  set_layer_rc -layer M3 -resistance 0.04398 -capacitance 0.1461
-  set_layer_rc -layer M4 -resistance 0.02120 -capacitance 0.1701
-  set_layer_rc -layer M5 -resistance 0.02321 -capacitance 0.1685
-  set_layer_rc -layer M6 -resistance 0.01458 -capacitance 0.1629
-  set_layer_rc -layer M7 -resistance 0.02164 -capacitance 0.1563
+  set_layer_rc -layer M1 -resistance 0.03255 -capacitance 0.1745
+  set_layer_rc -layer M2 -resistance 0.03255 -capacitance 0.1745
+  set_layer_rc -layer M3 -resistance 0.03492 -capacitance 0.1461
+  set_layer_rc -layer M4 -resistance 0.02095 -capacitance 0.1701
+  set_layer_rc -layer M5 -resistance 0.02072 -capacitance 0.1685
+  set_layer_rc -layer M6 -resistance 0.01300 -capacitance 0.1629
+  set_layer_rc -layer M7 -resistance 0.01377 -capacitance 0.1563
 }
 
 # Set the via resistances that sign-off's extraction gives each cut, in kohm
@@ -27,7 +29,8 @@ foreach {via resistance} {V1 0.0172 V2 0.0172 V3 0.0172 V4 0.0118 V5 0.0118 V6 0
 }
 
 # Set signal wires for placement estimates, per micron of Steiner tree
-# Fitted the same way against the tree lengths of the routed placement, and raised by 3%.
+# Both are fitted against the tree lengths of the routed placement with the vias folded in, and raised by
+# 3%, the lane's capacitance by 4.5%.
 if {$::level eq "gc_lane"} {
   set_wire_rc -signal -resistance 0.05642 -capacitance 0.2255
 } else {
@@ -36,7 +39,8 @@ if {$::level eq "gc_lane"} {
 
 # Scale the platform's extraction rules per layer for the routed repair: capacitance, then resistance
 # The router's own extractor reads short M2 and M3 nets about 20% above sign-off's extraction and long M6
-# and M7 wires 5 to 8% below it. With these factors it reads every layer 0 to 5% above sign-off.
+# and M7 wires 5 to 8% below it. With these factors it reads every layer of both levels 3 to 9% above
+# sign-off in capacitance and within 2% in resistance.
 set ::repair_rule_factors {
   M2 {0.83 1.04}
   M3 {0.97 1.06}
