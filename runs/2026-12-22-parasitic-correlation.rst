@@ -83,31 +83,38 @@ By length, the top's global-route estimate of nets of 50 to 200 um went from 1.1
 0.984, and the lane's from 1.144 / 0.899 to 1.007 / 0.931. The placement estimate of the top's nets of 50
 to 200 um went from 0.878 to 1.025 in capacitance, and the lane's from 0.841 to 1.000.
 
-Setup of the routed top at the slow corner, func mode, over sign-off's hundred worst endpoints:
+Setup of the routed top at the slow corner, func mode, over sign-off's hundred worst endpoints, in
+OpenROAD's timer and in the router's own timer on the filled database:
 
-================================  ========  ========  ============================
-Parasitics                        WNS (ps)  TNS (ps)  Endpoint slack against
-                                                      sign-off, least to most (ps)
-================================  ========  ========  ============================
-Sign-off's extraction             +8.3      0         0.0 to 0.0
-Flow's extraction before          +2.4      0         -10.0 to +6.2
-Flow's extraction after           +8.3      0         0.0 to 0.0
-Routed repair's extraction after  +6.2      0         -8.5 to +2.8
-================================  ========  ========  ============================
+==================================================  ========  ========  ============================
+Parasitics and timer                                WNS (ps)  TNS (ps)  Endpoint slack against
+                                                                        sign-off, least to most (ps)
+==================================================  ========  ========  ============================
+Sign-off's extraction, OpenROAD                     +8.3      0         0.0 to 0.0
+Flow's extraction before, OpenROAD                  +2.4      0         -10.0 to +6.2
+Flow's extraction after, OpenROAD                   +8.3      0         0.0 to 0.0
+Routed repair's extraction after, OpenROAD          +6.2      0         -8.5 to +2.8
+Flow's extraction after, router's timer             +8.0      0         -9.7 to +0.3
+Routed repair's extraction after, router's timer    +5.8      0         -13.6 to +2.8
+==================================================  ========  ========  ============================
 
 The flow's final extraction now agrees with sign-off exactly. The routed repair's extraction reads the
-worst slack 2.1 ps below sign-off, and no endpoint of the hundred more than 2.8 ps above it, so the
-repair closes against a slightly pessimistic figure. On the global-route estimate of the routed databases
-the router's timer read a worst slack of +3.1 ps on the top (+8.3 ps at sign-off) and +3.0 ps on the lane
-(+14.9 ps at sign-off), against -1.4 and -2.5 ps on the platform's values.
+worst slack 2.1 to 2.5 ps below sign-off, and no endpoint of the hundred more than 2.8 ps above it, so
+the repair closes against a slightly pessimistic figure. The router's timer reads a few endpoints up to
+9.7 ps below OpenROAD's on the same SPEF. On the lane the flow's extraction before gave +13.2 ps in
+OpenROAD's timer, and the repair's extraction +13.6 ps in OpenROAD's timer and +14.9 ps in the router's,
+against +14.9 ps at sign-off, with no endpoint of the hundred more than 2.9 ps above sign-off. On the
+global-route estimate of the routed databases the router's timer read a worst slack of +3.1 ps on the top
+and +3.0 ps on the lane, against -1.4 and -2.5 ps on the platform's values.
 
 Not covered
 -----------
 
-Only the top was timed endpoint by endpoint, and only for setup in func mode at the slow corner. The
-fits rest on one routed lane and one routed top. The new values have not yet run through a layout, so
-their effect on repair, area and run time is not known. The global-route estimate still reads the top's
-43 nets of 200 to 500 um 20% high in capacitance and clock nets 12 to 21% high, because global routes
-are longer than the detailed routes. The placement estimate reads nets under 10 um 30 to 37% high. The
-lane's timing views are still written from the router's extractor on the platform's rules, so the top
-sees the lane's internal paths through that extraction.
+Timing was compared for setup in func mode at the slow corner only. Hold, shift mode and the fast corner
+were not compared, although the fast SPEF is the same file. The fits rest on one routed lane and one
+routed top. The new values have not yet run through a layout, so their effect on repair, area and run
+time is not known. The global-route estimate still reads the top's 43 nets of 200 to 500 um 20% high in
+capacitance and clock nets 12 to 21% high, because global routes are longer than the detailed routes. The
+placement estimate reads nets under 10 um 30 to 37% high. The lane's timing views are still written from
+the router's extractor on the platform's rules, so the top sees the lane's internal paths through that
+extraction.
