@@ -29,12 +29,14 @@ foreach {via resistance} {V1 0.0172 V2 0.0172 V3 0.0172 V4 0.0118 V5 0.0118 V6 0
 }
 
 # Set signal wires for placement estimates, per micron of Steiner tree
-# Both are fitted against the tree lengths of the routed placement with the vias folded in, and raised by
-# 3%, the lane's capacitance by 4.5%.
+# Capacitance is set so that the signal nets of the routed level sum to 1 to 2% over sign-off's, and
+# resistance so that nets of 10 to 50 um sum to sign-off's within 2.5%. Nets over 50 um then read 5 to 15%
+# low in capacitance. Values fitted to long nets alone came out near 20% higher and put the placement
+# estimate of the routed lane 36 ps under sign-off's worst slack, where it now lies 1 ps under it.
 if {$::level eq "gc_lane"} {
-  set_wire_rc -signal -resistance 0.05642 -capacitance 0.2255
+  set_wire_rc -signal -resistance 0.0451 -capacitance 0.1845
 } else {
-  set_wire_rc -signal -resistance 0.03204 -capacitance 0.2076
+  set_wire_rc -signal -resistance 0.0309 -capacitance 0.1895
 }
 
 # Scale the platform's extraction rules per layer for the routed repair: capacitance, then resistance
