@@ -48,9 +48,12 @@ The placement and global-route estimates took the platform's layer values, which
 routes 10% high and the placed Steiner trees of long nets 12 to 16% low. ``flow/parasitics.tcl`` now sets
 them per level. Capacitance per micron of global route was fitted against each net's global-route length
 per layer, which one estimate per layer with unit capacitance on that layer alone gives. Resistance was
-fitted against the detailed route with sign-off's via resistances held. Both were then raised until long
-nets read at or a little above sign-off, and checked with ``estimate_parasitics -global_routing`` and
-``-placement`` on the routed databases.
+fitted against the detailed route with sign-off's via resistances held. Both were then raised until nets
+of 10 to 200 um read at or a little above sign-off in capacitance and within 7% in resistance, and
+checked with ``estimate_parasitics -global_routing`` on the routed databases. The same fit of the
+placement estimate to long nets read the routed lane's worst slack 36 ps and the top's 54 ps under
+sign-off, so the placement values are set from the sums over all signal nets instead, with the resistance
+of nets of 10 to 50 um held to sign-off's.
 
 Capacitance and resistance against sign-off, as flow over sign-off, for nets with most of their length on
 the layer:
@@ -80,8 +83,24 @@ Clock  1.082 / 0.983   1.000 / 1.000   1.044 / 1.008   1.275 / 1.071   1.120 / 1
 =====  ==============  ==============  ==============  ==============  ==============
 
 By length, the top's global-route estimate of nets of 50 to 200 um went from 1.100 / 1.036 to 1.028 /
-0.984, and the lane's from 1.144 / 0.899 to 1.007 / 0.931. The placement estimate of the top's nets of 50
-to 200 um went from 0.878 to 1.025 in capacitance, and the lane's from 0.841 to 1.000.
+0.984, and the lane's from 1.144 / 0.899 to 1.007 / 0.931. The placement estimate of all signal nets went
+from 0.921 / 0.969 to 1.007 / 0.932 on the top and from 0.955 / 0.737 to 1.017 / 0.949 on the lane, and
+of nets of 10 to 50 um from 0.915 / 1.054 to 1.000 / 1.012 on the top and from 0.966 / 0.749 to 1.022 /
+0.976 on the lane.
+
+On the routed databases the router's timer read these worst slacks on the estimates, against +8.3 ps on
+the top and +14.9 ps on the lane at sign-off:
+
+===========================  ==================  ==================
+Estimate                     Top before / after  Lane before / after
+===========================  ==================  ==================
+Placement                    -19.0 / -28.9 ps    +19.7 / +13.8 ps
+Global route                 -1.4 / +3.1 ps      -2.5 / +3.0 ps
+===========================  ==================  ==================
+
+The placement estimate of the top stayed 27 to 54 ps pessimistic for every set of values tried. Its
+resistance moved it most (0.0343 to 0.0280 kohm per micron took it from -37.8 to -21.3 ps), so its worst
+paths read high on the resistance of the Steiner trees. This was not followed further.
 
 Setup of the routed top at the slow corner, func mode, over sign-off's hundred worst endpoints, in
 OpenROAD's timer and in the router's own timer on the filled database:
@@ -103,9 +122,7 @@ worst slack 2.1 to 2.5 ps below sign-off, and no endpoint of the hundred more th
 the repair closes against a slightly pessimistic figure. The router's timer reads a few endpoints up to
 9.7 ps below OpenROAD's on the same SPEF. On the lane the flow's extraction before gave +13.2 ps in
 OpenROAD's timer, and the repair's extraction +13.6 ps in OpenROAD's timer and +14.9 ps in the router's,
-against +14.9 ps at sign-off, with no endpoint of the hundred more than 2.9 ps above sign-off. On the
-global-route estimate of the routed databases the router's timer read a worst slack of +3.1 ps on the top
-and +3.0 ps on the lane, against -1.4 and -2.5 ps on the platform's values.
+against +14.9 ps at sign-off, with no endpoint of the hundred more than 2.9 ps above sign-off.
 
 Not covered
 -----------
@@ -115,6 +132,6 @@ were not compared, although the fast SPEF is the same file. The fits rest on one
 routed top. The new values have not yet run through a layout, so their effect on repair, area and run
 time is not known. The global-route estimate still reads the top's 43 nets of 200 to 500 um 20% high in
 capacitance and clock nets 12 to 21% high, because global routes are longer than the detailed routes. The
-placement estimate reads nets under 10 um 30 to 37% high. The lane's timing views are still written from
-the router's extractor on the platform's rules, so the top sees the lane's internal paths through that
-extraction.
+placement estimate reads nets under 10 um 12 to 20% high and nets over 50 um 5 to 15% low in capacitance.
+The lane's timing views are still written from the router's extractor on the platform's rules, so the top
+sees the lane's internal paths through that extraction.
