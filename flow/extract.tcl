@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Hand the extraction to OpenROAD's own extractor, which sign-off runs, on the final DEF
-# The router's extractor reads the same metal differently: about 20% high on short M2 and M3 nets, 5 to 8%
+# The router's extractor reads the same metal differently: 13 to 27% high on short M2 and M3 nets, 5 to 8%
 # low on long M6 and M7 wires, and 1.5% low on resistance. On the routed top that moved the worst hundred
 # endpoint slacks by -10 to +6 ps against sign-off.
 set layout_def [file join $build_dir final.def]
