@@ -53,7 +53,7 @@ endef
 # Rules of one stage: level, stage, previous stage
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(if $(3),$(BUILD)/$(1)/$(3).odb,$(NETLIST_$(1))) $(VIEWS_$(1)) FORCE
-	$$(call write_sum,$(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(SDC_$(1)) $(STAGE_HOOK_$(2)) $$(filter-out FORCE,$$^),$(if $(filter cts,$(2)),$(CTS_ARGS_$(1))))
+	$$(call write_sum,$(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_$(1)) $(STAGE_HOOK_$(2)) $$(filter-out FORCE,$$^),$(if $(filter cts,$(2)),$(CTS_ARGS_$(1))))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	$$(call run_session,$(1),$(2),$(LAYOUT_RUN),INPUT_DB=$(3:%=$(BUILD)/$(1)/%.odb) OUTPUT_DB=$$@ OUTPUT_DEF=$(DEF_$(2):%=$(BUILD)/$(1)/%) STAGE_HOOK=$(STAGE_HOOK_$(2)),$(2).tcl)
@@ -84,7 +84,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.gds.sum
 	  -r $(FLOW_DIR)/gds_merge.py > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 
 $(BUILD)/$(1)/slow.spef.sum: $(BUILD)/$(1)/fill.odb FORCE
-	$$(call write_sum,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl $$(filter-out FORCE,$$^))
+	$$(call write_sum,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/parasitics.tcl $$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/slow.spef: $(BUILD)/$(1)/slow.spef.sum
 	$$(call run_session,$(1),extract,$(LAYOUT_RUN),INPUT_DB=$(BUILD)/$(1)/fill.odb,extract.tcl)
@@ -122,3 +122,14 @@ FORCE:
 .PHONY: pin-order-selftest
 pin-order-selftest: $(BUILD)/gc_lane/place.odb
 	@$(call layout_env,gc_lane) INPUT_DB=$< tests/pin_order_selftest.sh
+
+# Compare each routed level's extraction with sign-off's, net by net, into parasitic_compare.txt beside it
+PARASITIC_SIGNOFF ?= $(BUILD)/signoff
+PARASITIC_SPEF ?= slow.spef
+.PHONY: parasitic-compare
+parasitic-compare:
+	@for level in $(LAYOUT_LEVELS); do \
+	  echo "parasitic-compare: $$level"; \
+	  python3 $(FLOW_DIR)/compare_parasitics.py --def $(BUILD)/$$level/final.def --flow $(BUILD)/$$level/$(PARASITIC_SPEF) \
+	    --reference $(PARASITIC_SIGNOFF)/$$level/parasitics/SS.spef > $(BUILD)/$$level/parasitic_compare.txt || exit 1; \
+	done
