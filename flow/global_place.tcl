@@ -29,4 +29,7 @@ global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
 report_slow_timing "after global placement"
 
+# Add the spare cells, which the scan chains then leave out
+source [file join [file dirname [info script]] spares.tcl]
+
 save_checkpoint $::env(OUTPUT_DB)
