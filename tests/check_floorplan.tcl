@@ -373,13 +373,18 @@ foreach {clock bits} $scan_groups {
   }
 }
 
-# Check that every plain flop outside the synchronizers is scanned
+# Check that every plain flop outside the synchronizers and the spare cells is scanned
 set unscanned 0
 set scanned_synchronizers 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   set name [$inst getName]
-  if {[dict exists $synchronizer $name]} {
+  if {[string match spare_* $name]} {
+    if {[string match *DFF* $master_name]} {
+      incr spare_flops
+    }
+  } elseif {[dict exists $synchronizer $name]} {
     if {[dict exists $chained $name]} {
       incr scanned_synchronizers
     }
@@ -390,7 +395,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict [expr {$unscanned == 0}] "$unscanned flops outside the synchronizers on no chain"
+verdict [expr {$unscanned == 0}] "$unscanned flops on no chain, besides the synchronizers and $spare_flops spare flops"
 verdict [expr {$scanned_synchronizers == 0}] "$scanned_synchronizers synchronizer flops on a chain"
 
 # Check the lanes' chains at the top
