@@ -20,6 +20,9 @@ DEF_cts := cts.def
 DEF_route := routed.def
 DEF_fill := final.def
 
+# Scripts that a stage sources besides its own and common.tcl
+STAGE_SOURCES_global_place := $(FLOW_DIR)/spares.tcl
+
 # Views that every stage of a level reads besides its checkpoint
 CORNERS := slow fast typical
 LANE_VIEWS := $(BUILD)/gc_lane/gc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/gc_lane/gc_lane_$(corner).lib)
@@ -53,7 +56,7 @@ endef
 # Rules of one stage: level, stage, previous stage
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(if $(3),$(BUILD)/$(1)/$(3).odb,$(NETLIST_$(1))) $(VIEWS_$(1)) FORCE
-	$$(call write_sum,$(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(SDC_$(1)) $(STAGE_HOOK_$(2)) $$(filter-out FORCE,$$^),$(if $(filter cts,$(2)),$(CTS_ARGS_$(1))))
+	$$(call write_sum,$(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(SDC_$(1)) $(STAGE_HOOK_$(2)) $(STAGE_SOURCES_$(2)) $$(filter-out FORCE,$$^),$(if $(filter cts,$(2)),$(CTS_ARGS_$(1))))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	$$(call run_session,$(1),$(2),$(LAYOUT_RUN),INPUT_DB=$(3:%=$(BUILD)/$(1)/%.odb) OUTPUT_DB=$$@ OUTPUT_DEF=$(DEF_$(2):%=$(BUILD)/$(1)/%) STAGE_HOOK=$(STAGE_HOOK_$(2)),$(2).tcl)
