@@ -12,8 +12,8 @@ SDC_gc_top ?= constraints/gc_top.sdc
 LANE_ABSTRACT_STAGE ?= fill
 
 # Stages in order, with the DEF that each hands on
-STAGES_gc_lane := floorplan pins power scan_swap global_place scan_stitch place cts global_route route fill
-STAGES_gc_top := floorplan macros pins power scan_swap global_place scan_stitch place cts global_route route fill
+STAGES_gc_lane := floorplan pins power scan_swap global_place scan_stitch place cts global_route route eco fill
+STAGES_gc_top := floorplan macros pins power scan_swap global_place scan_stitch place cts global_route route eco fill
 DEF_scan_swap := floorplan.def
 DEF_place := placed.def
 DEF_cts := cts.def
