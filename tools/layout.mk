@@ -15,3 +15,6 @@ CTS_ARGS_gc_top = -max_skew 60
 
 # Repair timing on extracted wires after detailed routing, a step of the router's own
 STAGE_HOOK_route = tools/route_repair.tcl
+
+# Repair the timing ECO's paths with the router's own options, which hold the cells that stay in place
+STAGE_HOOK_eco = tools/eco_repair.tcl
