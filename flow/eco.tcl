@@ -16,23 +16,7 @@ set route_options [list -bottom_routing_layer $min_signal_layer -top_routing_lay
   -output_drc [file join $build_dir eco_drc.rpt]]
 set spef_path [file join $build_dir eco.spef]
 set report_path [file join $build_dir eco_report.txt]
-
-# Extract the routed wires with the rules of the extraction stage and hand them to the timer
-proc extract_routed_wires {} {
-  extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
-  write_spef $::spef_path
-  read_spef $::spef_path
-}
-
-# Give the worst setup and hold slack of each corner, in ps
-proc corner_slacks {} {
-  set slacks {}
-  foreach corner {slow fast} {
-    lappend slacks $corner setup [format %.1f [sta::worst_slack -corner $corner -max]] \
-      hold [format %.1f [sta::worst_slack -corner $corner -min]]
-  }
-  return $slacks
-}
+source [file join [file dirname [info script]] .. eco layout_changes.tcl]
 
 # Tell whether both slacks reach their targets at every corner
 proc targets_met {slacks} {
@@ -42,26 +26,6 @@ proc targets_met {slacks} {
     }
   }
   return 1
-}
-
-# Record each instance's master and place, and each net's pins
-proc layout_snapshot {block} {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return [list $cells $pins]
 }
 
 # Write the report file
@@ -74,7 +38,7 @@ proc write_report {lines} {
   }
 }
 
-extract_routed_wires
+extract_routed_wires $spef_path
 set before [corner_slacks]
 report_slow_timing "before timing ECO"
 set report [list "timing ECO of $level, targets: setup $eco_setup_target ps, hold $eco_hold_target ps"]
@@ -90,11 +54,10 @@ if {[targets_met $before]} {
 }
 
 set start [layout_snapshot $block]
-lassign $start start_cells start_pins
 set rerouted [dict create]
 set slacks $before
 for {set round 1} {$round <= $eco_rounds && ![targets_met $slacks]} {incr round} {
-  lassign [layout_snapshot $block] round_cells round_pins
+  set snapshot [layout_snapshot $block]
   global_route -start_incremental
 
   # Size and buffer the late and the early paths, by the router's own repair where the tools give one
@@ -105,129 +68,25 @@ for {set round 1} {$round <= $eco_rounds && ![targets_met $slacks]} {incr round}
     repair_timing -hold -hold_margin $eco_hold_target
   }
 
-  # Hold every cell that kept its master and place while the new and resized ones are legalized
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $round_cells $name]} {
-      continue
-    }
-    lassign [dict get $round_cells $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-
-  # Take off the wires of every net whose pins changed or moved
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set changed [expr {![dict exists $round_cells $name]}]
-    if {!$changed} {
-      lassign [dict get $round_cells $name] master location orient
-      set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
-    }
-    if {$changed} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    if {![dict exists $round_pins $name] || [dict get $round_pins $name] ne [lsort $names]} {
-      dict set touched $name $net
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  # Legalize the new and resized cells around the held ones, and route again what they touch
+  legalize_changes $block $snapshot
+  set touched [unroute_changes $block $snapshot]
+  step "round $round: [llength $touched] nets to route again"
+  global_route -end_incremental
+  set blocked [route_changes $block $route_options]
+  foreach name [concat $touched $blocked] {
     dict set rerouted $name 1
   }
-  step "round $round: [dict size $touched] nets to route again"
-  global_route -end_incremental
 
-  # Route the changes, taking the wires off the nets of pins that the router cannot reach and trying again
-  if {[catch {detailed_route {*}$route_options} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set blocked 0
-    foreach word [regexp -all -inline {[^\s,:;()'"]+/[^\s,:;()'"]+} $message] {
-      set split [string last / $word]
-      set inst [$block findInst [string range $word 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set iterm [$inst findITerm [string range $word [expr {$split + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-        continue
-      }
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      dict set rerouted [[$iterm getNet] getName] 1
-      incr blocked
-    }
-    step "round $round: DRT-1231, $blocked more nets to route again"
-    detailed_route {*}$route_options
-  }
-
-  extract_routed_wires
+  extract_routed_wires $spef_path
   set slacks [corner_slacks]
   lappend report "after round $round: $slacks"
 }
 
 # Count what changed since the routed layout
-lassign [layout_snapshot $block] end_cells end_pins
-set resized 0
-set added 0
-set moved 0
-dict for {name record} $end_cells {
-  if {![dict exists $start_cells $name]} {
-    incr added
-    continue
-  }
-  lassign [dict get $start_cells $name] master location
-  lassign $record end_master end_location
-  if {$master ne $end_master} {
-    incr resized
-  } elseif {$location ne $end_location} {
-    incr moved
-  }
-}
-set removed 0
-dict for {name record} $start_cells {
-  if {![dict exists $end_cells $name]} {
-    incr removed
-  }
-}
-set violations 0
-set drc_file [open [file join $build_dir eco_drc.rpt]]
-foreach line [split [read $drc_file] "\n"] {
-  if {[string match "violation type*" $line]} {
-    incr violations
-  }
-}
-close $drc_file
-lappend report "cells resized $resized, added $added, removed $removed, moved $moved"
-lappend report "nets routed again [dict size $rerouted], router violations $violations"
+set counts [count_changes $block $start]
+lappend report "cells resized [dict get $counts resized], added [dict get $counts added], removed [dict get $counts removed], moved [dict get $counts moved]"
+lappend report "nets routed again [dict size $rerouted], router violations [router_violations [file join $build_dir eco_drc.rpt]]"
 lappend report "after: $slacks"
 lappend report [expr {[targets_met $slacks] ? "targets met" : "targets missed"}]
 write_report $report

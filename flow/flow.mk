@@ -22,6 +22,7 @@ DEF_fill := final.def
 
 # Scripts that a stage sources besides its own and common.tcl
 STAGE_SOURCES_global_place := $(FLOW_DIR)/spares.tcl
+STAGE_SOURCES_eco := eco/layout_changes.tcl
 
 # Views that every stage of a level reads besides its checkpoint
 CORNERS := slow fast typical
