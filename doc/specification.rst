@@ -416,6 +416,48 @@ stripes) and an M6 and M7 mesh over the whole strip. The static IR drop limit of
 shared between the levels, because their drops add. A lane may drop 1.0% and the top 2.0%,
 assuming 4 mW per grid bank.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare gates, so that a change of metal alone after release finds gates near any
+net. They are added after global placement, in clusters spread evenly over the rows outside the
+macros' keep-out, the lane's elastic buffer fence and the register port region. Each cluster holds
+two inverters (INVx2), two buffers (BUFx4), two NAND2 and two NOR2 gates (x1) and, in every fourth
+cluster, a flop (DFFHQNx1), with one tie-low cell that holds every spare input low. Inverters and
+two-input gates rebuild any small function, the buffers mend a slow or early net, and the flops
+add a register stage or a state bit. The spares come to 0.5% of the logic cells that global
+placement finds, port and repair buffers included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 16 14 18
+
+   * - Level
+     - Logic cells at global placement
+     - Clusters
+     - Spare gates and flops
+     - Tie cells
+     - Nearest cluster
+   * - gc_lane
+     - 57,376
+     - 35
+     - 280 and 9
+     - 35
+     - 15 um (median)
+   * - gc_top
+     - 109,131
+     - 66
+     - 528 and 17
+     - 66
+     - 32 um (median)
+
+The instances are named by kind and number (``spare_nand2_17``, ``spare_flop_3``, ``spare_tie_12``),
+so an ECO script finds them by name, and ``build/LEVEL/spares.txt`` lists them. The spare gates and
+tie cells are marked dont_touch, so timing repair neither sizes nor removes them. The flops are
+not, because the clock tree builder stops on a dont_touch flop. The spare flops have no scan twin
+and stay off the scan chains, and the floorplan check counts them apart, so a flop that an ECO
+takes into use is not scanned.
+
 Formats and arithmetic
 ----------------------
 
