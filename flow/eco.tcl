@@ -45,11 +45,13 @@ set report [list "timing ECO of $level, targets: setup $eco_setup_target ps, hol
 lappend report "before: $before"
 
 # Hand the routed layout on as it is when it meets the targets
+# The copy keeps the routed layout's time, so it gets the time of now, or make would take it for out of date.
 if {[targets_met $before]} {
   lappend report "targets met, checkpoint unchanged"
   write_report $report
   file delete $spef_path
   file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+  file mtime $::env(OUTPUT_DB) [clock seconds]
   exit
 }
 
