@@ -10,6 +10,7 @@ include flow/flow.mk
 include tests/tests.mk
 include model/model.mk
 include signoff/scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: all views unit ci ci-signoff ci-signoff-gc_lane ci-signoff-gc_top ci-layout ci-early ci-floorplan ci-gate ci-equiv ci-function ci-implementation signoff signoff-lane signoff-top FORCE
 
