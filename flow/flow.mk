@@ -12,13 +12,17 @@ SDC_gc_top ?= constraints/gc_top.sdc
 LANE_ABSTRACT_STAGE ?= fill
 
 # Stages in order, with the DEF that each hands on
-STAGES_gc_lane := floorplan pins power scan_swap global_place scan_stitch place cts global_route route fill
-STAGES_gc_top := floorplan macros pins power scan_swap global_place scan_stitch place cts global_route route fill
+STAGES_gc_lane := floorplan pins power scan_swap global_place scan_stitch place cts global_route route eco fill
+STAGES_gc_top := floorplan macros pins power scan_swap global_place scan_stitch place cts global_route route eco fill
 DEF_scan_swap := floorplan.def
 DEF_place := placed.def
 DEF_cts := cts.def
 DEF_route := routed.def
 DEF_fill := final.def
+
+# Scripts that a stage sources besides its own and common.tcl
+STAGE_SOURCES_global_place := $(FLOW_DIR)/spares.tcl
+STAGE_SOURCES_eco := eco/layout_changes.tcl
 
 # Views that every stage of a level reads besides its checkpoint
 CORNERS := slow fast typical
@@ -53,7 +57,7 @@ endef
 # Rules of one stage: level, stage, previous stage
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(if $(3),$(BUILD)/$(1)/$(3).odb,$(NETLIST_$(1))) $(VIEWS_$(1)) FORCE
-	$$(call write_sum,$(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_$(1)) $(STAGE_HOOK_$(2)) $$(filter-out FORCE,$$^),$(if $(filter cts,$(2)),$(CTS_ARGS_$(1))))
+	$$(call write_sum,$(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_$(1)) $(STAGE_HOOK_$(2)) $(STAGE_SOURCES_$(2)) $$(filter-out FORCE,$$^),$(if $(filter cts,$(2)),$(CTS_ARGS_$(1))))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	$$(call run_session,$(1),$(2),$(LAYOUT_RUN),INPUT_DB=$(3:%=$(BUILD)/$(1)/%.odb) OUTPUT_DB=$$@ OUTPUT_DEF=$(DEF_$(2):%=$(BUILD)/$(1)/%) STAGE_HOOK=$(STAGE_HOOK_$(2)),$(2).tcl)

@@ -107,4 +107,7 @@ foreach cell $write_pipe_cells {
 estimate_parasitics -placement
 report_slow_timing "after global placement"
 
+# Add the spare cells, which the scan chains then leave out
+source [file join [file dirname [info script]] spares.tcl]
+
 save_checkpoint $::env(OUTPUT_DB)
