@@ -98,7 +98,7 @@ $(BUILD)/gc_top/views/gc_top_scan_chains.txt: $(BUILD)/gc_top/fill.odb $(FLOW_DI
 $(BUILD)/gc_top/gc_top.lef: $(BUILD)/gc_top/fill.odb $(FLOW_DIR)/abstract_lef.tcl
 	$(call run_session,gc_top,abstract_lef,$(LAYOUT_RUN),INPUT_DB=$< OUTPUT_LEF=$@,abstract_lef.tcl)
 
-$(BUILD)/gc_top/gc_top_%.lib: $(BUILD)/gc_top/fill.odb $(FLOW_DIR)/abstract_lib.tcl $(SDC_gc_top)
+$(BUILD)/gc_top/gc_top_%.lib: $(BUILD)/gc_top/fill.odb $(BUILD)/gc_top/slow.spef $(FLOW_DIR)/abstract_lib.tcl $(SDC_gc_top)
 	$(call run_session,gc_top,abstract_$*,$(LAYOUT_RUN),INPUT_DB=$< CORNER=$* SIGNOFF_MODE=func OUTPUT_LIB=$@,abstract_lib.tcl)
 
 # Fail the comparison of the standalone constraints on an input budget moved by 5 ps and on a dropped exception

@@ -28,12 +28,9 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-# The timer sees an extraction only once it reads it back from a file.
+# Routed wires come from the extract stage, which extracts as sign-off does.
 if {$routed} {
-  set parasitics [file join $build_dir abstract_$corner.spef]
-  extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-  write_spef $parasitics
-  read_spef $parasitics
+  read_spef [file join $build_dir slow.spef]
 } else {
   estimate_parasitics -placement
 }

@@ -164,8 +164,8 @@ if {$level eq "gc_top"} {
 }
 
 # Timing repair, in ps
-# Hold keeps 5 ps in hand, as flat timing across the hierarchy reads hold inside a block a few ps worse than the block alone.
-set setup_margin 0.0
+# Setup keeps 10 ps in hand, so that a change of placement does not reopen the block, now that the estimates and the routed repair read wires as sign-off does or a little above. Hold keeps 5 ps in hand, as flat timing across the hierarchy reads hold inside a block a few ps worse than the block alone.
+set setup_margin 10.0
 set hold_margin 5.0
 
 # Keep 5 ps more of hold on the routed layout, where flat timing reads it

@@ -115,7 +115,7 @@ LANE_ABSTRACT_DB := $(BUILD)/gc_lane/$(LANE_ABSTRACT_STAGE).odb
 $(BUILD)/gc_lane/gc_lane.lef: $(LANE_ABSTRACT_DB) $(FLOW_DIR)/abstract_lef.tcl
 	$(call run_session,gc_lane,abstract_lef,$(LAYOUT_RUN),INPUT_DB=$< OUTPUT_LEF=$@,abstract_lef.tcl)
 
-$(BUILD)/gc_lane/gc_lane_%.lib: $(LANE_ABSTRACT_DB) $(FLOW_DIR)/abstract_lib.tcl $(SDC_gc_lane)
+$(BUILD)/gc_lane/gc_lane_%.lib: $(LANE_ABSTRACT_DB) $(BUILD)/gc_lane/slow.spef $(FLOW_DIR)/abstract_lib.tcl $(SDC_gc_lane)
 	$(call run_session,gc_lane,abstract_$*,$(LAYOUT_RUN),INPUT_DB=$< CORNER=$* OUTPUT_LIB=$@,abstract_lib.tcl)
 
 .PHONY: layout FORCE
