@@ -391,6 +391,53 @@ because a grant must pop a FIFO head in the same cycle. The release path runs fr
 the west end through the east-most bank and back to the ``ifft_`` pins at the centre of the
 north edge, and is pipelined to six cycles (see `Release`_).
 
+Long hops
+~~~~~~~~~
+
+A hop is the wire between two registers of one cycle. On the routed top a long repeated wire in
+the crossbar channel (M4 to M7, a buffer every 30 to 60 um) takes about 0.8 ps per um at the slow
+corner, buffers included, measured on the write pipelines' longest hops (see the run record of the
+long hops). One cycle leaves for such a wire the period less the clock uncertainty, the register's
+clock-to-output and setup times and the clock skew between the two ends, and the wire's own delay
+is read 5% late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - period
+     - 678
+   * - setup uncertainty of core_clk
+     - 20
+   * - clock-to-output (SDFHx3, QN) and setup (SDFHx1) at the slow corner
+     - 90 and 29
+   * - skew between the ends, the block's limit
+     - 120
+   * - left for the wire, at 5% OCV
+     - 399, about 500 um
+
+A write hop of about 500 um thus fits a cycle, and the write pipelines' hops are bounded there. An
+end lane's farthest write pin lies about 430 um from its landing FIFO at the centre, so three stages
+make four hops that together span one such distance, and any one of them may take most of it. No
+fourth stage is needed, and the credit loop stays at 11 cycles within the landing FIFO's 16 entries.
+The read-out's gather path runs at most about 250 um from the end banks to the gather registers at
+the centre, after the macro's read register, and the strobe's path from the west pins to the symbol
+timer is split at the capture register.
+
+Write pipeline placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After global placement every bit's chain from its lane pin through its three stages to its landing
+FIFO is measured. A chain with a hop over 500 um gets its stages held at a quarter, a half and three
+quarters of the way, and the top is placed again. Placed freely, the longest hop comes out at about
+450 um, within the bound, and nothing is held. Holding every chain at even shares from the start cost
+20 to 60 ps on other paths after the clock tree, because the held registers took the channel's room
+from the bank and read-out logic. The project's hop report (``make hop-report``) times every hop into
+a pipeline register and a landing FIFO entry on the routed layout and fails when one is longer than
+500 um.
+
 Inside a lane the rx logic lies along the south edge, the elastic buffer and its synchronizers
 together in the middle (fenced, with the buffer's read multiplexer, so each Gray pointer is short
 and its bits alike), and the core logic towards the north edge, where every core port is

@@ -155,7 +155,8 @@ proc router_violations {path} {
 
 # Extract the routed wires with the rules of the extraction stage and hand them to the timer
 proc extract_routed_wires {spef_path} {
-  extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
+  set rules [write_repair_rules [file join [file dirname $spef_path] eco_rules.rules]]
+  extract_parasitics -ext_model_file $rules
   write_spef $spef_path
   read_spef $spef_path
 }

@@ -137,9 +137,9 @@ if {$level eq "gc_top"} {
   lappend dont_use_cells *_ASAP7_75t_SL
 }
 
-# Write pipelines across the strip: stages and bits of a write
-set write_pipe_stages 3
+# Write pipelines across the strip: bits of a write, and the longest hop in um that one cycle covers
 set write_field_bits 147
+set write_hop_bound 500.0
 
 # Keep the top's logic together: its own cells fill about a tenth of the strip, and the placer would spread them over all of it
 set least_density [expr {$level eq "gc_lane" ? 0.0 : 0.60}]

@@ -77,9 +77,9 @@ define run_corners
 	if [ $$failed = 0 ]; then echo "$(2): PASS"; else echo "$(2): FAIL"; exit 1; fi
 endef
 
-.PHONY: checks pointer-report clock-report rx-pin-timing slvt-share flat-timing scan-shift reset-check reset-check-netlist reset-check-lane-netlist checks-selftest
+.PHONY: hop-report checks pointer-report clock-report rx-pin-timing slvt-share flat-timing scan-shift reset-check reset-check-netlist reset-check-lane-netlist checks-selftest
 
-checks: pointer-report clock-report rx-pin-timing slvt-share flat-timing scan-shift reset-check
+checks: pointer-report clock-report rx-pin-timing slvt-share flat-timing scan-shift reset-check hop-report
 
 # Gray pointer delay and spread, per level
 pointer-report-gc_top clock-report-gc_top rx-pin-timing-gc_top $(foreach mode,$(CHECK_MODES),flat-timing-$(mode)): $(SPEF_INPUTS_gc_top)
@@ -163,6 +163,17 @@ reset-check-netlist: $(CELL_MODELS)
 reset-check-lane-netlist: $(CELL_MODELS)
 	$(MAKE) -f $(CHECKS_SCRIPTS)/checks.mk reset-check \
 	  RESET_DESIGN_FILES="$(CELL_MODELS) tb/models/fakeram_256x128.sv $(filter-out rtl/lane_%.sv rtl/gc_lane.sv,$(call rtl_files,design.json)) $(FINAL_NETLIST_gc_lane)"
+
+# Length of every hop of the top's write pipelines on the routed layout, at the slow corner
+HOP_LIMIT_UM := 500
+HOP_DB ?= build/gc_top/fill.odb
+
+hop-report:
+	@mkdir -p $(CHECKS_DIR)
+	LEVEL=gc_top BUILD_DIR=build/gc_top PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_gc_top) INPUT_DB=$(HOP_DB) \
+	  SPEF_FILE=$(subst {corner},slow,$(FINAL_SPEF_gc_top)) HOP_LIMIT_UM=$(HOP_LIMIT_UM) OUTPUT_FILE=$(CHECKS_DIR)/hop_report.tsv \
+	  $(CHECK_TIMER) $(CHECKS_SCRIPTS)/hop_report.tcl 2>&1 | tee $(CHECKS_DIR)/hop_report.log; \
+	grep -q "^hop_report: PASS" $(CHECKS_DIR)/hop_report.log
 
 # Show each check failing on its bad input and passing on its good one
 checks-selftest:
