@@ -10,8 +10,8 @@ LAYOUT_VIEW = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 8 -lo
 GDS_MERGE = klayout -zz
 
 # Bound the skew of the top's tree, whose builder would otherwise spend skew on timing
-# The lane's tree stays unbounded: there a bound of 30 ps left the routed skew as it was and added 28 ps of insertion.
-CTS_ARGS_gc_top = -max_skew 60
+# At 60 ps the landing FIFOs' read pointers were clocked 72 ps before the heads that launch into them, which left that loop 0.1 ps of setup; at 30 ps it kept 23 ps and the top 19 ps. The lane's tree stays unbounded: there a bound of 30 ps left the routed skew as it was and added 28 ps of insertion.
+CTS_ARGS_gc_top = -max_skew 30
 
 # Repair timing on extracted wires after detailed routing, a step of the router's own
 STAGE_HOOK_route = tools/route_repair.tcl
