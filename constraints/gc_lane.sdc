@@ -103,6 +103,12 @@ if {$mode ne "shift" && [llength $scan_registers]} {
   set_false_path -to [get_ports scan_out*]
 }
 
+# Cut the scan inputs in func mode
+# With scan_en held at 0 every scan flop takes its D input, and the RTL reads no scan input, so nothing launched at scan_in reaches a register. The equivalence proof of each netlist, run with scan_en at 0, shows this. Shift mode times the same paths.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+}
+
 # Free scan_en for layout
 # Layout times shift and functional paths in one session, so it bounds scan_en as an asynchronous input, and shift setup is left to shift mode.
 if {$mode eq "layout"} {

@@ -413,7 +413,7 @@ comments in the files.
      - func
      - ``set_false_path -to scan_out*``
      - the scan outputs carry nothing while ``scan_en`` is 0, and shift mode times their paths
-   * - gc_top
+   * - both
      - func
      - ``set_false_path -from scan_in*``
      - with ``scan_en`` at 0 every scan flop takes its D input and the RTL reads no scan input,
