@@ -131,9 +131,9 @@ proc insert_before {inst pin cell input output} {
   return $new_net
 }
 
-# Give an instance a new name, such as a spare flop that becomes a register of the new RTL
+# Give an instance a netlist name, such as a spare flop that becomes a register of the new RTL
 proc rename_cell {inst name} {
-  $inst rename $name
+  $inst rename [string map {[ \\[ ] \\]} $name]
   return $inst
 }
 
