@@ -82,10 +82,13 @@ eco-layout-%: $(foreach level,$(LAYOUT_LEVELS),$(level)-layout)
 	$(MAKE) -C $(call eco_tree,$*) $(ECO_KEEP) $(foreach level,$(LAYOUT_LEVELS),build/$(level)/final.gds build/$(level)/slow.spef)
 
 # Sign off each level that the ECO names a configuration for, lane first
+# ECO_SIGNOFF_ARGS takes sign-off's options for a partial run while you work, such as --only frozen,equiv.
+ECO_SIGNOFF_ARGS ?=
+
 eco-signoff-%:
 	@set -e; configs="$(wildcard $(foreach level,$(LAYOUT_LEVELS),signoff/eco_$*_$(level).toml))"; \
 	test -n "$$configs" || { echo "eco: no signoff/eco_$*_LEVEL.toml"; exit 1; }; \
 	for config in $$configs; do \
 	  echo "eco: $* sign-off by $$config"; \
-	  ( cd $(call eco_tree,$*) && signoff run $$config ); \
+	  ( cd $(call eco_tree,$*) && signoff run $$config $(ECO_SIGNOFF_ARGS) ); \
 	done
