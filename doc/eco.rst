@@ -100,7 +100,7 @@ Target                       Step
 ``make eco-layout-NAME``     Copies the released layouts into the copy, synthesizes each changed
                              level, applies its edits and builds the GDS and parasitics
 ``make eco-signoff-NAME``    Runs sign-off in the copy on each ``signoff/eco_NAME_LEVEL.toml``, lane
-                             first
+                             first; ``ECO_SIGNOFF_ARGS`` passes options such as ``--only``
 ``make eco-all``             Runs every ECO in ``eco/``; ``make signoff`` includes it
 ===========================  ===========================================================================
 
@@ -190,6 +190,14 @@ data, one line of the lane's register block, on the lane laid out with spare cel
   equivalence: ``1 of 18978 registers' next states differ from the synthesised netlist:
   u_regs.reg_read_data[30]``. Before the ``except`` entries, frozen failed on the renamed spare flop.
 
-Not run: the whole sign-off of the changed lane (DRC, LVS, gate simulation, mutants and the rest), the
-top's configuration after a lane change, a script that adds cells rather than spares, and the
-router's DRT-1231 retry, which no run needed.
+A second throw-away ECO, without a patch, added one new buffer in front of a register of the top
+(``add_cell`` and ``insert_before``). The fillers were taken out, the buffer legalized beside its
+register with every other cell held, the rows filled again and two nets routed again, with no router
+violation. Setup fell from 1.3 to -27.2 ps, as the register ends the top's worst path, and the report
+showed it. ``make eco-signoff-NAME ECO_SIGNOFF_ARGS="--only frozen,placement,goals"`` passed frozen
+(with ``logic`` kept) and placement. Goals stopped on the locked goals of bench figures, which a run
+without the bench does not measure.
+
+Not run: the whole sign-off of either changed level (DRC, LVS, gate simulation, mutants and the
+rest), the top's configuration after a lane change, and the router's DRT-1231 retry, which no run
+needed.
