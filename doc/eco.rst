@@ -78,15 +78,15 @@ Functional ECOs
 
 An ECO named NAME consists of these files, and of nothing else:
 
-==============================  =====================================================================
-File                            Contents
-==============================  =====================================================================
-``eco/NAME/rtl.patch``          The change of the RTL and of the tests, for ``patch -p1`` at the
-                                repository's root
-``eco/NAME/LEVEL.tcl``          The edits of each level that the change reaches (``gc_lane``,
-                                ``gc_top``)
-``signoff/eco_NAME_LEVEL.toml`` The sign-off configuration of each level that is signed off again
-==============================  =====================================================================
+=================================  ==================================================================
+File                               Contents
+=================================  ==================================================================
+``eco/NAME/rtl.patch``             The change of the RTL and of the tests, for ``patch -p1`` at the
+                                   repository's root
+``eco/NAME/LEVEL.tcl``             The edits of each level that the change reaches (``gc_lane``,
+                                   ``gc_top``)
+``signoff/eco_NAME_LEVEL.toml``    The sign-off configuration of each level that is signed off again
+=================================  ==================================================================
 
 ``make eco-NAME`` runs the whole ECO from the released layout of both levels, which make builds first
 from the frozen scripts. Each step also runs alone:
