@@ -27,7 +27,11 @@ the new and resized cells while every other cell is held in place (LOCKED during
 ``detailed_placement``), takes the wires off every net whose pins changed or moved, and routes them
 again with incremental global routing and the detailed router. If the router stops with DRT-1231 (a pin
 that it cannot reach, on a net that was not changed), the stage takes the wires off the nets that the
-message names and routes once more. The repair itself is the router's own where the tools give one
+message names and routes once more. That retry was exercised on the lane with a stand-in for the
+router that stopped once with such a message (``Pin access for input5213/A ... not found``): the stage
+took the wires off that pin's net and routed clean. A real DRT-1231 has not occurred, so the form of
+its message is assumed, and a message that names no pin leads to a second route with nothing more
+taken off. The repair itself is the router's own where the tools give one
 (``tools/eco_repair.tcl``), which keeps the cells that stay from moving and pads only the ends that
 miss hold.
 
@@ -199,5 +203,4 @@ showed it. ``make eco-signoff-NAME ECO_SIGNOFF_ARGS="--only frozen,placement,goa
 without the bench does not measure.
 
 Not run: the whole sign-off of either changed level (DRC, LVS, gate simulation, mutants and the
-rest), the top's configuration after a lane change, and the router's DRT-1231 retry, which no run
-needed.
+rest), and the top's configuration after a lane change.

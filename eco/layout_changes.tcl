@@ -104,7 +104,7 @@ proc route_changes {block route_options} {
       odb::dbWire_destroy [[$iterm getNet] getWire]
       lappend blocked [[$iterm getNet] getName]
     }
-    puts "DRT-1231: [llength $blocked] more nets to route again"
+    step "DRT-1231: [llength $blocked] more nets to route again"
     detailed_route {*}$route_options
   }
   return $blocked
