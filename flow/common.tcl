@@ -28,6 +28,10 @@ set library_groups {
 }
 
 # Floorplan
+# Outlines fixed at RTL freeze, in um
+# The specification derives them from the synthesized lane at 68% start utilization and from the strip around four lanes.
+set lane_die_size {236.736 63.720}
+set top_die_size {986.688 196.560}
 # Lane outlines snap to 1.728 um in x and 0.54 um in y, common multiples of the site, the track pitches and a row pair, so that a lane placed on that grid keeps the top's tracks and rails.
 set start_utilization 0.68
 set strip_aspect 5.0
@@ -133,6 +137,10 @@ if {$level eq "gc_top"} {
   lappend dont_use_cells *_ASAP7_75t_SL
 }
 
+# Write pipelines across the strip: stages and bits of a write
+set write_pipe_stages 3
+set write_field_bits 147
+
 # Keep the top's logic together: its own cells fill about a tenth of the strip, and the placer would spread them over all of it
 set least_density [expr {$level eq "gc_lane" ? 0.0 : 0.60}]
 
@@ -156,8 +164,8 @@ if {$level eq "gc_top"} {
 }
 
 # Timing repair, in ps
-# Hold keeps 5 ps in hand, as flat timing across the hierarchy reads hold inside a block a few ps worse than the block alone.
-set setup_margin 0.0
+# Setup keeps 10 ps in hand, so that a change of placement does not reopen the block, now that the estimates and the routed repair read wires as sign-off does or a little above. Hold keeps 5 ps in hand, as flat timing across the hierarchy reads hold inside a block a few ps worse than the block alone.
+set setup_margin 10.0
 set hold_margin 5.0
 
 # Keep 5 ps more of hold on the routed layout, where flat timing reads it
@@ -216,7 +224,7 @@ proc read_timing_constraints {{tree_built 0}} {
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
-  source [file join $::platform setRC.tcl]
+  source [file join [file dirname [dict get [info frame 0] file]] parasitics.tcl]
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
 }

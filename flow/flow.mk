@@ -57,7 +57,7 @@ endef
 # Rules of one stage: level, stage, previous stage
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(if $(3),$(BUILD)/$(1)/$(3).odb,$(NETLIST_$(1))) $(VIEWS_$(1)) FORCE
-	$$(call write_sum,$(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(SDC_$(1)) $(STAGE_HOOK_$(2)) $(STAGE_SOURCES_$(2)) $$(filter-out FORCE,$$^),$(if $(filter cts,$(2)),$(CTS_ARGS_$(1))))
+	$$(call write_sum,$(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/parasitics.tcl $(SDC_$(1)) $(STAGE_HOOK_$(2)) $(STAGE_SOURCES_$(2)) $$(filter-out FORCE,$$^),$(if $(filter cts,$(2)),$(CTS_ARGS_$(1))))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	$$(call run_session,$(1),$(2),$(LAYOUT_RUN),INPUT_DB=$(3:%=$(BUILD)/$(1)/%.odb) OUTPUT_DB=$$@ OUTPUT_DEF=$(DEF_$(2):%=$(BUILD)/$(1)/%) STAGE_HOOK=$(STAGE_HOOK_$(2)),$(2).tcl)
@@ -88,7 +88,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.gds.sum
 	  -r $(FLOW_DIR)/gds_merge.py > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 
 $(BUILD)/$(1)/slow.spef.sum: $(BUILD)/$(1)/fill.odb FORCE
-	$$(call write_sum,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl $$(filter-out FORCE,$$^))
+	$$(call write_sum,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/parasitics.tcl $$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/slow.spef: $(BUILD)/$(1)/slow.spef.sum
 	$$(call run_session,$(1),extract,$(LAYOUT_RUN),INPUT_DB=$(BUILD)/$(1)/fill.odb,extract.tcl)
@@ -115,9 +115,25 @@ LANE_ABSTRACT_DB := $(BUILD)/gc_lane/$(LANE_ABSTRACT_STAGE).odb
 $(BUILD)/gc_lane/gc_lane.lef: $(LANE_ABSTRACT_DB) $(FLOW_DIR)/abstract_lef.tcl
 	$(call run_session,gc_lane,abstract_lef,$(LAYOUT_RUN),INPUT_DB=$< OUTPUT_LEF=$@,abstract_lef.tcl)
 
-$(BUILD)/gc_lane/gc_lane_%.lib: $(LANE_ABSTRACT_DB) $(FLOW_DIR)/abstract_lib.tcl $(SDC_gc_lane)
+$(BUILD)/gc_lane/gc_lane_%.lib: $(LANE_ABSTRACT_DB) $(BUILD)/gc_lane/slow.spef $(FLOW_DIR)/abstract_lib.tcl $(SDC_gc_lane)
 	$(call run_session,gc_lane,abstract_$*,$(LAYOUT_RUN),INPUT_DB=$< CORNER=$* OUTPUT_LIB=$@,abstract_lib.tcl)
 
 .PHONY: layout FORCE
 layout: $(foreach level,$(LAYOUT_LEVELS),$(level)-layout)
 FORCE:
+
+# Fail the pin comparison of the floorplan check on two swapped pins, and pass it on the designed order
+.PHONY: pin-order-selftest
+pin-order-selftest: $(BUILD)/gc_lane/place.odb
+	@$(call layout_env,gc_lane) INPUT_DB=$< tests/pin_order_selftest.sh
+
+# Compare each routed level's extraction with sign-off's, net by net, into parasitic_compare.txt beside it
+PARASITIC_SIGNOFF ?= $(BUILD)/signoff
+PARASITIC_SPEF ?= slow.spef
+.PHONY: parasitic-compare
+parasitic-compare:
+	@for level in $(LAYOUT_LEVELS); do \
+	  echo "parasitic-compare: $$level"; \
+	  python3 $(FLOW_DIR)/compare_parasitics.py --def $(BUILD)/$$level/final.def --flow $(BUILD)/$$level/$(PARASITIC_SPEF) \
+	    --reference $(PARASITIC_SIGNOFF)/$$level/parasitics/SS.spef > $(BUILD)/$$level/parasitic_compare.txt || exit 1; \
+	done
