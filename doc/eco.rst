@@ -11,13 +11,14 @@ Timing ECO stage
 ----------------
 
 The stage ``eco`` runs between ``route`` and ``fill`` at both levels and writes ``eco.odb``, which the
-fill stage reads. It extracts the routed layout with the rules of the extraction stage and compares
-the worst slack of each corner with two targets, set at the top of ``flow/eco.tcl``:
+fill stage reads. It extracts the routed layout as the routing stage's repair does, on the platform's
+rules scaled per layer so that the router's extractor reads as sign-off does or a little above, and
+compares the worst slack of each corner with two targets, set at the top of ``flow/eco.tcl``:
 
 =============  ======  ==============================================================
 Target         Value   Reason
 =============  ======  ==============================================================
-Setup          10 ps   sign-off extracts a few per cent more capacitance than the flow
+Setup          10 ps   the margin that every repair of the flow keeps for sign-off
 Hold           5 ps    flat timing reads hold inside a lane a few ps worse than alone
 =============  ======  ==============================================================
 

@@ -153,9 +153,12 @@ proc router_violations {path} {
   return $count
 }
 
-# Extract the routed wires with the rules of the extraction stage and hand them to the timer
+# Extract the routed wires with the routed repair's rules and hand them to the timer
+# Those are the platform's rules scaled per layer, so that the router's extractor reads as the extract
+# stage and sign-off do or a little above them.
 proc extract_routed_wires {spef_path} {
-  extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
+  set rules [write_repair_rules [file join [file dirname $spef_path] eco_rules.rules]]
+  extract_parasitics -ext_model_file $rules
   write_spef $spef_path
   read_spef $spef_path
 }
