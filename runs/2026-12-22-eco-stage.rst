@@ -47,9 +47,9 @@ nets, in 10 s.
 
 On the top with spares the worst end, ``u_write_xbar.outside_window[3]``, sits behind a buffered wire
 across the strip (four BUFx12f stages, 30 ps each) and a chain of five OA332 and OA331 gates. Sizing
-gained 0.6 ps and a second round was taken back. A higher price of slack
-(``set_opt_config -area_per_period 20``) gave 1.4 ps, and freeing cell moves gave the same. The router's
-whole routed repair with a 10 ps margin added 2,428 cells, rerouted 5,834 nets and ended at 0.5 ps.
+gained 0.6 ps and a second round was taken back. A higher price of slack against area gave 1.4 ps, and
+freeing cell moves gave the same. The router's whole routed repair with a 10 ps margin added 2,428
+cells, rerouted 5,834 nets and ended at 0.5 ps.
 The path needs a change of placement or logic in the routing stage or earlier.
 
 A sign-off run of the trial functional ECO on the lane with spares (slack, frozen, equivalence) showed
