@@ -55,9 +55,24 @@ if {[targets_met $before]} {
   exit
 }
 
+# Measure how far the worst slack falls short of its target, in ps, over both checks and corners
+proc shortfall {slacks} {
+  set worst -1e9
+  foreach {corner setup_word setup hold_word hold} $slacks {
+    set worst [expr {max($worst, $::eco_setup_target - $setup, $::eco_hold_target - $hold)}]
+  }
+  return $worst
+}
+
+# Keep the best round that routes clean, since a round can end worse on the new wires than it began
+# A round's changes are rated on estimates of their new wires and only extracted once routed.
 set start [layout_snapshot $block]
 set rerouted [dict create]
 set slacks $before
+set best_round 0
+set best_slacks $before
+set best_lines {}
+set best_path [file join $build_dir eco_best.odb]
 for {set round 1} {$round <= $eco_rounds && ![targets_met $slacks]} {incr round} {
   set snapshot [layout_snapshot $block]
   global_route -start_incremental
@@ -82,17 +97,31 @@ for {set round 1} {$round <= $eco_rounds && ![targets_met $slacks]} {incr round}
 
   extract_routed_wires $spef_path
   set slacks [corner_slacks]
-  lappend report "after round $round: $slacks"
-}
+  set violations [router_violations [file join $build_dir eco_drc.rpt]]
+  lappend report "after round $round: $slacks, router violations $violations"
 
-# Count what changed since the routed layout
-set counts [count_changes $block $start]
-lappend report "cells resized [dict get $counts resized], added [dict get $counts added], removed [dict get $counts removed], moved [dict get $counts moved]"
-lappend report "nets routed again [dict size $rerouted], router violations [router_violations [file join $build_dir eco_drc.rpt]]"
-lappend report "after: $slacks"
-lappend report [expr {[targets_met $slacks] ? "targets met" : "targets missed"}]
-write_report $report
-report_slow_timing "after timing ECO"
+  # Keep this round's layout if it routes clean and comes closer to the targets than the best so far
+  if {$violations == 0 && [shortfall $slacks] < [shortfall $best_slacks]} {
+    set counts [count_changes $block $start]
+    set best_round $round
+    set best_slacks $slacks
+    set best_lines [list \
+      "cells resized [dict get $counts resized], added [dict get $counts added], removed [dict get $counts removed], moved [dict get $counts moved]" \
+      "nets routed again [dict size $rerouted]"]
+    save_checkpoint $best_path
+  }
+}
 file delete $spef_path
 
-save_checkpoint $::env(OUTPUT_DB)
+# Hand on the best round, or the routed layout as it was
+if {$best_round == 0} {
+  lappend report "no round came closer to the targets, checkpoint unchanged"
+  file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+  file mtime $::env(OUTPUT_DB) [clock seconds]
+} else {
+  lappend report "kept round $best_round" {*}$best_lines
+  file rename -force $best_path $::env(OUTPUT_DB)
+}
+lappend report "after: $best_slacks"
+lappend report [expr {[targets_met $best_slacks] ? "targets met" : "targets missed"}]
+write_report $report
