@@ -23,7 +23,9 @@ Hold           5 ps    flat timing reads hold inside a lane a few ps worse than 
 =============  ======  ==============================================================
 
 A layout that meets both is handed on unchanged, as a copy of ``route.odb``, in about 7 s for the lane.
-Otherwise the stage runs up to two rounds. Each round sizes and buffers the failing paths, legalizes
+Otherwise the stage runs up to two rounds and hands on the best round that routes without violations,
+or the routed layout unchanged if no round comes closer to the targets. A round's changes are chosen
+on estimates of their new wires, so a round can end worse once its nets are routed and extracted. Each round sizes and buffers the failing paths, legalizes
 the new and resized cells while every other cell is held in place (LOCKED during
 ``detailed_placement``), takes the wires off every net whose pins changed or moved, and routes them
 again with incremental global routing and the detailed router. If the router stops with DRT-1231 (a pin
@@ -64,11 +66,22 @@ resized, added, removed and moved, the nets routed again and the router's violat
      - setup 0.7 ps
      - setup 1.3 ps
      - 52 cells resized, 148 nets routed again, no router violation, 41 s; target missed
+   * - lane, current flow with spare cells
+     - setup 14.4 ps, hold 10.0 ps
+     - unchanged
+     - none, 6 s
+   * - top, current flow with spare cells
+     - setup -18.0 ps
+     - setup -11.9 ps
+     - second round kept (the first ended at -24.0 ps), 54 cells resized, 111 nets routed again,
+       no router violation, 90 s; target missed
 
-Slack is the flow's, on its own extraction, slow corner for setup and fast for hold. The top with spare
-cells misses the setup target on a path that sizing cannot mend: a buffered wire across the strip into
-a chain of OA332 gates (``u_write_xbar.outside_window[3]``). Such a path needs the routing stage's
-repair or a placement change, not an ECO.
+Slack is the flow's, setup at the slow corner and hold at the fast one. The first four rows were run
+before the flow read wires as sign-off does, on the platform's unscaled rules, and the last two on the
+current flow, whose repairs keep 10 ps of setup. On the top the stage cannot reach the setup target
+by sizing: one worst path is a buffered wire across the strip into a chain of OA332 gates
+(``u_write_xbar.outside_window[3]``), and four rounds in place of two reached -11.2 ps, no better.
+Such paths need the routing stage's repair or a change of placement, not an ECO.
 
 Spare cells
 -----------

@@ -58,3 +58,10 @@ one setup miss that the flow does not see: ``scan_in[2]`` to the first flop of c
 stages. The flow's constraints cut setup from the scan inputs in the layout mode, so neither the routing
 stage nor the ECO stage repairs it. The released lane, whose chain 2 begins at the same flop, passed
 sign-off. This miss is still open.
+
+After main was merged (02:00 to 02:15), with the flow reading wires as sign-off does and every repair
+keeping 10 ps of setup, the lane routed at 14.4 ps setup and 10.0 ps hold and the ECO stage handed it on
+unchanged in 6 s. The top routed at -18.0 ps setup (TNS -142 ps). The ECO stage's first round ended at
+-24.0 ps once routed (its repair had estimated -3.9 ps, and a new worst end appeared at
+``u_phasor.x_shifted[1]``), and the second at -11.9 ps. The stage now hands on the best clean round,
+here the second. Four rounds gave -24.0, -11.9, -17.1 and -11.2 ps, so the stage keeps two.
