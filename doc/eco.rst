@@ -208,6 +208,12 @@ data, one line of the lane's register block, on the lane laid out with spare cel
   equivalence: ``1 of 18978 registers' next states differ from the synthesised netlist:
   u_regs.reg_read_data[30]``. Before the ``except`` entries, frozen failed on the renamed spare flop.
 
+After the flow came to read wires as sign-off does, the same change was run again from its own
+released layout: six spares, 12 nets routed again, no router violation, slack unchanged (setup
+14.4 ps, hold 10.0 ps). ``make eco-signoff-NAME`` with ``--only lock,frozen,equiv,structure,goals``
+passed lock, frozen, equivalence and structure and the ECO's own goals. The locked die area goal
+stopped the goals check, since a run without the placement check does not measure that figure.
+
 A second throw-away ECO, without a patch, added one new buffer in front of a register of the top
 (``add_cell`` and ``insert_before``). The fillers were taken out, the buffer legalized beside its
 register with every other cell held, the rows filled again and two nets routed again, with no router
