@@ -65,3 +65,12 @@ unchanged in 6 s. The top routed at -18.0 ps setup (TNS -142 ps). The ECO stage'
 -24.0 ps once routed (its repair had estimated -3.9 ps, and a new worst end appeared at
 ``u_phasor.x_shifted[1]``), and the second at -11.9 ps. The stage now hands on the best clean round,
 here the second. Four rounds gave -24.0, -11.9, -17.1 and -11.2 ps, so the stage keeps two.
+
+Sign-off's slack check on the lane of the merged flow (``--only slack``, 02:27) fails on one endpoint
+only, the same kind of path as before: ``scan_in[2]`` to the first flop of chain 2, now
+``u_rotator.terms_i[656]``, -30 ps in functional mode at the slow corner, with hold at +8.9 ps. The
+path is a long wire from the pin (an input buffer, a BUFx3 at 16.9 fF and two inverting repeaters,
+333 ps) behind the 271 ps input budget. The flow's constraints cut setup from the scan inputs in the
+layout mode, so no repair sees it. Scan stitching starts each chain at the first flop of its snake
+order, not at the flop nearest the scan input, so where the chain starts follows the placement, and
+the spares moved it. The miss stays open.
