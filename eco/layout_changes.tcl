@@ -104,7 +104,7 @@ proc route_changes {block route_options} {
       odb::dbWire_destroy [[$iterm getNet] getWire]
       lappend blocked [[$iterm getNet] getName]
     }
-    puts "DRT-1231: [llength $blocked] more nets to route again"
+    step "DRT-1231: [llength $blocked] more nets to route again"
     detailed_route {*}$route_options
   }
   return $blocked
@@ -153,7 +153,9 @@ proc router_violations {path} {
   return $count
 }
 
-# Extract the routed wires with the rules of the extraction stage and hand them to the timer
+# Extract the routed wires with the routed repair's rules and hand them to the timer
+# Those are the platform's rules scaled per layer, so that the router's extractor reads as the extract
+# stage and sign-off do or a little above them.
 proc extract_routed_wires {spef_path} {
   set rules [write_repair_rules [file join [file dirname $spef_path] eco_rules.rules]]
   extract_parasitics -ext_model_file $rules
