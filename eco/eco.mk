@@ -31,7 +31,7 @@ eco-%:
 	$(MAKE) eco-signoff-$*
 
 # Copy the checkout with its uncommitted files, and apply the ECO's patch to the RTL and tests
-# The copy sits two folders below its own link to the reference folder, as a checkout sits beside it, for sign-off's lock check.
+# The copy sits two folders below links to the checkout's neighbours, as the checkout sits among them, for sign-off's lock check.
 eco-tree-%:
 	@test -d eco/$* || { echo "eco: no folder eco/$*"; exit 1; }
 	@echo "eco: $* checkout in $(call eco_tree,$*)"
@@ -39,7 +39,7 @@ eco-tree-%:
 	mkdir -p $(call eco_tree,$*)
 	git ls-files -z --cached --others --exclude-standard | tar --null -T - -cf - | tar -xf - -C $(call eco_tree,$*)
 	if [ -f eco/$*/rtl.patch ]; then patch -p1 -d $(call eco_tree,$*) < eco/$*/rtl.patch; fi
-	if [ -d ../shared ]; then ln -sfn $(abspath ../shared) $(ECO_DIR)/$*/shared; fi
+	for neighbour in $(filter-out $(abspath .),$(abspath $(wildcard ../*))); do ln -sfn $$neighbour $(ECO_DIR)/$*/; done
 
 # Run the testbench on the patched RTL
 eco-bench-%:
