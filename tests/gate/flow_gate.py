@@ -48,7 +48,22 @@ def check_level(build, level, pending):
     if figures is None or len(figures) != 3:
         return [f"{level}: routing log has no complete timing block"]
     violations = drc_count(report)
-    print(f"{level}: setup {figures['worst slack max']} ps, TNS {figures['tns max']} ps, "
+
+    # Take the timing ECO's last figures and its router violations, as the ECO stage hands its layout on
+    eco = build / level / "eco_report.txt"
+    if not eco.exists():
+        return [f"{level}: no timing ECO report {eco}"]
+    rounds = re.findall(r"^(?:before|after[^:]*): slow setup (\S+) hold (\S+) fast setup (\S+) hold (\S+)$",
+                        eco.read_text(), re.M)
+    if not rounds:
+        return [f"{level}: timing ECO report has no slack line"]
+    slow_setup, slow_hold, fast_setup, fast_hold = (float(value) for value in rounds[-1])
+    figures["worst slack max"] = min(slow_setup, fast_setup)
+    figures["worst slack min"] = min(slow_hold, fast_hold)
+    eco_report = build / level / "eco_drc.rpt"
+    if eco_report.exists():
+        violations += drc_count(eco_report)
+    print(f"{level}: setup {figures['worst slack max']} ps, TNS {figures['tns max']} ps (routing), "
           f"hold {figures['worst slack min']} ps, router violations {violations}")
 
     # Hold each miss to a pending row of its own
