@@ -8,13 +8,17 @@ module gc_lane_tb;
 
   parameter int FRAMES = 200;
   parameter int BURST_FRAMES = 60;
+  parameter int STAGE_FIRST_OFFSET = 64;
+  parameter int STAGE_LAST_OFFSET = 104;
   parameter int SEED = 1;
 
   logic core_clk = 1'b0;
   logic rx_clk = 1'b0;
 
   always #339 core_clk = !core_clk;
-  always #640 rx_clk = !rx_clk;
+  int rx_half_ps = 640;
+
+  always #(rx_half_ps) rx_clk = !rx_clk;
 
   // Device under test
   logic core_rst;
@@ -127,6 +131,30 @@ module gc_lane_tb;
       words_seen++;
     end
   end
+
+  // Collect writes apart from the model's queue, for runs whose outcome is one of several
+  bit collecting = 0;
+  write_t collected [$];
+
+  always @(posedge core_clk) begin
+    if (wr_valid === 1'b1 && collecting) begin
+      collected.push_back({wr_antenna, wr_numerology, wr_symbol, wr_word, wr_data});
+    end
+  end
+
+  // Compare collected writes with modelled ones, all fields but the rotated data
+  function automatic bit same_writes(input write_t seen [$], input lane_write_q_t writes);
+    if (seen.size() != writes.size()) begin
+      return 0;
+    end
+    foreach (writes[w]) begin
+      if ({seen[w].antenna, seen[w].numerology, seen[w].symbol, seen[w].word}
+          != {writes[w].antenna, writes[w].numerology, writes[w].symbol, writes[w].word}) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
 
   // Register access, answered exactly three cycles after the request
   task automatic access(input bit write, input int address, input logic [31:0] data, output logic [31:0] result);
@@ -312,6 +340,18 @@ module gc_lane_tb;
   byte_q_t bytes;
   longint burst_start;
   longint burst_res;
+  logic [31:0] sweep_entry;
+  logic [31:0] changed_entry;
+  logic [31:0] middle_map [16];
+  lane_write_q_t kept_writes;
+  lane_write_q_t middle_writes;
+  lane_counts_t sweep_counts;
+  block_q_t blocks;
+  int position;
+  int outcome;
+  int sweep_outcome;
+  bit outcomes_seen [4];
+  int kept_offsets;
 
   initial begin
     void'($urandom(SEED));
@@ -467,6 +507,90 @@ module gc_lane_tb;
       $display("FAIL the second half did not see every choice of map");
       errors++;
     end
+    // Stage a changed entry at every offset around the lookup of a frame that takes the staged map
+    // Staged entry 0 holds the frame's eAxC with antenna 5, and the changed shadow entry 0 another eAxC with
+    // antenna 2. A stage before the lookup refuses the frame, one between the lookup and the O-RAN header keeps
+    // the hit and takes antenna 2, and a later one leaves antenna 5. At the link's rate the header follows the
+    // lookup at once, so the link runs at a tenth of the core clock here, where the header comes a block after
+    // the lookup and a stage can fall between them for several cycles.
+    checking = 0;
+    sweep_entry = {1'b1, 11'd0, 1'b0, 3'd5, 16'h0200};
+    changed_entry = {1'b1, 11'd0, 1'b0, 3'd2, 16'h0201};
+    do begin
+      bytes = make_frame(1, 1, 8, 10, 16'h0200);
+    end while ({bytes[12], bytes[13]} == 16'h8100
+               || !first_half_target(sweep_entry, {bytes[24][3:0], bytes[25][7:6]}, bytes[25][5:0]));
+    rx_half_ps = 5 * 678;
+    sweep_outcome = 0;
+    kept_offsets = 0;
+    for (int offset = STAGE_FIRST_OFFSET; offset <= STAGE_LAST_OFFSET; offset++) begin
+      access(1'b1, 0, sweep_entry, result);
+      shadow_map[0] = sweep_entry;
+      apply(2'b01);
+      access(1'b1, 0, changed_entry, result);
+      sweep_counts = '0;
+      parse_frame_staged(bytes, 1'b0, map, staged_map, 1'b1, sweep_counts, kept_writes);
+      middle_map = staged_map;
+      middle_map[0][18:16] = changed_entry[18:16];
+      parse_frame_staged(bytes, 1'b0, map, middle_map, 1'b1, sweep_counts, middle_writes);
+
+      // Send it and stage the changed entry a number of core cycles after its first block
+      @(negedge rx_clk);
+      collected = {};
+      collecting = 1;
+      blocks = encode_frame(bytes);
+      foreach (blocks[b]) begin
+        block_queue.push_back(blocks[b]);
+      end
+      block_queue.push_back(idle_block());
+      @(negedge core_clk);
+      repeat (offset) @(negedge core_clk);
+      reg_apply = 2'b01;
+      @(negedge core_clk);
+      reg_apply = 2'b00;
+      shadow_map[0] = changed_entry;
+      staged_map = shadow_map;
+      while (block_queue.size() > 0) begin
+        @(negedge core_clk);
+      end
+      repeat (200) @(negedge core_clk);
+      collecting = 0;
+
+      // Sort the outcome: 1 refused, 2 kept hit with the changed antenna, 3 unchanged
+      if (collected.size() == 0) begin
+        outcome = 1;
+      end else if (same_writes(collected, middle_writes)) begin
+        outcome = 2;
+        kept_offsets++;
+      end else if (same_writes(collected, kept_writes)) begin
+        outcome = 3;
+      end else begin
+        outcome = 0;
+        $display("FAIL stage %0d cycles into a frame: %0d writes of none of the allowed outcomes", offset,
+                 collected.size());
+        errors++;
+      end
+      if (outcome < sweep_outcome) begin
+        $display("FAIL stage %0d cycles into a frame: outcome %0d after outcome %0d", offset, outcome, sweep_outcome);
+        errors++;
+      end
+      if (outcome != sweep_outcome) begin
+        $display("stage %0d cycles into a frame: outcome %0d", offset, outcome);
+      end
+      outcomes_seen[outcome] = 1;
+      sweep_outcome = outcome;
+    end
+    rx_half_ps = 640;
+    $display("a stage between the lookup and the O-RAN header kept the hit at %0d offsets", kept_offsets);
+    if (!outcomes_seen[1] || !outcomes_seen[3] || kept_offsets < 2) begin
+      $display("FAIL the stage sweep saw outcomes %b of refused, kept hit, unchanged, the kept hit at %0d offsets",
+               {outcomes_seen[1], outcomes_seen[2], outcomes_seen[3]}, kept_offsets);
+      errors++;
+    end
+    access(1'b1, 0, map[0], result);
+    shadow_map[0] = map[0];
+    apply(2'b11);
+    checking = 1;
     entries = map;
 
     // Reset each side alone in mid-frame, then check fresh traffic
