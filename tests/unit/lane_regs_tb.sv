@@ -3,6 +3,7 @@
 module lane_regs_tb;
 
   parameter int SEED = 1;
+  parameter int LONG_COUNT_CYCLES = 4_195_304;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -242,6 +243,25 @@ module lane_regs_tb;
         $display("FAIL counter %0d reads %0d after many events, expected %0d", a, result, counts[a]);
         errors++;
       end
+    end
+
+    // Count two format errors a cycle until the upper half passes 128, so its top bit of the low byte is set
+    // No bench of the lane or the top runs this long. Write the counter first to clear it.
+    access(1'b1, 20, '0, result);
+    counts[20] = 0;
+    format_event = 1'b1;
+    fcs_format_event = 1'b1;
+    for (int c = 0; c < LONG_COUNT_CYCLES; c++) begin
+      @(negedge clk);
+    end
+    format_event = 1'b0;
+    fcs_format_event = 1'b0;
+    counts[20] = 2 * LONG_COUNT_CYCLES;
+    access(1'b0, 20, '0, result);
+    $display("counter 20 reads %h after %0d double events", result, LONG_COUNT_CYCLES);
+    if (result != 32'(counts[20])) begin
+      $display("FAIL counter 20 reads %h after two events a cycle, expected %h", result, 32'(counts[20]));
+      errors++;
     end
 
     if (errors == 0) begin
