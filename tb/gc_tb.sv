@@ -827,10 +827,7 @@ module gc_tb;
     forget_settings();
     manual_index = 5'd3;
     manual_strobe = 1'b1;
-    apb_read(ADDRESS_ID, data);
-    if (data !== DESIGN_ID) begin
-      fail($sformatf("ID read in the first cycle after the core reset gives %h", data));
-    end
+    read_at_release("the core reset", ADDRESS_ID, DESIGN_ID);
     repeat (40) @(posedge core_clk);
     monitor_quiet = 1'b0;
     apb_expect("RELEASE_COUNT after the core reset", ADDRESS_RELEASE_COUNT, 0);
@@ -870,6 +867,41 @@ module gc_tb;
     finish_plan(p);
     check_strobes(p, 0);
     check_underrun(p);
+  endtask
+
+  // Read a register with its setup phase at the first pclk edge after a reset pin rises
+  // The port takes the access phase only from the third edge on, so a port that leaves reset one edge early
+  // answers one cycle early. Call it in the same time step as the release.
+  localparam int RELEASE_READY_EDGE = 7;
+
+  task automatic read_at_release(input string reset_name, input logic [15:0] address, input logic [31:0] expected_value);
+    int edges;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    apb_pwdata = '0;
+    edges = 0;
+    do begin
+      @(posedge pclk);
+      edges++;
+      apb_penable <= 1'b1;
+      @(negedge pclk);
+    end while (apb_pready !== 1'b1 && edges < 2000);
+    $display("[%0d] read of %h in the first cycle after %s: apb_pready after pclk edge %0d, data %h", cycle, address,
+             reset_name, edges, apb_prdata);
+    if (edges != RELEASE_READY_EDGE) begin
+      fail($sformatf("read in the first cycle after %s completes at pclk edge %0d, expected %0d", reset_name, edges,
+                     RELEASE_READY_EDGE));
+    end
+    if (apb_prdata !== expected_value || apb_pslverr !== 1'b0) begin
+      fail($sformatf("read in the first cycle after %s gives %h (pslverr %b), expected %h", reset_name, apb_prdata,
+                     apb_pslverr, expected_value));
+    end
+    @(posedge pclk);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_done_time = $realtime;
   endtask
 
   // Reset of each lane's link alone in mid-frame, one lane after the other; the next frame starts in the first cycle after it
@@ -1040,10 +1072,7 @@ module gc_tb;
     #50.0;
     @(negedge pclk);
     presetn = 1'b1;
-    apb_read(ADDRESS_PART_NUM_PRB[0], data);
-    if (data !== 32'(p.num_prb[0])) begin
-      fail($sformatf("PART0_NUM_PRB read in the first cycle after the APB reset gives %0d", data));
-    end
+    read_at_release("the APB reset", ADDRESS_PART_NUM_PRB[0], 32'(p.num_prb[0]));
     apb_expect("ID", ADDRESS_ID, DESIGN_ID);
 
     // Reset the register port again in the setup phase of a read, then read at once
@@ -1057,10 +1086,7 @@ module gc_tb;
     #30.0;
     @(negedge pclk);
     presetn = 1'b1;
-    apb_read(ADDRESS_PART_FIRST_BIN[0], data);
-    if (data !== 32'(p.first_bin[0])) begin
-      fail($sformatf("PART0_FIRST_BIN read in the first cycle after the second APB reset gives %0d", data));
-    end
+    read_at_release("the second APB reset", ADDRESS_PART_FIRST_BIN[0], 32'(p.first_bin[0]));
     settle_traffic(p);
     check_drops(p, 0, 1);
     check_lane_summary(p, 1);
