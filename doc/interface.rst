@@ -598,7 +598,8 @@ the least width of each reset.
        reset.
    * - core_rst_n
      - APB
-     - Waits with ``apb_pready`` low until the core side has left reset, then completes once.
+     - Waits with ``apb_pready`` low until the register port has left reset, then completes once
+       (see `Register port after a reset`_).
    * - core_rst_n
      - ``rx_dataL``
      - Dropped. The elastic buffer's read side comes back 32 cycles after its reset ends, and
@@ -620,4 +621,46 @@ the least width of each reset.
    * - presetn
      - APB
      - Waits with ``apb_pready`` low until the synchronized register port reset ends (two pclk
-       cycles), then completes normally. The register values are those from before the reset.
+       cycles), then completes normally (see `Register port after a reset`_). The register values
+       are those from before the reset.
+
+Register port after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pclk side of the register port takes core_rst_n and presetn through a two-stage reset
+synchronizer each, so it leaves reset on the second rising edge of pclk after either pin rises.
+Number the rising edges of pclk from the first one after the release (edge 1). At edges 1 and 2
+the port is still in reset, holds ``apb_pready`` at 0 and ignores ``apb_psel`` and
+``apb_penable``. It takes an access phase from edge 3 on. The core side of the crossing is ready
+long before the request reaches it, because it leaves reset about six core cycles after
+core_rst_n rises and two core cycles after presetn rises.
+
+An access whose setup phase is at edge 1 therefore runs as follows. A read of a top register
+(ID, a setting or a counter) takes exactly these edges. A lane register's answer comes back
+through the lane's request and answer pipelines and can take one or two pclk cycles more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - pclk edge
+     - Register port
+   * - 1
+     - in reset, the setup phase is ignored
+   * - 2
+     - in reset, the access phase is ignored
+   * - 3
+     - takes the access
+   * - 4
+     - raises the request towards core_clk, which answers within about five core cycles
+   * - 5, 6
+     - synchronizes the acknowledge
+   * - 7
+     - drives ``apb_pready`` 1 with ``apb_prdata``
+   * - 8
+     - the master samples ``apb_pready`` and ends the transfer
+
+The same access without a reset before it is taken at edge 2 and ends one cycle earlier. After a
+core reset every register reads its reset value, and after presetn the value from before the
+reset. The reset_core and reset_apb runs of the testbench start a read at edge 1 after each
+release and check that ``apb_pready`` comes after edge 7.
