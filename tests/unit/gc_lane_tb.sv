@@ -462,6 +462,25 @@ module gc_lane_tb;
     end
     $display("credits held for 50 cycles in a burst");
 
+    // Hold them back for 150 cycles in a burst of 16-bit mantissas, which takes a word only every four cycles,
+    // so the decompressor stops with its input slots full and then drops two slots at a time
+    for (int f = 0; f < 12; f++) begin
+      send_frame(make_frame(1, 4, 16, 9, map[f % 16][15:0]), 1);
+    end
+    repeat (150) @(negedge core_clk);
+    credit_hold = 1;
+    repeat (150) @(negedge core_clk);
+    credit_hold = 0;
+    while (block_queue.size() > 0) begin
+      @(negedge core_clk);
+    end
+    repeat (400) @(negedge core_clk);
+    if (expected.size() != 0) begin
+      $display("FAIL %0d words missing after the held credits with wide mantissas", expected.size());
+      errors++;
+    end
+    $display("credits held for 150 cycles in a burst of wide mantissas");
+
     // Remap every eAxC to the other antenna of its pair in the other numerology, then stage the new map and
     // send old and new eAxCs to both halves of a subframe before and after the activate
     for (int k = 0; k < 16; k++) begin
@@ -642,6 +661,14 @@ module gc_lane_tb;
       access(1'b1, 24, '0, result);
       access(1'b1, 21, '0, result);
       access(1'b1, 20, '0, result);
+
+      // Commit a table before the first frames after the core reset, one of each numerology in subframe 0,
+      // which must take it at their first RE although the lane's last section before the reset had one of them
+      if (side == 0) begin
+        fill_table();
+        send_frame(make_frame(1, 2, 9, 0, map[2][15:0]), 1);
+        send_frame(make_frame(1, 2, 9, 0, map[3][15:0]), 1);
+      end
       for (int f = 0; f < 20; f++) begin
         send_frame(make_frame($urandom_range(1, 3), $urandom_range(1, 4), $urandom_range(1, 16), 12,
                               map[$urandom_range(0, 15)][15:0]), 1);
