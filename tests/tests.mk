@@ -19,3 +19,12 @@ bench-w1:
 # Check the reference model against formulas and catalogue values
 model-selftest:
 	BENCH_BUILD=$(abspath $(BENCH_BUILD)) tests/run_model_selftest.sh
+
+# Run the acceptance test on the routed netlists of the top and the lane, and on the RTL beside them (outside CI)
+GATE_BUILD ?= build/gate_acceptance
+
+.PHONY: gate-acceptance
+
+gate-acceptance:
+	$(MAKE) $(CELL_MODELS)
+	GATE_BUILD=$(abspath $(GATE_BUILD)) GATE_CELL_MODELS=$(abspath $(CELL_MODELS)) tests/run_gate_acceptance.sh
