@@ -637,7 +637,7 @@ core_rst_n rises and two core cycles after presetn rises.
 
 An access whose setup phase is at edge 1 therefore runs as follows. A read of a top register
 (ID, a setting or a counter) takes exactly these edges. A lane register's answer comes back
-through the lane's request and answer pipelines and can take one or two pclk cycles more.
+through the lane's request and answer pipelines and can take a pclk cycle more.
 
 .. list-table::
    :header-rows: 1
