@@ -241,4 +241,7 @@ group catches 28 of 30 and 19 of 20 in control at the lane (before 27 and 17), a
        aim a frame at that cycle.
    * - top, control, 109
      - FCS check's tail count updated in every cycle
-     - Open, not analysed.
+     - Open. In a cycle without a word the count takes the placement of the next word's index,
+       which that word sets again. Only in a frame's first three words can the length still be
+       the previous frame's, so a previous frame whose eCPRI size puts its FCS in its first 24
+       bytes could leave a wrong count in a frame whose FCS starts on a word. No run sends one.
