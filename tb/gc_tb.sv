@@ -965,6 +965,7 @@ module gc_tb;
     end
     finish_plan(p);
     check_quiet_links(p);
+    sweep_link_start(quiet_bytes);
   endtask
 
   // Reset each idle link once more and send two frames of another EtherType, the first with its first word
@@ -987,6 +988,8 @@ module gc_tb;
     wait (sending[lane].size() == 0);
   endtask
 
+  byte_q_t quiet_bytes;
+
   task automatic check_quiet_links(tb_plan p);
     logic [31:0] frames_before [4];
     logic [31:0] other_before [4];
@@ -1000,6 +1003,7 @@ module gc_tb;
       apb_read(lane_address(lane, LANE_OTHER_FRAMES), other_before[lane]);
       apb_read(lane_address(lane, LANE_BLOCK_ERRORS), errors_before[lane]);
     end
+    quiet_bytes = bytes[0];
     fork
       reset_link_quiet(0, bytes[0]);
       reset_link_quiet(1, bytes[1]);
@@ -1012,6 +1016,45 @@ module gc_tb;
       check_lane_counter(lane, LANE_OTHER_FRAMES, "OTHER_FRAMES after the quiet-cycle frames", other_before[lane] + 1);
       check_lane_counter(lane, LANE_BLOCK_ERRORS, "BLOCK_ERRORS after the quiet-cycle frames", errors_before[lane]);
     end
+  endtask
+
+  // Reset lane 0's link once for each start edge from 24 to 40 after the release, and send one frame of another
+  // EtherType from that edge. The frame is dropped while the write side is still held and counted after it, and
+  // a frame that meets the write side's first free cycle must not count as an overflow.
+  task automatic sweep_link_start(input byte_q_t bytes);
+    logic [31:0] other_before;
+    logic [31:0] other_after;
+    bit counted_seen;
+    bit dropped_seen;
+    counted_seen = 0;
+    dropped_seen = 0;
+    for (int start_edge = 24; start_edge <= 40; start_edge++) begin
+      apb_read(lane_address(0, LANE_OTHER_FRAMES), other_before);
+      @(negedge rx_clk[0]);
+      rx_rst_n[0] = 1'b0;
+      repeat (12) @(negedge rx_clk[0]);
+      rx_rst_n[0] = 1'b1;
+      repeat (start_edge) @(negedge rx_clk[0]);
+      sending[0] = encode_frame(bytes);
+      wait (sending[0].size() == 0);
+      repeat (100) @(posedge core_clk);
+      apb_read(lane_address(0, LANE_OTHER_FRAMES), other_after);
+      if (other_after == other_before) begin
+        if (counted_seen) begin
+          fail($sformatf("lane 0 dropped the frame from edge %0d after the release, but counted an earlier one", start_edge));
+        end
+        dropped_seen = 1;
+      end else begin
+        if (!counted_seen) begin
+          $display("[%0d] lane 0 counts a frame from edge %0d after its link reset ends", cycle, start_edge);
+        end
+        counted_seen = 1;
+      end
+    end
+    if (!dropped_seen || !counted_seen) begin
+      fail("the link start sweep did not cross the end of the write side's quiet cycles");
+    end
+    check_lane_counter(0, LANE_EB_OVERFLOWS, "EB_OVERFLOWS after the link start sweep", 0);
   endtask
 
   // APB reset alone in mid-traffic, during a transfer and a phasor fill, then a read in the first cycle after it
