@@ -169,36 +169,37 @@ Surviving mutants
 
 Sign-off draws mutants at each level and runs the benches on each. Every mutant that survived the
 last whole runs of both levels either has a test that kills it, or a reason why no port shows it,
-or stays open with the case that would show it. Numbers are those of the sign-off draw at each
-level (``all`` or ``control``). Each kill was seen on the sign-off's mutated design, and the
-lane_regs_tb one on a copy of the RTL with the fault put in by hand. With these tests the mutants
-group catches 28 of 30 and 19 of 20 in control at the lane (before 27 and 17), and 27 of 30 and
-16 of 20 in control at the top (before 26 and 16).
+or stays open with the case that would show it. The draw is ``all`` or ``control`` at each level.
+Each kill was seen on the sign-off's mutated design, and the lane_regs_tb one on a copy of the RTL
+with the fault put in by hand. With these tests the mutants group catches 28 of 30 and 19 of 20
+in control at the lane (before 27 and 17), and 27 of 30 and 17 of 20 in control at the top
+(before 26 and 16).
 
 .. list-table::
    :header-rows: 1
    :widths: 16 34 50
 
-   * - Level, draw, number
+   * - Level, draw
      - Mutant
      - Outcome
-   * - top, all, 23
+   * - top, all
      - first stage of the register port's synchronizer of core_rst_n stuck at 1
      - Killed by ``+test=reset_core``. The port then leaves reset one pclk edge early, and a read
        started at the first edge after the release answers after edge 6 instead of edge 7
-       (interface, "Register port after a reset").
-   * - top, all, 14
+       (see the interface's section "Register port after a reset").
+   * - top, all
      - head valid flag of lane 2's landing FIFO set by the reset
      - Equivalent. The crossbar's valid pipeline is cleared by the same reset, so nothing is
        pushed in the first cycle after it, and the head's checked flag is 0 in that cycle, so the
        head is neither granted nor dropped. The flag falls at the next edge, because the count is
-       0, and from the second cycle on the FIFO and the crossbar are in the unmutated state.
-   * - top, all, 9
+       0. In the second cycle only the checked flag differs, under a head valid flag of 0, and
+       from the third cycle on the FIFO and the crossbar are in the unmutated state.
+   * - top, all
      - bit 7 of the upper half of lane 2's ``FORMAT_ERRORS`` stuck at 0
      - Shows only after 2^23 format errors, at least 4.2 million core cycles at two a cycle, far
        beyond any bench run. lane_regs_tb counts that far and kills it, but sign-off runs only
        the two benches, so it stays a survivor there.
-   * - top, all, 28; top, control, 110; lane, all, 1
+   * - top, all and control; lane, all
      - decompressor's count of whole REs in a cut section's last group (the width used, the width
        latched, and the bits held)
      - Open. At W = 4 a cut group holds at most three whole REs and never completes a bank word,
@@ -206,40 +207,41 @@ group catches 28 of 30 and 19 of 20 in control at the lane (before 27 and 17), a
        group reaches the rotator, where its first RE of a new subframe can take a pending phasor
        table a frame earlier and so clear ``phs_pending`` (``PHASOR_STATUS``) earlier. The
        reference model switches tables at written words only, so no bench checks this yet.
-   * - lane, all, 20
+   * - lane, all
      - staged eAxC hit taken in every parser state instead of at the lookup
      - Killed by gc_lane_tb. At the link's rate the O-RAN header is taken in the cycle after the
        lookup, where both agree, so the bench runs one frame at a tenth of the rate and stages a
        changed entry at each cycle from 64 to 104 after its first block. The hit must be kept
        with the changed antenna for at least two of them (eight without the fault, one with it).
-   * - lane, control, 91
+   * - lane, control
      - decompressor's input slots not shifted on a drop of two
      - Killed by gc_lane_tb, whose credits are held for 150 cycles in a burst of 16-bit
        mantissas, so the decompressor waits with all four slots full and then drops two.
-   * - lane, control, 99
+   * - lane, control
      - rotator marks a numerology as seen in cycles without a group
      - Killed by gc_lane_tb. After the core reset a table is committed before one frame of each
        numerology in subframe 0, and both must take it at their first RE.
-   * - lane, control, 97
+   * - lane, control
      - word packer keeps the REs held before the group at the wrong places
      - Equivalent at W = 4. Every group of a section is four REs except the last of a cut
        section, and each section starts on a bank word, so every group that completes a word
        starts at place 0 and overwrites all four places. Held REs matter only at other widths.
-   * - lane, all, 21
+   * - lane, all
      - FCS byte 0 also captured from a frame's first word
      - Open. The capture at the FCS's own word overwrites it whenever the FCS is checked, so it
        is probably equivalent, but no proof or test shows it.
-   * - top, control, 105
+   * - top, control
      - entry 11 of lane 2's first phasor table copy written by every write to that copy
      - Open. It shows after a second table fill, into the first copy, followed by lane 2 traffic
        on 30 kHz symbol 11. No run fills twice.
-   * - top, control, 106
+   * - top, control
      - lane 0's elastic buffer owes an abort word after every write-side reset
-     - Open. The abort word is written in the first cycle that the write side is back and is
-       ignored between frames, but it blocks a start block that arrives in exactly that cycle.
-       The interface states the write side's return only as 32 rx_clkL cycles, so no run can
-       aim a frame at that cycle.
-   * - top, control, 109
+     - Killed by ``+test=reset_rx``. The abort word is written in the first cycle that the write
+       side is back and is ignored between frames, but it blocks a frame that starts in exactly
+       that cycle, which then counts as overflows. The run resets lane 0's link once for each
+       start edge from 24 to 40 after the release, sends a frame from it, and requires
+       ``EB_OVERFLOWS`` to stay 0.
+   * - top, control
      - FCS check's tail count updated in every cycle
      - Open. In a cycle without a word the count takes the placement of the next word's index,
        which that word sets again. Only in a frame's first three words can the length still be
