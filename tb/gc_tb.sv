@@ -827,10 +827,7 @@ module gc_tb;
     forget_settings();
     manual_index = 5'd3;
     manual_strobe = 1'b1;
-    apb_read(ADDRESS_ID, data);
-    if (data !== DESIGN_ID) begin
-      fail($sformatf("ID read in the first cycle after the core reset gives %h", data));
-    end
+    read_at_release("the core reset", ADDRESS_ID, DESIGN_ID);
     repeat (40) @(posedge core_clk);
     monitor_quiet = 1'b0;
     apb_expect("RELEASE_COUNT after the core reset", ADDRESS_RELEASE_COUNT, 0);
@@ -870,6 +867,41 @@ module gc_tb;
     finish_plan(p);
     check_strobes(p, 0);
     check_underrun(p);
+  endtask
+
+  // Read a register with its setup phase at the first pclk edge after a reset pin rises
+  // The port takes the access phase only from the third edge on, so a port that leaves reset one edge early
+  // answers one cycle early. Call it in the same time step as the release.
+  localparam int RELEASE_READY_EDGE = 7;
+
+  task automatic read_at_release(input string reset_name, input logic [15:0] address, input logic [31:0] expected_value);
+    int edges;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    apb_pwdata = '0;
+    edges = 0;
+    do begin
+      @(posedge pclk);
+      edges++;
+      apb_penable <= 1'b1;
+      @(negedge pclk);
+    end while (apb_pready !== 1'b1 && edges < 2000);
+    $display("[%0d] read of %h in the first cycle after %s: apb_pready after pclk edge %0d, data %h", cycle, address,
+             reset_name, edges, apb_prdata);
+    if (edges != RELEASE_READY_EDGE) begin
+      fail($sformatf("read in the first cycle after %s completes at pclk edge %0d, expected %0d", reset_name, edges,
+                     RELEASE_READY_EDGE));
+    end
+    if (apb_prdata !== expected_value || apb_pslverr !== 1'b0) begin
+      fail($sformatf("read in the first cycle after %s gives %h (pslverr %b), expected %h", reset_name, apb_prdata,
+                     apb_pslverr, expected_value));
+    end
+    @(posedge pclk);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_done_time = $realtime;
   endtask
 
   // Reset of each lane's link alone in mid-frame, one lane after the other; the next frame starts in the first cycle after it
@@ -933,6 +965,7 @@ module gc_tb;
     end
     finish_plan(p);
     check_quiet_links(p);
+    sweep_link_start(quiet_bytes);
   endtask
 
   // Reset each idle link once more and send two frames of another EtherType, the first with its first word
@@ -955,6 +988,8 @@ module gc_tb;
     wait (sending[lane].size() == 0);
   endtask
 
+  byte_q_t quiet_bytes;
+
   task automatic check_quiet_links(tb_plan p);
     logic [31:0] frames_before [4];
     logic [31:0] other_before [4];
@@ -968,6 +1003,7 @@ module gc_tb;
       apb_read(lane_address(lane, LANE_OTHER_FRAMES), other_before[lane]);
       apb_read(lane_address(lane, LANE_BLOCK_ERRORS), errors_before[lane]);
     end
+    quiet_bytes = bytes[0];
     fork
       reset_link_quiet(0, bytes[0]);
       reset_link_quiet(1, bytes[1]);
@@ -980,6 +1016,45 @@ module gc_tb;
       check_lane_counter(lane, LANE_OTHER_FRAMES, "OTHER_FRAMES after the quiet-cycle frames", other_before[lane] + 1);
       check_lane_counter(lane, LANE_BLOCK_ERRORS, "BLOCK_ERRORS after the quiet-cycle frames", errors_before[lane]);
     end
+  endtask
+
+  // Reset lane 0's link once for each start edge from 24 to 40 after the release, and send one frame of another
+  // EtherType from that edge. The frame is dropped while the write side is still held and counted after it, and
+  // a frame that meets the write side's first free cycle must not count as an overflow.
+  task automatic sweep_link_start(input byte_q_t bytes);
+    logic [31:0] other_before;
+    logic [31:0] other_after;
+    bit counted_seen;
+    bit dropped_seen;
+    counted_seen = 0;
+    dropped_seen = 0;
+    for (int start_edge = 24; start_edge <= 40; start_edge++) begin
+      apb_read(lane_address(0, LANE_OTHER_FRAMES), other_before);
+      @(negedge rx_clk[0]);
+      rx_rst_n[0] = 1'b0;
+      repeat (12) @(negedge rx_clk[0]);
+      rx_rst_n[0] = 1'b1;
+      repeat (start_edge) @(negedge rx_clk[0]);
+      sending[0] = encode_frame(bytes);
+      wait (sending[0].size() == 0);
+      repeat (100) @(posedge core_clk);
+      apb_read(lane_address(0, LANE_OTHER_FRAMES), other_after);
+      if (other_after == other_before) begin
+        if (counted_seen) begin
+          fail($sformatf("lane 0 dropped the frame from edge %0d after the release, but counted an earlier one", start_edge));
+        end
+        dropped_seen = 1;
+      end else begin
+        if (!counted_seen) begin
+          $display("[%0d] lane 0 counts a frame from edge %0d after its link reset ends", cycle, start_edge);
+        end
+        counted_seen = 1;
+      end
+    end
+    if (!dropped_seen || !counted_seen) begin
+      fail("the link start sweep did not cross the end of the write side's quiet cycles");
+    end
+    check_lane_counter(0, LANE_EB_OVERFLOWS, "EB_OVERFLOWS after the link start sweep", 0);
   endtask
 
   // APB reset alone in mid-traffic, during a transfer and a phasor fill, then a read in the first cycle after it
@@ -1040,10 +1115,7 @@ module gc_tb;
     #50.0;
     @(negedge pclk);
     presetn = 1'b1;
-    apb_read(ADDRESS_PART_NUM_PRB[0], data);
-    if (data !== 32'(p.num_prb[0])) begin
-      fail($sformatf("PART0_NUM_PRB read in the first cycle after the APB reset gives %0d", data));
-    end
+    read_at_release("the APB reset", ADDRESS_PART_NUM_PRB[0], 32'(p.num_prb[0]));
     apb_expect("ID", ADDRESS_ID, DESIGN_ID);
 
     // Reset the register port again in the setup phase of a read, then read at once
@@ -1057,10 +1129,7 @@ module gc_tb;
     #30.0;
     @(negedge pclk);
     presetn = 1'b1;
-    apb_read(ADDRESS_PART_FIRST_BIN[0], data);
-    if (data !== 32'(p.first_bin[0])) begin
-      fail($sformatf("PART0_FIRST_BIN read in the first cycle after the second APB reset gives %0d", data));
-    end
+    read_at_release("the second APB reset", ADDRESS_PART_FIRST_BIN[0], 32'(p.first_bin[0]));
     settle_traffic(p);
     check_drops(p, 0, 1);
     check_lane_summary(p, 1);
