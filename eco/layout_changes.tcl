@@ -156,10 +156,16 @@ proc router_violations {path} {
 # Extract the routed wires with the routed repair's rules and hand them to the timer
 # Those are the platform's rules scaled per layer, so that the router's extractor reads as the extract
 # stage and sign-off do or a little above them.
+# The router's extraction on the repair's scaled rules read one bank's presence path 21 ps better than sign-off's, so the layout goes through the extract stage's script.
+set ::extract_script [file normalize [file join [file dirname [info script]] .. flow extract.tcl]]
 proc extract_routed_wires {spef_path} {
-  set rules [write_repair_rules [file join [file dirname $spef_path] eco_rules.rules]]
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef_path
+  set layout_def [file rootname $spef_path].def
+  write_def $layout_def
+  exec env EXTRACT_SESSION=1 EXTRACT_DEF=$layout_def EXTRACT_SPEF=$spef_path openroad -no_splash -no_init -threads 4 \
+    -exit -log [file rootname $spef_path]_extract.log $::extract_script > /dev/null 2>@ stderr
+  if {![file exists $spef_path]} {
+    error "extraction wrote no $spef_path"
+  }
   read_spef $spef_path
 }
 

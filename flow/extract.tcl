@@ -6,18 +6,21 @@ source [file join [file dirname [info script]] common.tcl]
 # The router's extractor reads the same metal differently: 13 to 27% high on short M2 and M3 nets, 5 to 8%
 # low on long M6 and M7 wires, and 1.5% low on resistance. On the routed top that moved the worst hundred
 # endpoint slacks by -10 to +6 ps against sign-off.
-set layout_def [file join $build_dir final.def]
+# The timing ECO hands in its own DEF and takes one SPEF back.
+set layout_def [expr {[info exists ::env(EXTRACT_DEF)] ? $::env(EXTRACT_DEF) : [file join $build_dir final.def]}]
+set outputs [expr {[info exists ::env(EXTRACT_SPEF)] ? [list $::env(EXTRACT_SPEF)] : \
+  [list [file join $build_dir slow.spef] [file join $build_dir fast.spef]]}]
 if {![info exists ::env(EXTRACT_SESSION)]} {
   set session_log [file join $build_dir extract_openroad.log]
   step "extracting $layout_def in OpenROAD, log $session_log"
-  foreach corner {slow fast} {
-    file delete [file join $build_dir $corner.spef]
+  foreach output $outputs {
+    file delete $output
   }
   exec env EXTRACT_SESSION=1 openroad -no_splash -no_init -threads 4 -exit -log $session_log \
     [file normalize [info script]] > /dev/null 2>@ stderr
-  foreach corner {slow fast} {
-    if {![file exists [file join $build_dir $corner.spef]]} {
-      error "extraction wrote no $corner.spef"
+  foreach output $outputs {
+    if {![file exists $output]} {
+      error "extraction wrote no $output"
     }
   }
 } else {
@@ -35,8 +38,8 @@ if {![info exists ::env(EXTRACT_SESSION)]} {
   extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
 
   # Write one file per timing corner
-  foreach corner {slow fast} {
-    write_spef [file join $build_dir $corner.spef]
-    step "wrote $corner.spef"
+  foreach output $outputs {
+    write_spef $output
+    step "wrote $output"
   }
 }
