@@ -153,7 +153,7 @@ ci-early: build/gc_lane/placed.def build/gc_top/placed.def
 	signoff run signoff/gc_top.toml --early build/gc_top/placed.def --out build/signoff/ci_early_gc_top
 
 # Floorplan and scan targets of each placed level
-ci-floorplan: gc_lane-check gc_top-check
+ci-floorplan: gc_lane-check gc_top-check pin-order-selftest
 
 # Continuous integration: the README's test command
 # The function and the implementation go side by side, each in its own order

@@ -125,7 +125,7 @@ FORCE:
 # Fail the pin comparison of the floorplan check on two swapped pins, and pass it on the designed order
 .PHONY: pin-order-selftest
 pin-order-selftest: $(BUILD)/gc_lane/place.odb
-	@$(call layout_env,gc_lane) INPUT_DB=$< tests/pin_order_selftest.sh
+	@$(call layout_env,gc_lane) INPUT_DB=$< LAYOUT_RUN="$(LAYOUT_RUN)" tests/pin_order_selftest.sh
 
 # Compare each routed level's extraction with sign-off's, net by net, into parasitic_compare.txt beside it
 PARASITIC_SIGNOFF ?= $(BUILD)/signoff

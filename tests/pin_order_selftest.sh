@@ -1,11 +1,11 @@
 #!/bin/sh
 # Pin order check, on a swapped pin and on the designed order
-# The caller sets the layout environment of the level (LEVEL, BUILD_DIR, PLATFORM_DIR, SDC_FILE) and INPUT_DB.
+# The caller sets the layout environment of the level (LEVEL, BUILD_DIR, PLATFORM_DIR, SDC_FILE), INPUT_DB and LAYOUT_RUN, the command that runs a layout script after its log file.
 set -u
 cd "$(dirname "$0")/.."
 order=flow/pins_$LEVEL.txt
 swapped=$BUILD_DIR/pins_swapped.txt
-run="laypnr -exit -no_splash -threads 4 -log"
+run="$LAYOUT_RUN"
 
 # Swap the places of the first two pins on the first edge that has two
 echo "pin order self-test: $LEVEL with two pins swapped"
