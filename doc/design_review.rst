@@ -116,10 +116,16 @@ report come from the layout flow. A row whose check fails or does not exist yet 
    * - SR2
      - The envelope left out the time to send eight antennas' frames on one lane and the
        realignment's second read, so at 2 us of skew some sections land outside their windows.
+       Restated, it fitted only two antennas of a lane per round, while a radio unit sends every
+       antenna's section for the same PRBs.
      - High
-     - Envelope restated with the serialization and the second read. At 2 us only 1-PRB
-       30 kHz sections of an aligned part fit, and the acceptance traffic keeps to it.
-     - ``+test=acceptance``, ``+test=envelope_overflow``
+     - Rounds read the antennas antenna-major, so one lane's antennas are read 12 cycles apart
+       in the order the sender uses, and each antenna's window bounds move with its own block.
+       At 2 us 1-PRB 30 kHz sections of all eight antennas fit with an aligned part, and with b0
+       not a multiple of four up to 1.98 us. The next symbol's window keeps the round's bound
+       (M9).
+     - ``+test=acceptance``, ``+test=envelope_break``, ``+test=envelope_overflow``,
+       gc_readout_tb, gc_write_xbar_tb, ``make model``
    * - SR3
      - A new phasor table taken at 15 kHz symbol 0 of the next subframe also rotates most of
        the 30 kHz symbol 27 that is still arriving.
@@ -159,6 +165,10 @@ report come from the layout flow. A row whose check fails or does not exist yet 
      - High
      - A read's lookup treats a slot discarded in the same cycle as empty. Fixed in the RTL.
      - gc_bank_tb, gc_readout_tb, ``make model``
+
+The read schedule of SR2 changes the architecture, so the specification's sections "Rounds and
+schedule", "Window bounds", "Write legality" and "Arrival envelope" are reviewed again in the same
+way. Their cases are added to the table above as they are found.
 
 The limits review found the switch between functional and scan shift mode without a failing
 case. The ordinary-operation review found W = 3 sufficient for a saturated link at 6-bit

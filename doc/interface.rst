@@ -168,10 +168,28 @@ IFFT stream
 ~~~~~~~~~~~
 
 The stream has no back pressure. ``ifft_valid`` is 1 for each slot that reads a released
-symbol, in the order of the specification's rounds: in each round, for antenna 0 to 31, the
-30 kHz grid words 2r and 2r + 1 and then the 15 kHz grid word. ``ifft_antenna``,
-``ifft_numerology`` and ``ifft_first`` are valid with ``ifft_valid``. Guard bins and REs of
-empty slots are 0.
+symbol, in the order of the specification's rounds. Round r is 96 slots in consecutive cycles,
+three for each antenna: the 30 kHz grid words 2r and 2r + 1 and then the 15 kHz grid word. The
+antennas go antenna-major, with lane L antenna a in slots 12a + 3L to 12a + 3L + 2, so
+``ifft_antenna`` runs 0, 8, 16, 24, 1, 9, 17, 25 and so on to 31.
+
+.. list-table:: Slot of a word in round r, counted from the round's first slot
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Word
+     - Slot
+   * - 30 kHz grid word 2r of antenna 8L + a
+     - 12a + 3L
+   * - 30 kHz grid word 2r + 1 of antenna 8L + a
+     - 12a + 3L + 1
+   * - 15 kHz grid word h * N / 8 + r of antenna 8L + a
+     - 12a + 3L + 2
+
+Round 0 starts in cycle 6 after the strobe, with antenna 0's slot 0. The rounds start
+``D_r`` cycles apart as the specification's section "Rounds and schedule" gives, so a word's
+cycle follows from its round and slot. ``ifft_antenna``, ``ifft_numerology`` and ``ifft_first``
+are valid with ``ifft_valid``. Guard bins and REs of empty slots are 0.
 
 Lane ports
 ----------
@@ -523,8 +541,8 @@ Where requests meet
      - The read goes first. The read-out tells the arbiters a cycle ahead, so no write is granted
        to that bank in that cycle and the writes wait. A read is never delayed.
    * - A write and a read of one slot
-     - A write of part word w is accepted only before the round that first reads w starts,
-       into a slot whose previous word has been used up. A write that reaches its bank within
+     - A write of part word w is accepted only before its antenna's block that first reads w
+       starts, into a slot whose previous word has been used up. A write that reaches its bank within
        three cycles of a change of the window is checked against either the old or the new
        window, and the outcome is one of the two. An accepted word is always read.
    * - Two writes of one part word (a repeated section)

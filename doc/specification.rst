@@ -714,34 +714,88 @@ are ``F(G) = min(P, max(0, G - q))``, and the part words used up are
 Rounds and schedule
 ~~~~~~~~~~~~~~~~~~~
 
-A period has N / 8 rounds. Round r reads, for antenna 0 to 31 in order, the 30 kHz grid words
-``2r`` and ``2r + 1`` and the 15 kHz grid word ``h * N / 8 + r``, where h is the 15 kHz half (0
-in the releasing period, 1 in the next). These 96 slots take 96 consecutive cycles. Round 0
-starts with the release. Round r + 1 starts ``D_r`` cycles after round r, with
-``D_r = max(96, floor((f_r + R) / 16))``, ``f_0 = 0`` and ``f_(r+1) = (f_r + R) mod 16``, where R
-is ``ROUND_PERIOD`` in sixteenths of a cycle. The fraction starts at 0 in every period. At the
-product's pace (N = 4,096, R = 1,644) a round is 102.75 cycles, and a period of 512 rounds is
-52,608 cycles, one normal 30 kHz symbol.
+A period has N / 8 rounds. Each round reads every antenna once, in 32 blocks of three slots
+in 96 consecutive cycles. A block reads the 30 kHz grid words ``2r`` and ``2r + 1`` of its
+antenna and then its 15 kHz grid word ``h * N / 8 + r``, where h is the 15 kHz half (0 in the
+releasing period, 1 in the next). The blocks go antenna-major: block ``k = 4a + L`` reads lane L
+antenna a (antenna ``8L + a`` on ``ifft_antenna``). Lane L antenna a is read in slots
+``12a + 3L`` to ``12a + 3L + 2`` of the round, so the eight antennas of one lane are read 12
+cycles apart, in the order in which their sections come over the link (see `Sender order`_).
+
+.. list-table:: Slots of one round
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Slot
+     - Block
+     - Antenna
+     - Grid words
+   * - 0, 1, 2
+     - 0
+     - 0 (lane 0, antenna 0)
+     - 30 kHz 2r, 2r + 1, 15 kHz
+   * - 3, 4, 5
+     - 1
+     - 8 (lane 1, antenna 0)
+     - 30 kHz 2r, 2r + 1, 15 kHz
+   * - 9, 10, 11
+     - 3
+     - 24 (lane 3, antenna 0)
+     - 30 kHz 2r, 2r + 1, 15 kHz
+   * - 12, 13, 14
+     - 4
+     - 1 (lane 0, antenna 1)
+     - 30 kHz 2r, 2r + 1, 15 kHz
+   * - 93, 94, 95
+     - 31
+     - 31 (lane 3, antenna 7)
+     - 30 kHz 2r, 2r + 1, 15 kHz
+
+Round 0 starts with the release, and its block 0 is lane 0 antenna 0, so the release takes six
+cycles to the first output word as before. A larger stagger than 12 cycles is not possible,
+because eight blocks of one lane 12 cycles apart already take the 96 slots of a round. A pitch of
+about D / 8 would need antennas that read different grid words in one round.
+
+Round r + 1 starts ``D_r`` cycles after round r, with ``D_r = max(96, floor((f_r + R) / 16))``,
+``f_0 = 0`` and ``f_(r+1) = (f_r + R) mod 16``, where R is ``ROUND_PERIOD`` in sixteenths of a
+cycle. The fraction starts at 0 in every period. At the product's pace (N = 4,096, R = 1,644) a
+round is 102.75 cycles, and a period of 512 rounds is 52,608 cycles, one normal 30 kHz symbol.
 
 The idle slots are spread evenly over the period, because the time depth of a window is set by
 the read pace. A slot whose numerology has no released symbol is idle (no ``ifft_valid``).
 ``ifft_first`` marks grid word 0 of each antenna and numerology symbol.
 
+The four lanes of one antenna number read the same banks, because window ``j`` of lane L lies
+16L banks on, which is the same bank. In the 12 cycles of one lane antenna the read-out takes
+three banks in turn (four or five when m is not 0), each at most two cycles in three, so a write
+for such a bank waits at most two cycles at a time.
+
 Window bounds
 ~~~~~~~~~~~~~
 
 For each numerology the read-out keeps the current symbol ``c`` (30 kHz 0 to 27, 15 kHz 0 to
-13), the next symbol ``n``, which is ``(c + 1) mod 28`` or ``(c + 1) mod 14``, and two bounds:
+13), the next symbol ``n``, which is ``(c + 1) mod 28`` or ``(c + 1) mod 14``, and for every
+block k two bounds:
 
-* ``H``, the part words of c used up by completed rounds, and
-* ``L``, the part words of c that are read at least once by the end of the round in progress.
+* ``H_k``, the part words of c that block k has used up in completed blocks, and
+* ``L_k``, the part words of c that block k reads at least once by the end of its block in
+  progress.
 
-``done`` means ``H = P``. When a round starts, L becomes F of the grid words read by the end of
-that round. When the round's last slot has been issued, H becomes C of the grid words read so
-far. A numerology's window moves only in rounds that read a symbol of that numerology. A part
-word therefore leaves the window at the start of the round that first reads it, and its slot is
-offered to the word 64 places later once the round that reads it for the last time has been
-issued.
+``done_k`` means ``H_k = P``. When block k's first slot is issued, L_k becomes F of the grid words
+read by the end of that block. Two cycles after block k's last slot has been issued, H_k becomes
+C of the grid words read so far. All blocks read the same grid words in a round, so the bounds of
+the blocks differ only by the blocks that the round in progress has passed. A numerology's
+bounds move only in rounds that read a symbol of that numerology. A part word therefore leaves
+an antenna's window when that antenna's block that first reads it starts, and its slot is
+offered to the word 64 places later once that antenna's block that reads it for the last time
+has been issued.
+
+The round's bounds ``H``, ``L`` and ``done`` are those of block 31, the lowest. The window of the
+next symbol and the discards use them (see `Write legality`_ and `Releases and discards`_).
+
+A release sets the bounds of every block to the release's values, and the blocks of round 0 do
+not move them. H of round 0 moves for every block together, two cycles after block 31's last
+slot has been issued. From round 1 on each block moves its own bounds.
 
 Write legality
 ~~~~~~~~~~~~~~
@@ -754,16 +808,21 @@ in this order, and the first failing check drops it and counts it once:
    Otherwise P' is the P of the symbol being read.
 2. Outside the window (``DROP_OUTSIDE_WINDOW``) unless one of these holds:
 
-   * ``s = c``, done is 0 and ``L <= w < H + 64``, or
+   * ``s = c``, done_k is 0 and ``L_k <= w < H_k + 64``, or
    * ``s = n``, done is 1 and ``w < 64``, or
    * ``s = n``, done is 0 and ``w < H + 64 - P64``.
 
-   Any other symbol is outside the window.
+   k is the block of the write's lane and antenna, and H and done are the round's. Any other
+   symbol is outside the window.
 3. Slot full (``DROP_SLOT_FULL``) when the slot's valid bit is set.
 
 A write that passes all three is stored and sets the slot's valid bit. No check ever stalls a
 lane. With these bounds a write never lands in a slot whose previous word has not been used up,
 and never after the first read of its own word.
+
+The next symbol's words are held to the round's H. A slot that block k has freed before the
+round's end can therefore take a word of c but never one of n, which keeps the discards of an
+early strobe away from legal words of n.
 
 After reset, and until the first release, both numerologies are done, with c = 27 at 30 kHz and
 c = 13 at 15 kHz, so the first 64 part words of symbol 0 of either numerology can be written
@@ -780,8 +839,10 @@ without reading it.
 
 At 30 kHz, with symbol s released:
 
-* If s = n, the part words of c from H to P - 1 are discarded. They were not read because the
-  strobe came early, or because the part reaches beyond the grid.
+* If s = n, the part words of c from the round's H to P - 1 are discarded. They were not read
+  because the strobe came early, or because the part reaches beyond the grid. Where an early
+  strobe cuts a round, the blocks that it has passed have used up some of these words already,
+  and their slots hold nothing or a word of c that is 64 places later, which is unread too.
 * Otherwise every slot of every 30 kHz window is discarded.
 * Then c = s, the part settings of s apply, ``H = C(2)`` and ``L = F(2)``. The part words below
   F(2), those that fall into bins 0 to 7, are discarded.
@@ -821,9 +882,14 @@ A write reaches its bank six core cycles after the cycle in which ``wr_valid`` i
 lane's port (three crossbar stages, the landing FIFO, the check of its head and the grant), or
 later when the landing FIFO holds earlier writes or lanes meet on a bank. The credit loop is 11
 cycles, within the landing FIFO's 16 entries. It is checked against the window as the
-read-out had it two cycles before that. The window changes at round starts, round ends and
-releases, so a write that reaches its bank within three cycles of such a change may be checked
-against either window. For every write the outcome is one of the two.
+read-out had it two cycles before that. The window of an antenna changes at the start and end of
+its block and at releases, so a write that reaches its bank within three cycles of such a change
+may be checked against either window. For every write the outcome is one of the two.
+
+Each block's bounds are picked in the write crossbar from two registered sets, the round's
+bounds before the blocks in progress moved them and after, by a registered flag for each lane
+antenna that tells whether its block has moved. The flags move in the same cycles as a single
+block's bounds would, so the margins above hold for every block.
 
 For three cycles after each release the crossbar grants no write, and writes wait in the landing
 FIFOs. No write therefore reaches a bank in the cycle of the release's discards. No slot is ever
@@ -842,22 +908,39 @@ Rule
 ~~~~
 
 Every word of a section must reach its bank while the window rule above accepts it, that is
-after the round that uses its slot's previous word for the last time has been issued, and before
-the round that reads the word for the first time starts. At the lane's port this means that the
-block carrying the last byte of each word enters ``rx_dataL`` no earlier than the cycle in which
-the word's window opens, and at least 100 core cycles before the round that first reads the
-word starts. The 100 cycles cover the lane's longest transit from a block to its bank while the
-lane keeps up with its link. A section that breaks the rule loses the words outside the window,
-which are counted as drops, and the read-out sends zeros for them.
+after its antenna's block that uses its slot's previous word for the last time has been issued,
+and before its antenna's block that reads the word for the first time starts. At the lane's port
+this means that the block carrying the last byte of each word enters ``rx_dataL`` no earlier
+than the cycle in which the word's window opens, and at least 100 core cycles before the block
+that first reads the word starts. The 100 cycles cover the lane's longest transit from a block
+to its bank while the lane keeps up with its link. A section that breaks the rule loses the
+words outside the window, which are counted as drops, and the read-out sends zeros for them.
+
+Sender order
+~~~~~~~~~~~~
+
+Each lane sends its sections in groups. A group holds one section for each of the lane's
+antennas, all of one numerology, symbol and set of PRBs, sent back to back in antenna order 0
+to 7. Groups are sent in the order of the first read of their first word, earliest first, and a
+group is never split by another, so a 15 kHz group goes between two 30 kHz groups. This is the
+order in which the read-out reads one lane's antennas, so every antenna's deadline follows its
+frame by about the same time.
 
 Budget at 30 kHz
 ~~~~~~~~~~~~~~~~
 
-A 30 kHz word is accepted from the end of the round that last reads its slot's previous word
-(plus three cycles for the registered bound) to the start of the round that first reads it
-(less two cycles). At the product's pace this is 32 rounds less 101 cycles, 3,187 cycles, when
-b0 is a multiple of four. Otherwise the second read of the previous word can fall in the next
-round, and the time is 3,084 cycles. A section, a lane and the lanes together share this time.
+A 30 kHz word is accepted from the end of its antenna's block that last reads its slot's
+previous word (plus three cycles for the registered bound) to the start of its antenna's block
+that first reads it (less two cycles). At the product's pace this is 32 rounds less 8 cycles,
+3,280 cycles, when b0 is a multiple of four. Otherwise the second read of the previous word can
+fall in the next round, and the time is 3,177 cycles. The window of the next symbol's words
+opens at the end of the round instead, which does not shorten the envelope when F is 12 cycles
+or more, because the group's first antenna then sets the opening.
+
+A lane's group of n sections is on the link for about n x F cycles, while the antennas' windows
+move 12 cycles apart. For antenna a the frame ends about a x (F - 12) cycles later, relative to
+its deadline, than antenna 0's, and starts a x (F - 12) cycles later relative to its opening. The
+late lane's last antenna and the early lane's first antenna bound the skew.
 
 .. list-table::
    :header-rows: 1
@@ -866,33 +949,70 @@ round, and the time is 3,084 cycles. A section, a lane and the lanes together sh
    * - Item
      - Cycles
    * - time a word is accepted, b0 a multiple of 4
-     - 3,187
+     - 3,280
    * - time a word is accepted, b0 not a multiple of 4
-     - 3,084
+     - 3,177
    * - span of a section of k PRBs
      - (3k - 1) x 51.4, which is 103 for one PRB
    * - lane transit allowance
      - 100
-   * - serialization of one lane's frames that feed the same round, for n antennas
-     - (n - 1) x (F - 3) + F, with F the frame time and 3 cycles between antennas' reads
+   * - serialization of a group of n sections
+     - (n - 1) x \|F - 12\| + F, with F the frame time and 12 cycles between a lane's antennas'
+       blocks
    * - frame time F of one PRB at 6 bits
      - about 18 (55 bytes, the start block and the idles)
    * - lane-to-lane skew
      - the rest
 
-The frames of one lane's antennas for the same PRBs are sent one after another, while their
-reads lie within a few cycles of each other, so the serialization counts once per lane. The
-realignment's second read costs one round. At 2 us of skew (2,949 cycles) this leaves 238 cycles
-with b0 a multiple of four and 135 otherwise for the section span, the transit allowance and the
-serialization. Only 1-PRB 30 kHz sections fit, with b0 a multiple of four and at most two
-antennas of a lane feeding the same round (103 + 100 + 33 = 236 cycles). Larger sections, more
-antennas or a realigned part fit with correspondingly less skew. At 15 kHz a word is accepted
-for 64 rounds less about 100 cycles (6,475 cycles, or 6,373 with realignment), so 15 kHz
-sections of up to 8 PRBs fit under 2 us of skew together with the serialization of all eight
-antennas.
+At 2 us of skew (2,949 cycles) this leaves 331 cycles with b0 a multiple of four for the section
+span, the transit allowance and the serialization. A group of eight 1-PRB sections at 6 bits
+needs 103 + 100 + 60 = 263 cycles, so 1-PRB 30 kHz sections of all eight antennas of every lane
+fit, with 68 cycles to spare for the group's start. Sections of 2 PRBs need 257 + 100 + 92 = 449
+cycles and do not fit. With b0 not a multiple of four 228 cycles are left, enough for one or two
+antennas, and eight antennas of 1-PRB sections fit under 2,914 cycles (1.98 us) of skew.
 
-The acceptance run therefore generates its traffic inside this envelope, and the workload, with
-aligned lanes, sends line-rate bursts of 16-PRB sections.
+A group of 1-PRB 6-bit sections of eight antennas is on the link for about 144 cycles, and a
+part's groups are due every 1.5 rounds (154 cycles), so the link carries such sections of a
+whole carrier only with little else. This bound is the link's, not the window's.
+
+Budget at 15 kHz
+~~~~~~~~~~~~~~~~
+
+A 15 kHz word is accepted for 64 rounds less 8 cycles, 6,568 cycles, or 6,465 with b0 not a
+multiple of four. A 15 kHz group can wait behind a 30 kHz group on the link, about 144 cycles,
+which the budget adds. The span of a k-PRB section is (3k - 1) x 102.75 cycles, and the frame
+time of a k-PRB section is about 13 + 4.5k cycles at 6 bits and 13 + 8.7k at 12 bits.
+
+.. list-table:: Largest 15 kHz section of eight antennas under 2 us of skew
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Mantissa
+     - b0
+     - PRBs
+     - Cycles used of 3,619 or 3,516
+   * - 6 bits
+     - multiple of 4
+     - 10
+     - 2,980 + 100 + 380 + 144 = 3,604
+   * - 12 bits
+     - multiple of 4
+     - 9
+     - 2,672 + 100 + 644 + 144 = 3,560
+   * - 6 bits
+     - not a multiple of 4
+     - 9
+     - 2,672 + 100 + 342 + 144 = 3,258
+   * - 12 bits
+     - not a multiple of 4
+     - 8
+     - 2,363 + 100 + 580 + 144 = 3,187
+
+The acceptance run sends, on every lane under 2 us of skew, 1-PRB 30 kHz sections of all eight
+antennas and 8-PRB 15 kHz sections of 12 bits, in the sender order above. The envelope-break run
+sends the same traffic with 150 cycles more skew on lane 3, so that lane's last antennas lose
+words, and the model predicts which. The workload, with aligned lanes, sends line-rate bursts of
+16-PRB sections.
 
 Line-rate bursts
 ~~~~~~~~~~~~~~~~
@@ -1010,8 +1130,10 @@ Window slot protocol
 
 ``window_slot.m`` has two lanes, each with one window of two slots in one shared bank, a landing
 FIFO of one entry per lane with credits returned through a pipeline, and a read-out that reads
-one grid word of each window per round, with and without realignment. The write check uses the
-round bounds above. A part of three words, which is not a multiple of the window, moves a slot's
+one grid word of each window per round, with and without realignment, in a block for each lane.
+The write check uses the block bounds above: each lane's low bound moves when its block starts
+and its high bound when its block ends, and the next symbol's words and the discards use the
+round's high bound, which moves after the last block. A part of three words, which is not a multiple of the window, moves a slot's
 owner across the symbol boundary as in the full design. Symbols are numbered modulo three. Each
 lane's sender may send its next word, skip it (a lost section), send a word beyond the part,
 give up a symbol the read-out has passed, and send whenever it holds a credit, so every early
@@ -1021,14 +1143,14 @@ The model checks that every valid slot holds the word that owns it by the exact 
 ownership), that the read-out never sends another word's data and never sends a word that
 arrived between its two reads (order), that a FIFO never receives a word while full and no lane
 receives a credit it did not spend, that credits are conserved, and that every lane can always
-reach a state in which it can send (deadlock). It explores about 0.96 million states in about
+reach a state in which it can send (deadlock). It explores about 1.18 million states in about
 10 seconds.
 
 Bank pipeline
 ~~~~~~~~~~~~~
 
 ``bank_pipeline.m`` follows one window and its lane cycle by cycle through the pipeline as
-built. The crossbar checks the landing FIFO head against the window registers and grants it
+built. With one window a round is one block, so the block bounds are the round bounds there. The crossbar checks the landing FIFO head against the window registers and grants it
 unless the read-out takes its bank in the next cycle, a release came in this or the previous
 cycle, or another lane wins. One cycle later the bank looks up the slot's valid bit and sets it
 for an accepted write. A read is selected in one cycle and looks up and clears the valid bit in
@@ -1097,9 +1219,17 @@ What the models found
      - The bank looks up and updates a valid bit in the same cycle for each kind of access, and
        the window's registered bounds keep a write and a read of one slot at least two cycles
        apart.
+   * - M9
+     - With the next symbol's words held to the lane's own high bound, a lane whose block has
+       passed takes a word of the next symbol into a slot that its block has just freed. An
+       early strobe then discards the cut symbol's unread words from the round's high bound,
+       which still covers that slot, and clears the new word.
+     - The next symbol's words are held to the round's high bound. Only the current symbol's
+       words use the block bounds.
 
 M1 and M2 are faults of the design as first built, found by the models. M3 shows why the banks
 take no writes right after a release. M4 to M7 were planted to show that the models can fail.
+M9 was planted when the block bounds were added, and decides which bound the next symbol uses.
 M8 was found by a first version of the bank pipeline model, which had separate check and commit
 stages and no bypass, because the plan states none. The pipeline as built avoids it as the
 decision states, and the present model follows that pipeline.

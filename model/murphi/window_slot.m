@@ -50,9 +50,10 @@ var
   grid: grid_t;
   read_lane: lane_t;
   phase: 0..1;
-  round_open: boolean;
+  block_open: boolean;
   high: pointer_t;
-  low: pointer_t;
+  lane_high: array [lane_t] of pointer_t;
+  lane_low: array [lane_t] of pointer_t;
   first_use: array [lane_t] of first_t;
 
 -- Count symbols ahead of the read-out
@@ -138,7 +139,7 @@ begin
 end;
 
 -- Count the part words that the first grid words have used
--- The write check uses these round bounds, while the ownership invariant
+-- The write check uses these block bounds, while the ownership invariant
 -- uses the exact reads.
 function Used(words: 0..PART+1): pointer_t;
 begin
@@ -154,18 +155,20 @@ begin
   return ((PART + SLOTS - 1) / SLOTS) * SLOTS;
 end;
 
--- Decide a write at the bank from the round bounds
+-- Decide a write at the bank from its lane's block bounds and the round's
 function Verdict(a: lane_t; data: word_r): verdict_t;
 var
   ahead: symbol_t;
   done: boolean;
+  lane_done: boolean;
 begin
   ahead := Ahead(data.symbol);
   done := high = PART;
+  lane_done := lane_high[a] = PART;
   if data.word >= PART then
     return OUT_OF_PART;
   end;
-  if ahead = 0 & (done | data.word < low | data.word >= high + SLOTS) then
+  if ahead = 0 & (lane_done | data.word < lane_low[a] | data.word >= lane_high[a] + SLOTS) then
     return OUTSIDE_WINDOW;
   end;
   if ahead = 1 & done & data.word >= SLOTS then
@@ -262,13 +265,14 @@ begin
     return;
   end;
   phase := 0;
+  block_open := false;
+  lane_high[read_lane] := Used(grid + 1 - (realign ? 1 : 0));
   if read_lane < LANES - 1 then
     read_lane := read_lane + 1;
     return;
   end;
   read_lane := 0;
   high := Used(grid + 1 - (realign ? 1 : 0));
-  round_open := false;
   if (realign & grid = PART) | (!realign & grid = PART - 1) then
     active := false;
     undefine grid;
@@ -287,9 +291,12 @@ begin
   undefine grid;
   undefine read_lane;
   undefine phase;
-  round_open := false;
+  block_open := false;
   high := PART;
-  low := PART;
+  for a: lane_t do
+    lane_high[a] := PART;
+    lane_low[a] := PART;
+  end;
   for a: lane_t do
     lane[a].symbol := 0;
     lane[a].word := 0;
@@ -313,9 +320,12 @@ begin
   undefine grid;
   undefine read_lane;
   undefine phase;
-  round_open := false;
+  block_open := false;
   high := PART;
-  low := PART;
+  for a: lane_t do
+    lane_high[a] := PART;
+    lane_low[a] := PART;
+  end;
   for a: lane_t do
     lane[a].symbol := 0;
     lane[a].word := 0;
@@ -405,18 +415,18 @@ ruleset a: lane_t do
 
 end;
 
--- Start a round, moving the low bound past the words it reads first
-rule "start round"
-  active & !round_open
+-- Start a lane's block, moving its low bound past the words it reads first
+rule "start block"
+  active & !block_open
 ==>
 begin
-  round_open := true;
-  low := Used(grid + 1);
+  block_open := true;
+  lane_low[read_lane] := Used(grid + 1);
 end;
 
 -- Read the next slot of the schedule
 rule "read"
-  active & round_open
+  active & block_open
 ==>
 begin
   if realign then
@@ -459,9 +469,12 @@ begin
   grid := 0;
   read_lane := 0;
   phase := 0;
-  round_open := false;
+  block_open := false;
   high := 0;
-  low := 0;
+  for a: lane_t do
+    lane_high[a] := 0;
+    lane_low[a] := 0;
+  end;
 end;
 
 -- Keep every stored word in the slot it owns

@@ -1,2 +1,2 @@
-# Move the low bound only past the words a round reads for the last time
-s/  low := Used(grid + 1);/  low := Used(grid + 1 - (realign ? 1 : 0));/
+# Move the low bound only past the words a block reads for the last time
+s/  lane_low\[read_lane\] := Used(grid + 1);/  lane_low[read_lane] := Used(grid + 1 - (realign ? 1 : 0));/
