@@ -41,7 +41,7 @@ module gc_read_schedule (
 );
 
   localparam int TYPES = 3;
-  localparam logic [4:0] LAST_ANTENNA = 5'd31;
+  localparam logic [4:0] LAST_BLOCK = 5'd31;
 
   // Template of one slot type in one round, for antenna 0
   typedef struct packed {
@@ -89,14 +89,14 @@ module gc_read_schedule (
   logic [1:0][11:0]              next_used_offset;
 
   logic                          sequence_active;
-  logic [4:0]                    sequence_antenna;
+  logic [4:0]                    sequence_block;
   logic [1:0]                    sequence_type;
   logic [TYPES-1:0][15:0]        rotated_bank;
   slot_read_t                    ahead_read;
   slot_read_t                    delay_read;
 
   logic                          step_active;
-  logic [4:0]                    step_antenna;
+  logic [4:0]                    step_block;
   logic [1:0]                    step_type;
   logic [TYPES-1:0][15:0]        step_bank;
   slot_template_t [TYPES-1:0]    step_template;
@@ -150,23 +150,26 @@ module gc_read_schedule (
   endfunction
 
   // Decode the read of one slot
+  // Block k reads lane k mod 4, antenna k div 4, whose windows start at address 4 * (8 * lane + antenna).
   function automatic slot_read_t read_of(
     input logic           active,
-    input logic [4:0]     antenna,
+    input logic [4:0]     block,
     input logic [1:0]     slot_type,
     input logic [15:0]    bank,
     input slot_template_t slot_template
   );
     slot_read_t result;
     logic       numerology;
+    logic [4:0] antenna;
     numerology = slot_type == 2'd2;
+    antenna = {block[1:0], block[4:2]};
     result.hi_select = active && slot_template.hi_valid ? bank : '0;
     result.lo_select = active && slot_template.lo_valid ? {bank[0], bank[15:1]} : '0;
     result.hi_address = {antenna, numerology, slot_template.hi_quarter};
     result.lo_address = {antenna, numerology, slot_template.lo_quarter};
     result.hi_last = slot_template.hi_last;
     result.shift = slot_template.shift;
-    result.last_slot = active && antenna == LAST_ANTENNA && slot_type == 2'd2;
+    result.last_slot = active && block == LAST_BLOCK && slot_type == 2'd2;
     return result;
   endfunction
 
@@ -294,56 +297,59 @@ module gc_read_schedule (
 
   // Step to the slot that shows at the symbol timer three cycles later
   // At a release the steps start at slot 4 of round 0. Slot 2 is the release's own read, and slots 3 and 4 are
-  // 30 kHz slots, which read nothing in round 0.
+  // 30 kHz slots, which read nothing in round 0. The four lanes of one antenna number share their banks, so the banks
+  // move on by two only when the next antenna number starts.
   always_comb begin
     step_active = sequence_active;
-    step_antenna = sequence_antenna;
+    step_block = sequence_block;
     step_type = sequence_type;
     step_bank = rotated_bank;
     step_template = current_template;
     if (release_start) begin
       step_active = 1'b1;
-      step_antenna = 5'd1;
+      step_block = 5'd1;
       step_type = 2'd1;
       step_bank[0] = '0;
       step_bank[1] = '0;
-      step_bank[2] = next_antenna_bank(release_bank);
+      step_bank[2] = release_bank;
       step_template[0] = '0;
       step_template[1] = '0;
       step_template[2] = release_template;
     end else if (round_ahead) begin
       step_active = 1'b1;
-      step_antenna = '0;
+      step_block = '0;
       step_type = 2'd0;
       step_bank = next_bank;
       step_template = next_template;
     end else if (sequence_active) begin
       if (sequence_type == 2'd2) begin
-        step_active = sequence_antenna != LAST_ANTENNA;
-        step_antenna = sequence_antenna + 5'd1;
+        step_active = sequence_block != LAST_BLOCK;
+        step_block = sequence_block + 5'd1;
         step_type = 2'd0;
-        for (int t = 0; t < TYPES; t++) begin
-          step_bank[t] = next_antenna_bank(rotated_bank[t]);
+        if (sequence_block[1:0] == 2'd3) begin
+          for (int t = 0; t < TYPES; t++) begin
+            step_bank[t] = next_antenna_bank(rotated_bank[t]);
+          end
         end
       end else begin
         step_type = sequence_type + 2'd1;
       end
     end
-    step_read = read_of(step_active, step_antenna, step_type, step_bank[step_type], step_template[step_type]);
+    step_read = read_of(step_active, step_block, step_type, step_bank[step_type], step_template[step_type]);
   end
 
   // Hold the slot two cycles ahead, then one cycle ahead
   always_ff @(posedge clk) begin
     if (rst) begin
       sequence_active <= 1'b0;
-      sequence_antenna <= '0;
+      sequence_block <= '0;
       sequence_type <= '0;
       rotated_bank <= '0;
       ahead_read <= '0;
       delay_read <= '0;
     end else begin
       sequence_active <= step_active;
-      sequence_antenna <= step_antenna;
+      sequence_block <= step_block;
       sequence_type <= step_type;
       rotated_bank <= step_bank;
       ahead_read <= step_read;

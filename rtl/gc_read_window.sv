@@ -35,6 +35,13 @@ module gc_read_window (
   output logic [1:0][10:0]     part_words_current,
   output logic [1:0][10:0]     part_words_next,
 
+  // Bounds of the blocks that the round in progress has passed, and which blocks those are
+  output logic [1:0][10:0]     window_low_after,
+  output logic [1:0][11:0]     window_high_after,
+  output logic [1:0]           window_done_after,
+  output logic [31:0]          window_low_moved,
+  output logic [31:0]          window_high_moved,
+
   // Discards
   output logic [1:0]           clear_apply,
   output logic [1:0][gc_pkg::WINDOW_WORDS-1:0] clear_mask,
@@ -45,6 +52,7 @@ module gc_read_window (
 );
 
   localparam int SLOTS = gc_pkg::WINDOW_WORDS;
+  localparam logic [4:0] LAST_BLOCK = 5'd31;
   localparam logic [4:0] LAST_SYMBOL_30K = 5'd27;
   localparam logic [4:0] LAST_SYMBOL_15K = 5'd13;
 
@@ -80,6 +88,15 @@ module gc_read_window (
   logic [1:0][6:0]   discard_length;
   logic [1:0][1:0]   discard_below;
   logic              discard_hit_pending;
+
+  logic              block_running;
+  logic [1:0]        block_phase;
+  logic [4:0]        block_index;
+  logic              low_event;
+  logic [1:0]        high_event_pending;
+  logic [1:0][4:0]   high_event_index;
+  logic [1:0][10:0]  used_after;
+  logic [31:0]       high_moved;
 
   // Round a part up to whole windows
   function automatic logic [10:0] span_of(input logic [10:0] words);
@@ -222,8 +239,8 @@ module gc_read_window (
       end
     end else begin
       for (int n = 0; n < 2; n++) begin
-        if (round_ahead && next_round_reads[n]) begin
-          window_low[n] <= next_round_low[n];
+        if (low_event && block_index == LAST_BLOCK) begin
+          window_low[n] <= window_low_after[n];
         end
         if (round_started && next_round_reads[n]) begin
           round_used[n] <= next_round_used[n];
@@ -239,6 +256,85 @@ module gc_read_window (
     end
   end
 
+  // Step through the blocks of each round after round 0
+  // Block k starts 3k cycles after the round's announcement, which is when its first slot is issued, and its last
+  // slot reaches the banks five cycles after that.
+  always_ff @(posedge clk) begin
+    if (rst || release_start) begin
+      block_running <= 1'b0;
+      block_phase <= '0;
+      block_index <= '0;
+    end else if (round_ahead) begin
+      block_running <= 1'b1;
+      block_phase <= 2'd1;
+      block_index <= '0;
+    end else if (block_running) begin
+      block_phase <= block_phase == 2'd2 ? 2'd0 : block_phase + 2'd1;
+      if (block_phase == 2'd2) begin
+        block_index <= block_index + 5'd1;
+        block_running <= block_index != LAST_BLOCK;
+      end
+    end
+  end
+
+  assign low_event = round_ahead || (block_running && block_phase == 2'd0);
+
+  // Move each block's low bound at its start
+  // The bounds before and after the round in progress are kept, and a flag for each block picks one. Block 31 takes
+  // the new bound into the round's own, so every flag is clear again between rounds.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_low_after <= '0;
+      window_low_moved <= '0;
+    end else if (release_start) begin
+      window_low_after <= release_low;
+      window_low_moved <= '0;
+    end else if (low_event) begin
+      if (round_ahead) begin
+        for (int n = 0; n < 2; n++) begin
+          if (next_round_reads[n]) begin
+            window_low_after[n] <= next_round_low[n];
+          end
+        end
+        window_low_moved <= 32'd1;
+      end else if (block_index == LAST_BLOCK) begin
+        window_low_moved <= '0;
+      end else begin
+        window_low_moved[block_index] <= 1'b1;
+      end
+    end
+  end
+
+  // Move each block's high bound two cycles after its last slot reaches the banks
+  // That is two cycles after the next block starts. Block 31 moves with the round's bound at the round's last slot.
+  always_ff @(posedge clk) begin
+    if (rst || release_start) begin
+      high_event_pending <= '0;
+      high_event_index <= '0;
+    end else begin
+      high_event_pending <= {high_event_pending[0], low_event && !round_ahead};
+      high_event_index <= {high_event_index[0], block_index - 5'd1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      used_after <= '0;
+      high_moved <= '0;
+    end else if (release_start) begin
+      used_after <= release_high;
+      high_moved <= '0;
+    end else if (read_last_slot) begin
+      used_after <= ending_used;
+      high_moved <= '0;
+    end else if (high_event_pending[1]) begin
+      if (high_event_index[1] == '0) begin
+        used_after <= round_used;
+      end
+      high_moved[high_event_index[1]] <= 1'b1;
+    end
+  end
+
   // Name the next symbol
   always_comb begin
     window_next[0] = window_current[0] == LAST_SYMBOL_30K ? 5'd0 : window_current[0] + 5'd1;
@@ -247,10 +343,20 @@ module gc_read_window (
 
   // Derive the bounds the write checks use
   always_ff @(posedge clk) begin
+    if (rst) begin
+      window_high_moved <= '0;
+    end else begin
+      window_high_moved <= high_moved;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int n = 0; n < 2; n++) begin
       logic [11:0] ahead;
       ahead = {1'b0, used[n]} + 12'd64 - {1'b0, part_span[n]};
       window_high[n] <= {1'b0, used[n]} + 12'd64;
+      window_high_after[n] <= {1'b0, used_after[n]} + 12'd64;
+      window_done_after[n] <= used_after[n] == part_words[n];
       if (window_done[n] || (!ahead[11] && ahead > 12'd64)) begin
         window_next_limit[n] <= 7'd64;
       end else if (ahead[11]) begin

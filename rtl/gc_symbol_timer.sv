@@ -68,6 +68,7 @@ module gc_symbol_timer (
   logic [3:0]  pending_symbol_15k;
 
   logic [1:0]  slot_kind;
+  logic [4:0]  slot_block;
   logic        first_round;
   logic        last_round_active;
   logic        final_slot;
@@ -192,7 +193,7 @@ module gc_symbol_timer (
       slot_round <= '0;
       slot_index <= '0;
       slot_kind <= '0;
-      slot_antenna <= '0;
+      slot_block <= '0;
       slot_numerology <= 1'b0;
       slot_grid_word <= '0;
       slot_symbol <= '0;
@@ -208,7 +209,7 @@ module gc_symbol_timer (
       slot_round <= '0;
       slot_index <= '0;
       slot_kind <= 2'd0;
-      slot_antenna <= '0;
+      slot_block <= '0;
       slot_numerology <= 1'b0;
       slot_grid_word <= '0;
       slot_symbol <= index;
@@ -224,7 +225,7 @@ module gc_symbol_timer (
       slot_round <= next_round;
       slot_index <= '0;
       slot_kind <= 2'd0;
-      slot_antenna <= '0;
+      slot_block <= '0;
       slot_numerology <= 1'b0;
       slot_grid_word <= {next_round, 1'b0};
       slot_symbol <= symbol_30k;
@@ -257,7 +258,7 @@ module gc_symbol_timer (
         end
         default: begin
           slot_kind <= 2'd0;
-          slot_antenna <= slot_antenna + 5'd1;
+          slot_block <= slot_block + 5'd1;
           slot_read <= active_30k;
           slot_numerology <= 1'b0;
           slot_grid_word <= {slot_round, 1'b0};
@@ -275,6 +276,10 @@ module gc_symbol_timer (
       end
     end
   end
+
+  // Name the antenna of a block, which goes antenna-major
+  // Block k reads lane k mod 4, antenna k div 4, so one lane's antennas come 12 slots apart.
+  assign slot_antenna = {slot_block[1:0], slot_block[4:2]};
 
   // Set the released symbols
   always_ff @(posedge clk) begin

@@ -133,6 +133,11 @@ module gc_top (
   logic [1:0][6:0]               window_next_limit;
   logic [1:0][10:0]              part_words_current;
   logic [1:0][10:0]              part_words_next;
+  logic [1:0][10:0]              window_low_after;
+  logic [1:0][11:0]              window_high_after;
+  logic [1:0]                    window_done_after;
+  logic [31:0]                   window_low_moved;
+  logic [31:0]                   window_high_moved;
   logic [BANKS-1:0]              read_busy;
   logic [2:0]                    drop_out_of_part;
   logic [2:0]                    drop_outside_window;
@@ -447,6 +452,11 @@ module gc_top (
     .window_next_limit   (window_next_limit),
     .part_words_current  (part_words_current),
     .part_words_next     (part_words_next),
+    .window_low_after    (window_low_after),
+    .window_high_after   (window_high_after),
+    .window_done_after   (window_done_after),
+    .window_low_moved    (window_low_moved),
+    .window_high_moved   (window_high_moved),
     .read_busy           (read_busy),
     .strobe_captured     (strobe_captured),
     .write_valid         (write_valid),
@@ -519,6 +529,11 @@ module gc_top (
     .window_next_limit   (window_next_limit),
     .part_words_current  (part_words_current),
     .part_words_next     (part_words_next),
+    .window_low_after    (window_low_after),
+    .window_high_after   (window_high_after),
+    .window_done_after   (window_done_after),
+    .window_low_moved    (window_low_moved),
+    .window_high_moved   (window_high_moved),
     .read_busy           (read_busy),
     .drop_out_of_part    (drop_out_of_part),
     .drop_outside_window (drop_outside_window),

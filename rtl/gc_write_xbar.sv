@@ -24,6 +24,14 @@ module gc_write_xbar (
   input  logic [1:0][10:0]                              part_words_current,
   input  logic [1:0][10:0]                              part_words_next,
 
+  // Bounds of the blocks that the round in progress has passed, and which blocks those are
+  // Block 4a + L reads lane L antenna a.
+  input  logic [1:0][10:0]                              window_low_after,
+  input  logic [1:0][11:0]                              window_high_after,
+  input  logic [1:0]                                    window_done_after,
+  input  logic [31:0]                                   window_low_moved,
+  input  logic [31:0]                                   window_high_moved,
+
   // Banks whose macro pins the read-out takes three cycles later
   input  logic [gc_pkg::BANKS-1:0]                      read_busy,
 
@@ -70,6 +78,8 @@ module gc_write_xbar (
   logic [LANES-1:0]                 head_outside;
   logic [LANES-1:0]                 follow_out_of_part;
   logic [LANES-1:0]                 follow_outside;
+  logic [LANES-1:0][1:0]            follow_loose;
+  logic [LANES-1:0]                 follow_settled;
 
   logic [LANES-1:0]                 checked;
   logic [LANES-1:0]                 out_of_part;
@@ -135,17 +145,22 @@ module gc_write_xbar (
   end
 
   // Check a write against its window
-  // Both numerologies are checked side by side and the entry's numerology picks a result at the end, so the
-  // numerology bit does not select the bounds ahead of the comparators.
+  // Both numerologies, and the bounds before and after the block's move, are checked side by side, and the entry's
+  // numerology and its block's flags pick a result at the end, so neither selects the bounds ahead of the comparators.
   function automatic logic [1:0] check(
     input logic [4:0]       symbol,
     input logic             numerology,
     input logic [9:0]       word,
+    input logic             low_moved,
+    input logic             high_moved,
     input logic [1:0][4:0]  current,
     input logic [1:0][4:0]  next,
     input logic [1:0]       done,
     input logic [1:0][10:0] low,
     input logic [1:0][11:0] high,
+    input logic [1:0]       done_after,
+    input logic [1:0][10:0] low_after,
+    input logic [1:0][11:0] high_after,
     input logic [1:0][6:0]  next_limit,
     input logic [1:0][10:0] words_current,
     input logic [1:0][10:0] words_next
@@ -154,7 +169,15 @@ module gc_write_xbar (
     logic [1:0] is_next;
     logic [1:0] beyond_part;
     logic [1:0] in_window;
+    logic [1:0] above_low;
+    logic [1:0] above_low_after;
+    logic [1:0] below_high;
+    logic [1:0] below_high_after;
     for (int n = 0; n < 2; n++) begin
+      above_low[n] = {1'b0, word} >= low[n];
+      above_low_after[n] = {1'b0, word} >= low_after[n];
+      below_high[n] = !done[n] && {2'b0, word} < high[n];
+      below_high_after[n] = !done_after[n] && {2'b0, word} < high_after[n];
       is_current[n] = symbol == current[n];
       is_next[n] = symbol == next[n];
       if (is_next[n]) begin
@@ -163,7 +186,8 @@ module gc_write_xbar (
         beyond_part[n] = {1'b0, word} >= words_current[n];
       end
       if (is_current[n]) begin
-        in_window[n] = !done[n] && {1'b0, word} >= low[n] && {2'b0, word} < high[n];
+        in_window[n] = (low_moved ? above_low_after[n] : above_low[n])
+          && (high_moved ? below_high_after[n] : below_high[n]);
       end else if (is_next[n]) begin
         in_window[n] = word < {3'b0, next_limit[n]};
       end else begin
@@ -177,14 +201,23 @@ module gc_write_xbar (
   // The result is registered with the head, so the arbiter starts from flops. An entry that lands straight in the
   // empty head is checked a cycle later from the head's flops, so no check starts at the far end of a lane's
   // pipeline, and the check stays one cycle ahead of the grant.
+  // The follower's antenna is not at hand, so it is checked against the narrowest and the widest of the two windows
+  // of its block. Where they differ, the new head waits a cycle and is checked again from its own flops.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       {head_out_of_part[l], head_outside[l]} = check(head_symbol[l], head_numerology[l], head_word[l],
-        window_current, window_next, window_done, window_low, window_high, window_next_limit,
-        part_words_current, part_words_next);
+        window_low_moved[{head_antenna[l], 2'(l)}], window_high_moved[{head_antenna[l], 2'(l)}],
+        window_current, window_next, window_done, window_low, window_high, window_done_after, window_low_after,
+        window_high_after, window_next_limit, part_words_current, part_words_next);
       {follow_out_of_part[l], follow_outside[l]} = check(follow_symbol[l], follow_numerology[l],
-        follow_word[l], window_current, window_next, window_done, window_low, window_high,
-        window_next_limit, part_words_current, part_words_next);
+        follow_word[l], 1'b1, 1'b0, window_current, window_next, window_done, window_low, window_high,
+        window_done_after, window_low_after, window_high_after, window_next_limit, part_words_current,
+        part_words_next);
+      follow_loose[l] = check(follow_symbol[l], follow_numerology[l],
+        follow_word[l], 1'b0, 1'b1, window_current, window_next, window_done, window_low, window_high,
+        window_done_after, window_low_after, window_high_after, window_next_limit, part_words_current,
+        part_words_next);
+      follow_settled[l] = follow_outside[l] == follow_loose[l][0];
     end
   end
 
@@ -193,7 +226,7 @@ module gc_write_xbar (
       if (rst) begin
         checked[l] <= 1'b0;
       end else begin
-        checked[l] <= pop[l] ? follow_valid[l] : head_valid[l];
+        checked[l] <= pop[l] ? follow_valid[l] && follow_settled[l] : head_valid[l];
       end
       out_of_part[l] <= pop[l] ? follow_out_of_part[l] : head_out_of_part[l];
       outside_window[l] <= pop[l] ? follow_outside[l] : head_outside[l];

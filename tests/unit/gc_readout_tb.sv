@@ -65,6 +65,11 @@ module gc_readout_tb;
   logic [1:0][6:0]               window_next_limit;
   logic [1:0][10:0]              part_words_current;
   logic [1:0][10:0]              part_words_next;
+  logic [1:0][10:0]              window_low_after;
+  logic [1:0][11:0]              window_high_after;
+  logic [1:0]                    window_done_after;
+  logic [31:0]                   window_low_moved;
+  logic [31:0]                   window_high_moved;
   logic [BANKS-1:0]              read_busy;
   logic [2:0]                    drop_out_of_part;
   logic [2:0]                    drop_outside_window;
@@ -154,6 +159,11 @@ module gc_readout_tb;
     .window_next_limit   (window_next_limit),
     .part_words_current  (part_words_current),
     .part_words_next     (part_words_next),
+    .window_low_after    (window_low_after),
+    .window_high_after   (window_high_after),
+    .window_done_after   (window_done_after),
+    .window_low_moved    (window_low_moved),
+    .window_high_moved   (window_high_moved),
     .read_busy           (read_busy),
     .strobe_captured     (strobe_captured),
     .write_valid         (write_valid),
@@ -223,6 +233,11 @@ module gc_readout_tb;
     .window_next_limit   (window_next_limit),
     .part_words_current  (part_words_current),
     .part_words_next     (part_words_next),
+    .window_low_after    (window_low_after),
+    .window_high_after   (window_high_after),
+    .window_done_after   (window_done_after),
+    .window_low_moved    (window_low_moved),
+    .window_high_moved   (window_high_moved),
     .read_busy           (read_busy),
     .drop_out_of_part    (drop_out_of_part),
     .drop_outside_window (drop_outside_window),
@@ -258,6 +273,7 @@ module gc_readout_tb;
   int first_bin [2];
   int num_prb [2];
   bit written [2][32];
+  bit written_word [longint];
   int errors;
   int words_checked;
   longint expected_underruns;
@@ -270,6 +286,25 @@ module gc_readout_tb;
   // Make a recognisable RE of a part
   function automatic logic [31:0] part_re(int numerology, int antenna, int symbol, int index);
     return {1'b1, 2'(setup_index), 1'(numerology), 5'(antenna), 5'(symbol), 6'b0, 12'(index)};
+  endfunction
+
+  // Name one part word of one antenna's symbol
+  function automatic longint word_key(int numerology, int antenna, int symbol, int word);
+    return ((longint'(numerology) * 32 + antenna) * 32 + symbol) * 1024 + word;
+  endfunction
+
+  // Tell whether a part word was written, with its whole symbol or alone
+  function automatic bit word_written(int numerology, int antenna, int symbol, int word);
+    return written[numerology][symbol] || written_word.exists(word_key(numerology, antenna, symbol, word));
+  endfunction
+
+  // Block that reads an antenna in a round, and the antenna of a block
+  function automatic int antenna_block(int antenna);
+    return 4 * (antenna % 8) + antenna / 8;
+  endfunction
+
+  function automatic int block_antenna(int block);
+    return 8 * (block % 4) + block / 4;
   endfunction
 
   // Build the grid word the read-out must send, and count its empty reads
@@ -289,17 +324,17 @@ module gc_readout_tb;
     for (int k = 0; k < 4; k++) begin
       int bin;
       bin = 4 * grid + k;
-      if (bin >= start && bin < start + 12 * num_prb[numerology] && written[numerology][symbol]) begin
+      if (bin >= start && bin < start + 12 * num_prb[numerology]
+          && word_written(numerology, antenna, symbol, (bin - start) / 4)) begin
         word[32*k +: 32] = part_re(numerology, antenna, symbol, bin - start);
       end
     end
-    if (!written[numerology][symbol]) begin
-      if (upper >= 0 && upper < part_words(numerology)) begin
-        empty_reads++;
-      end
-      if (shift != 0 && upper - 1 >= 0 && upper - 1 < part_words(numerology)) begin
-        empty_reads++;
-      end
+    if (upper >= 0 && upper < part_words(numerology) && !word_written(numerology, antenna, symbol, upper)) begin
+      empty_reads++;
+    end
+    if (shift != 0 && upper - 1 >= 0 && upper - 1 < part_words(numerology)
+        && !word_written(numerology, antenna, symbol, upper - 1)) begin
+      empty_reads++;
     end
     return word;
   endfunction
@@ -398,6 +433,10 @@ module gc_readout_tb;
   int   cycle;
   int   release_cycles;
   int   period_words;
+  int   previous_valid_cycle;
+  int   previous_antenna;
+  int   previous_numerology;
+  int   order_errors;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -426,6 +465,21 @@ module gc_readout_tb;
         end
         period_words = 0;
       end
+      // Follow the antenna-major order: a block's words come back to back, then the next block's antenna
+      // A period's first word may follow the last word of a cut period.
+      if (previous_valid_cycle == cycle - 1 && !(n == 0 && a == 0 && ifft_first)) begin
+        if (a != (previous_numerology == 1 ? block_antenna((antenna_block(previous_antenna) + 1) % 32)
+                                           : previous_antenna)) begin
+          if (order_errors < 5) begin
+            $display("FAIL: antenna %0d follows antenna %0d numerology %0d", a, previous_antenna, previous_numerology);
+          end
+          order_errors++;
+          errors++;
+        end
+      end
+      previous_valid_cycle = cycle;
+      previous_antenna = a;
+      previous_numerology = n;
       if (n == 1 && !output_active[1]) begin
         $display("FAIL: 15 kHz word without a released symbol, antenna %0d", a);
         errors++;
@@ -654,6 +708,56 @@ module gc_readout_tb;
     $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
   endtask
 
+  // Take a word for the round's last antenna after the round's first antenna has read it
+  // Lane L antenna a is read in block 4a + L, so lane 3 antenna 7 (antenna 31) reads a round's grid words 93 slots
+  // after lane 0 antenna 0. A word that comes in between is too late for antenna 0 and in time for antenna 31.
+  task automatic run_block_window();
+    int           start;
+    int           word;
+    int           count_before [4];
+    logic [127:0] data;
+    start_units(100, 201, NUM_PRB, SPREAD_ROUND);
+    $display("block bounds: a word after antenna 0's read of its round and before antenna 31's");
+    expected_underruns = 0;
+    for (int c = 0; c < 4; c++) begin
+      count_before[c] = int'(counter_value[c]);
+    end
+    strobe(0);
+    start = cycle;
+    do begin
+      @(posedge clk);
+    end while (output_grid[0][0] <= 40);
+    word = 40 - first_bin[0] / 4;
+    for (int k = 0; k < 4; k++) begin
+      data[32*k +: 32] = part_re(0, 0, 0, 4 * word + k);
+    end
+    queue_word(0, 0, 0, word, data);
+    for (int k = 0; k < 4; k++) begin
+      data[32*k +: 32] = part_re(0, 31, 0, 4 * word + k);
+    end
+    queue_word(0, 31, 0, word, data);
+    written_word[word_key(0, 31, 0, word)] = 1'b1;
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    if (output_grid[0][31] != GRID_WORDS) begin
+      $display("FAIL: antenna 31 sent %0d grid words", output_grid[0][31]);
+      errors++;
+    end
+    if (int'(counter_value[0]) != count_before[0] || int'(counter_value[1]) - count_before[1] != 1
+        || int'(counter_value[2]) != count_before[2]) begin
+      $display("FAIL: drop counts moved by %0d %0d %0d, expected 0 1 0", int'(counter_value[0]) - count_before[0],
+        int'(counter_value[1]) - count_before[1], int'(counter_value[2]) - count_before[2]);
+      errors++;
+    end
+    if (int'(counter_value[3]) - count_before[3] != int'(expected_underruns)) begin
+      $display("FAIL: underrun count %0d, expected %0d", int'(counter_value[3]) - count_before[3], expected_underruns);
+      errors++;
+    end
+    written_word.delete();
+    $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
+  endtask
+
   // Send illegal writes and check that each is dropped and counted once
   task automatic run_drops();
     logic [127:0] data;
@@ -688,6 +792,8 @@ module gc_readout_tb;
     words_checked = 0;
     cycle = 0;
     pending_period = 1'b0;
+    previous_valid_cycle = -10;
+    order_errors = 0;
     wr_valid = '0;
     setup_index = 0;
     run_setup(100, 201, 1'b0, SPREAD_ROUND);
@@ -701,6 +807,7 @@ module gc_readout_tb;
     run_setup(100, 201, 1'b0, 96);
     setup_index = 0;
     run_half_window();
+    run_block_window();
     setup_index = 2;
     run_setup(102, 203, 1'b1, 96);
     run_drops();

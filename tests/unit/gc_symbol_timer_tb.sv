@@ -281,7 +281,7 @@ module gc_symbol_timer_tb;
         expect_equal("slot_valid", slot_valid, 1);
         expect_equal("slot_round", slot_round, slot.round);
         expect_equal("slot_index", slot_index, slot.index);
-        expect_equal("slot_antenna", slot_antenna, slot.index / 3);
+        expect_equal("slot_antenna", slot_antenna, 8 * (slot.index / 3 % 4) + slot.index / 12);
         expect_equal("slot_numerology", slot_numerology, slot.numerology);
         expect_equal("slot_grid_word", slot_grid_word, slot.grid_word);
         expect_equal("slot_read", slot_read, slot.read);

@@ -26,6 +26,11 @@ module gc_write_xbar_tb;
   logic [1:0][6:0]               window_next_limit;
   logic [1:0][10:0]              part_words_current;
   logic [1:0][10:0]              part_words_next;
+  logic [1:0][10:0]              window_low_after;
+  logic [1:0][11:0]              window_high_after;
+  logic [1:0]                    window_done_after;
+  logic [31:0]                   window_low_moved;
+  logic [31:0]                   window_high_moved;
   logic [BANKS-1:0]              read_busy;
   logic                          strobe_captured;
   logic [LANES-1:0]              write_valid;
@@ -55,6 +60,11 @@ module gc_write_xbar_tb;
     .window_next_limit   (window_next_limit),
     .part_words_current  (part_words_current),
     .part_words_next     (part_words_next),
+    .window_low_after    (window_low_after),
+    .window_high_after   (window_high_after),
+    .window_done_after   (window_done_after),
+    .window_low_moved    (window_low_moved),
+    .window_high_moved   (window_high_moved),
     .read_busy           (read_busy),
     .strobe_captured     (strobe_captured),
     .write_valid         (write_valid),
@@ -210,6 +220,11 @@ module gc_write_xbar_tb;
     window_next_limit = {7'd0, 7'd0};
     part_words_current = {11'd200, 11'd200};
     part_words_next = {11'd200, 11'd200};
+    window_low_after = window_low;
+    window_high_after = window_high;
+    window_done_after = window_done;
+    window_low_moved = '0;
+    window_high_moved = '0;
     read_busy = '0;
     strobe_captured = 1'b0;
     repeat (5) @(posedge clk);
@@ -295,6 +310,42 @@ module gc_write_xbar_tb;
       $display("FAIL the blocked write did not pass after the block");
       errors++;
     end
+
+    // Pick each block's bounds by its lane and antenna, also for entries checked as the follower
+    // Block 4a + L is lane L antenna a. The banks are held busy, so the writes queue up behind each other.
+    $display("bounds of the blocks that the round has passed");
+    count_before = granted_count;
+    drops = '{0, 0};
+    window_low_after = {11'd0, 11'd10};
+    window_high_after = {12'd64, 12'd74};
+    window_low_moved = 32'd1 << 9;
+    window_high_moved = 32'd1 << 22;
+    read_busy <= '1;
+    for (int w = 66; w < 69; w++) begin
+      queue_word(2, 5, 0, 10, w);
+    end
+    for (int w = 5; w < 8; w++) begin
+      queue_word(1, 2, 0, 10, w);
+    end
+    queue_word(0, 2, 0, 10, 5);
+    queue_word(3, 5, 0, 10, 66);
+    repeat (40) @(posedge clk);
+    read_busy <= '0;
+    settle();
+    for (int i = 0; i < 3; i++) begin
+      void'(sent[1].pop_front());
+    end
+    void'(sent[3].pop_front());
+    if (drops[1] != 4 || granted_count != count_before + 4) begin
+      $display("FAIL %0d drops outside the window and %0d grants, expected 4 and 4", drops[1],
+        granted_count - count_before);
+      errors++;
+    end
+    window_low_after = window_low;
+    window_high_after = window_high;
+    window_low_moved = '0;
+    window_high_moved = '0;
+
     if (bank_busy_violations != 0) begin
       $display("FAIL %0d grants to a bank the read-out had taken", bank_busy_violations);
       errors++;
