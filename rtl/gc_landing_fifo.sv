@@ -24,6 +24,7 @@ module gc_landing_fifo (
 
   // Entry that follows the oldest one, from flops
   output logic         follow_valid,
+  output logic [2:0]   follow_antenna,
   output logic         follow_numerology,
   output logic [4:0]   follow_symbol,
   output logic [9:0]   follow_word,
@@ -166,6 +167,7 @@ module gc_landing_fifo (
   assign head_symbol = head.symbol;
   assign head_word = head.word;
   assign head_bank = head.bank;
+  assign follow_antenna = follow.antenna;
   assign follow_numerology = follow.numerology;
   assign follow_symbol = follow.symbol;
   assign follow_word = follow.word;

@@ -212,11 +212,13 @@ module gc_read_window (
     end
   end
 
-  // Keep each numerology's symbol and bounds
+  // Keep each numerology's symbol, the next one and the bounds
+  // The next symbol is kept in flops, so the write checks compare against flops alone.
   always_ff @(posedge clk) begin
     if (rst) begin
       window_current[0] <= LAST_SYMBOL_30K;
       window_current[1] <= LAST_SYMBOL_15K;
+      window_next <= '0;
       used <= '0;
       window_low <= '0;
       window_done <= 2'b11;
@@ -226,8 +228,10 @@ module gc_read_window (
       ending_used <= '0;
     end else if (release_start) begin
       window_current[0] <= symbol_30k;
+      window_next[0] <= symbol_30k == LAST_SYMBOL_30K ? 5'd0 : symbol_30k + 5'd1;
       if (active_15k && !half_15k) begin
         window_current[1] <= {1'b0, symbol_15k};
+        window_next[1] <= {1'b0, symbol_15k} == LAST_SYMBOL_15K ? 5'd0 : {1'b0, symbol_15k} + 5'd1;
       end
       for (int n = 0; n < 2; n++) begin
         used[n] <= release_high[n];
@@ -333,12 +337,6 @@ module gc_read_window (
       end
       high_moved[high_event_index[1]] <= 1'b1;
     end
-  end
-
-  // Name the next symbol
-  always_comb begin
-    window_next[0] = window_current[0] == LAST_SYMBOL_30K ? 5'd0 : window_current[0] + 5'd1;
-    window_next[1] = window_current[1] == LAST_SYMBOL_15K ? 5'd0 : window_current[1] + 5'd1;
   end
 
   // Derive the bounds the write checks use

@@ -70,6 +70,7 @@ module gc_write_xbar (
   logic [LANES-1:0][9:0]            head_word;
   logic [LANES-1:0][3:0]            head_bank;
   logic [LANES-1:0]                 follow_valid;
+  logic [LANES-1:0][2:0]            follow_antenna;
   logic [LANES-1:0]                 follow_numerology;
   logic [LANES-1:0][4:0]            follow_symbol;
   logic [LANES-1:0][9:0]            follow_word;
@@ -78,8 +79,6 @@ module gc_write_xbar (
   logic [LANES-1:0]                 head_outside;
   logic [LANES-1:0]                 follow_out_of_part;
   logic [LANES-1:0]                 follow_outside;
-  logic [LANES-1:0][1:0]            follow_loose;
-  logic [LANES-1:0]                 follow_settled;
 
   logic [LANES-1:0]                 checked;
   logic [LANES-1:0]                 out_of_part;
@@ -136,6 +135,7 @@ module gc_write_xbar (
       .head_word         (head_word[l]),
       .head_bank         (head_bank[l]),
       .follow_valid      (follow_valid[l]),
+      .follow_antenna    (follow_antenna[l]),
       .follow_numerology (follow_numerology[l]),
       .follow_symbol     (follow_symbol[l]),
       .follow_word       (follow_word[l]),
@@ -201,8 +201,6 @@ module gc_write_xbar (
   // The result is registered with the head, so the arbiter starts from flops. An entry that lands straight in the
   // empty head is checked a cycle later from the head's flops, so no check starts at the far end of a lane's
   // pipeline, and the check stays one cycle ahead of the grant.
-  // The follower's antenna is not at hand, so it is checked against the narrowest and the widest of the two windows
-  // of its block. Where they differ, the new head waits a cycle and is checked again from its own flops.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       {head_out_of_part[l], head_outside[l]} = check(head_symbol[l], head_numerology[l], head_word[l],
@@ -210,14 +208,10 @@ module gc_write_xbar (
         window_current, window_next, window_done, window_low, window_high, window_done_after, window_low_after,
         window_high_after, window_next_limit, part_words_current, part_words_next);
       {follow_out_of_part[l], follow_outside[l]} = check(follow_symbol[l], follow_numerology[l],
-        follow_word[l], 1'b1, 1'b0, window_current, window_next, window_done, window_low, window_high,
-        window_done_after, window_low_after, window_high_after, window_next_limit, part_words_current,
+        follow_word[l], window_low_moved[{follow_antenna[l], 2'(l)}],
+        window_high_moved[{follow_antenna[l], 2'(l)}], window_current, window_next, window_done, window_low,
+        window_high, window_done_after, window_low_after, window_high_after, window_next_limit, part_words_current,
         part_words_next);
-      follow_loose[l] = check(follow_symbol[l], follow_numerology[l],
-        follow_word[l], 1'b0, 1'b1, window_current, window_next, window_done, window_low, window_high,
-        window_done_after, window_low_after, window_high_after, window_next_limit, part_words_current,
-        part_words_next);
-      follow_settled[l] = follow_outside[l] == follow_loose[l][0];
     end
   end
 
@@ -226,7 +220,7 @@ module gc_write_xbar (
       if (rst) begin
         checked[l] <= 1'b0;
       end else begin
-        checked[l] <= pop[l] ? follow_valid[l] && follow_settled[l] : head_valid[l];
+        checked[l] <= pop[l] ? follow_valid[l] : head_valid[l];
       end
       out_of_part[l] <= pop[l] ? follow_out_of_part[l] : head_out_of_part[l];
       outside_window[l] <= pop[l] ? follow_outside[l] : head_outside[l];

@@ -84,6 +84,7 @@ module gc_write_xbar_tb;
     int           symbol;
     int           word;
     logic [127:0] data;
+    bit           dropped;
   } lane_write_t;
 
   lane_write_t lane_queue [LANES][$];
@@ -154,6 +155,9 @@ module gc_write_xbar_tb;
         if (write_valid[l]) begin
           lane_write_t entry;
           int          window;
+          while (sent[l].size() > 1 && sent[l][0].dropped) begin
+            void'(sent[l].pop_front());
+          end
           entry = sent[l].pop_front();
           window = 16 * l + 2 * entry.antenna + entry.numerology;
           data_expected[l] <= entry.data;
@@ -182,8 +186,9 @@ module gc_write_xbar_tb;
   // ------------------------------------------------------------------ stimulus
 
   // Queue one write
-  task automatic queue_word(int lane, int antenna, int numerology, int symbol, int word);
+  task automatic queue_word(int lane, int antenna, int numerology, int symbol, int word, bit dropped = 1'b0);
     lane_write_t entry;
+    entry.dropped = dropped;
     entry.antenna = antenna;
     entry.numerology = numerology;
     entry.symbol = symbol;
@@ -312,7 +317,8 @@ module gc_write_xbar_tb;
     end
 
     // Pick each block's bounds by its lane and antenna, also for entries checked as the follower
-    // Block 4a + L is lane L antenna a. The banks are held busy, so the writes queue up behind each other.
+    // Block 4a + L is lane L antenna a. The banks are held busy, so the writes queue up behind each other and
+    // antennas with moved and unmoved bounds alternate between the head and its follower.
     $display("bounds of the blocks that the round has passed");
     count_before = granted_count;
     drops = '{0, 0};
@@ -323,21 +329,28 @@ module gc_write_xbar_tb;
     read_busy <= '1;
     for (int w = 66; w < 69; w++) begin
       queue_word(2, 5, 0, 10, w);
+      queue_word(2, 4, 0, 10, w, 1'b1);
     end
     for (int w = 5; w < 8; w++) begin
-      queue_word(1, 2, 0, 10, w);
+      queue_word(1, 2, 0, 10, w, 1'b1);
+      queue_word(1, 3, 0, 10, w);
     end
     queue_word(0, 2, 0, 10, 5);
-    queue_word(3, 5, 0, 10, 66);
+    queue_word(3, 5, 0, 10, 66, 1'b1);
     repeat (40) @(posedge clk);
     read_busy <= '0;
     settle();
-    for (int i = 0; i < 3; i++) begin
-      void'(sent[1].pop_front());
+    for (int l = 0; l < LANES; l++) begin
+      while (sent[l].size() > 0 && sent[l][0].dropped) begin
+        void'(sent[l].pop_front());
+      end
+      if (sent[l].size() != 0) begin
+        $display("FAIL lane %0d has %0d writes neither granted nor dropped", l, sent[l].size());
+        errors++;
+      end
     end
-    void'(sent[3].pop_front());
-    if (drops[1] != 4 || granted_count != count_before + 4) begin
-      $display("FAIL %0d drops outside the window and %0d grants, expected 4 and 4", drops[1],
+    if (drops[1] != 7 || granted_count != count_before + 7) begin
+      $display("FAIL %0d drops outside the window and %0d grants, expected 7 and 7", drops[1],
         granted_count - count_before);
       errors++;
     end
