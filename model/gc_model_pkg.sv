@@ -826,10 +826,20 @@ package gc_model_pkg;
     return (first_bin + 4 * part_word) >> 2;
   endfunction
 
+  // Block of an antenna in a round: antenna-major, so lane L antenna a is block 4a + L
+  function automatic int antenna_block(input int antenna);
+    return 4 * (antenna % 8) + antenna / 8;
+  endfunction
+
+  // Antenna that a block of a round reads
+  function automatic int block_antenna(input int block);
+    return 8 * (block % 4) + block / 4;
+  endfunction
+
   // What a read-out slot carries in round r: antenna, numerology and grid word
   function automatic void readout_slot(input int fft_size, input int round, input int slot, input int half,
                                        output int antenna, output int numerology, output int grid_word);
-    antenna = slot / 3;
+    antenna = block_antenna(slot / 3);
     if (slot % 3 < 2) begin
       numerology = 0;
       grid_word = 2 * round + slot % 3;
@@ -845,11 +855,11 @@ package gc_model_pkg;
     if (numerology == 0) begin
       half = 0;
       round = grid_word / 2;
-      slot = 3 * antenna + grid_word % 2;
+      slot = 3 * antenna_block(antenna) + grid_word % 2;
     end else begin
       half = grid_word / (fft_size / 8);
       round = grid_word % (fft_size / 8);
-      slot = 3 * antenna + 2;
+      slot = 3 * antenna_block(antenna) + 2;
     end
   endfunction
 

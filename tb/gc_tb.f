@@ -31,3 +31,4 @@ tb/models/icg_cell.sv
 model/gc_model_pkg.sv
 tb/gc_tb_pkg.sv
 tb/gc_tb.sv
+tb/gc_fill_probe.sv

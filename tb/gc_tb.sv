@@ -33,6 +33,9 @@ module gc_tb;
   localparam int LANE_SECTIONS = 24;
   localparam int LANE_OTHER_FRAMES = 25;
 
+  // Cycles by which the envelope-break run sends lane 3 later than 2 us of skew allows, unless +late_skew gives another
+  localparam int LATE_SKEW = 400;
+
   // Ports of the design
   logic core_clk;
   logic core_rst_n;
@@ -296,7 +299,9 @@ module gc_tb;
   end
 
   // Check every output word against the expected stream
+  // A word of a late sender that may have missed its window is taken as data or as zeros, and the zeros are counted.
   bit monitor_quiet;
+  int either_zero [4];
 
   bit watch_keys [longint];
   logic [127:0] watch_seen [longint];
@@ -341,6 +346,13 @@ module gc_tb;
             if (ifft_antenna !== head.antenna || ifft_numerology !== head.numerology || ifft_first !== head.first) begin
               fail($sformatf("word fields: antenna %0d numerology %0d first %0d, expected %0d %0d %0d (period %0d)",
                              ifft_antenna, ifft_numerology, ifft_first, head.antenna, head.numerology, head.first, head.period));
+            end else if (head.either && ifft_data === '0) begin
+              either_zero[int'(head.antenna) / 8]++;
+              $display("[%0d] undecided word of antenna %0d numerology %0d grid word %0d, %0d cycles of margin: zeros",
+                       cycle, head.antenna, head.numerology, head.grid_word, head.late_margin);
+            end else if (head.either && ifft_data === head.data) begin
+              $display("[%0d] undecided word of antenna %0d numerology %0d grid word %0d, %0d cycles of margin: data",
+                       cycle, head.antenna, head.numerology, head.grid_word, head.late_margin);
             end else if (head.data_care && ifft_data !== head.data) begin
               fail($sformatf("data of antenna %0d numerology %0d period %0d: %h, expected %h",
                              head.antenna, head.numerology, head.period, ifft_data, head.data));
@@ -567,6 +579,7 @@ module gc_tb;
     end
     last_period_seen = -1;
     output_latency = -1;
+    either_zero = '{0, 0, 0, 0};
     watchdog_cycle = p.check_end() + 3 * p.strobe_gap(1) + 20000;
     monitor_quiet = 1'b0;
     plan_active = 1'b1;
@@ -655,6 +668,40 @@ module gc_tb;
     apb_expect($sformatf("lane %0d EB_OVERFLOWS", lane), lane_address(lane, LANE_EB_OVERFLOWS), 0);
     apb_read(lane_address(lane, LANE_EB_HIGH_WATER), high_water);
     $display("[%0d] lane %0d EB_HIGH_WATER = %0d", cycle, lane, high_water);
+    if (high_water >= 32'(gc_pkg::EB_DEPTH) || high_water == 0) begin
+      fail($sformatf("lane %0d elastic buffer high-water mark %0d is out of range", lane, high_water));
+    end
+  endtask
+
+  // Print one lane's line of the acceptance report and check its counters
+  // Words are those the lane writes, and drops those the model loses plus the late words read as zeros. The least
+  // margin is the shortest time from a word's last block on the link to its antenna's block, which the envelope holds
+  // to 100 cycles or more.
+  task automatic lane_report(tb_plan p, input int lane);
+    logic [31:0] sections;
+    logic [31:0] overflows;
+    logic [31:0] high_water;
+    string fill_low;
+    apb_read(lane_address(lane, LANE_SECTIONS), sections);
+    apb_read(lane_address(lane, LANE_EB_OVERFLOWS), overflows);
+    apb_read(lane_address(lane, LANE_EB_HIGH_WATER), high_water);
+    fill_low = "(low end not probed)";
+    if (probe_seen[lane]) begin
+      fill_low = $sformatf("%0d", probe_fill_min[lane]);
+      if (32'(probe_fill_max[lane]) != high_water) begin
+        fail($sformatf("lane %0d EB_HIGH_WATER reads %0d, the fill probe saw %0d", lane, high_water,
+                       probe_fill_max[lane]));
+      end
+    end
+    $display("SUMMARY lane %0d: ppm %0.0f, skew %0d cycles (%0.0f ns), sections %0d, words %0d, drops %0d, overflows %0d, elastic buffer fill %s to %0d, least margin %0d cycles",
+             lane, p.ppm[lane], p.skew[lane], real'(p.skew[lane]) * core_period_ns, sections, p.lane_words[lane],
+             p.lane_drops[lane] + either_zero[lane], overflows, fill_low, high_water, p.lane_margin[lane]);
+    if (sections != 32'(p.counts[lane].sections)) begin
+      fail($sformatf("lane %0d SECTIONS reads %0d, the model gives %0d", lane, sections, p.counts[lane].sections));
+    end
+    if (overflows != 0) begin
+      fail($sformatf("lane %0d elastic buffer overflowed %0d times", lane, overflows));
+    end
     if (high_water >= 32'(gc_pkg::EB_DEPTH) || high_water == 0) begin
       fail($sformatf("lane %0d elastic buffer high-water mark %0d is out of range", lane, high_water));
     end
@@ -759,44 +806,97 @@ module gc_tb;
     end
   endtask
 
-  // Acceptance: lanes at -100, -40, +40 and +100 ppm and up to 2 us of skew, inside the arrival envelope
-  task automatic test_acceptance();
-    tb_plan p;
+  // Acceptance: lanes at -100, -40, +40 and +100 ppm and 2 us of skew, inside the arrival envelope
+  // Every lane sends 1-PRB 30 kHz sections of all eight antennas and 8-PRB 15 kHz sections, in groups of eight
+  // antennas in antenna order, groups earliest first. Lane 3 gets late_skew cycles more than the envelope allows.
+  task automatic run_acceptance(input longint late_skew, output tb_plan p);
     longint skew_budget;
-    int start_errors;
     p = new();
     p.strobe_count = 1;
     p.num_prb = '{8, 8};
     p.first_bin = '{264, 104};
-    p.section_prbs = '{1, 4};
+    p.section_prbs = '{1, 8};
     p.iq_width = '{6, 12};
-    p.preroll = 850;
+    p.preroll = 3900;
     p.ppm = lane_ppm;
     skew_budget = longint'(2000.0 / core_period_ns);
     for (int lane = 0; lane < 4; lane++) begin
       p.skew[lane] = skew_budget * lane / 3;
     end
+    p.skew[3] += late_skew;
     $display("lane skews %0d %0d %0d %0d core cycles", p.skew[0], p.skew[1], p.skew[2], p.skew[3]);
     prepare_plan(p);
-
-    // Under 2 us of skew at most two antennas of a lane feed one 30 kHz round, so antenna a sends the PRBs with p mod 4 = a mod 4
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int f = p.frames[lane].size() - 1; f >= 0; f--) begin
-        if (p.frames[lane][f].target.numerology == 0 && p.frames[lane][f].start_prb % 4 != p.frames[lane][f].antenna % 4) begin
-          p.frames[lane].delete(f);
-        end
+    if (late_skew > 0) begin
+      foreach (p.frames[3][f]) begin
+        p.frames[3][f].late = 1;
       end
     end
-    start_errors = errors;
+    clear_fill();
     launch_plan(p, skew_budget);
+    probe_active = 1'b1;
     settle_traffic(p);
-    check_drops(p, 0, 1);
-    for (int lane = 0; lane < 4; lane++) begin
-      check_lane_counter(lane, LANE_EB_OVERFLOWS, "EB_OVERFLOWS", 0);
-    end
     finish_plan(p);
+    probe_active = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_report(p, lane);
+    end
+  endtask
+
+  task automatic test_acceptance();
+    tb_plan p;
+    int start_errors;
+    start_errors = errors;
+    run_acceptance(0, p);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (p.lane_margin[lane] < LATENCY_MARGIN) begin
+        fail($sformatf("lane %0d sends a word %0d cycles before its block, inside the transit allowance", lane,
+                       p.lane_margin[lane]));
+      end
+    end
+    check_drops(p, 0, 1);
     check_underrun(p);
-    report_case("SR2", "eight antennas of every lane in both numerologies inside the arrival envelope under 2 us of skew",
+    report_case("SR2", "1-PRB 30 kHz and 8-PRB 15 kHz sections of all eight antennas of every lane under 2 us of skew, bit-exact with no drop",
+                errors == start_errors && p.drop_outside == 0 && p.drop_slot_full == 0 && p.drop_out_of_part == 0);
+
+    // Break the envelope in the same run, from a fresh reset
+    reset_all();
+    test_envelope_break();
+  endtask
+
+  // Envelope break: lane 3 sends the acceptance traffic 400 cycles later than 2 us of skew, which leaves its least
+  // margin 135 cycles short of the envelope's 100. The model loses each word whose margin is clearly too short and
+  // keeps each whose margin is clearly long enough. The few between may go either way, and every one read as zeros
+  // must be a counted drop and underrun.
+  task automatic test_envelope_break();
+    tb_plan p;
+    int start_errors;
+    int zeros;
+    int late_skew;
+    logic [31:0] data;
+    start_errors = errors;
+    if (!$value$plusargs("late_skew=%d", late_skew)) begin
+      late_skew = LATE_SKEW;
+    end
+    run_acceptance(late_skew, p);
+    zeros = either_zero[0] + either_zero[1] + either_zero[2] + either_zero[3];
+    $display("lane 3 sends %0d words %0d cycles past 2 us of skew: %0d lost surely, %0d of %0d undecided words read as zeros",
+             p.lane_words[3], late_skew, p.lane_drops[3], zeros, p.lane_unsure[3]);
+    check_window_drops(p, 0);
+    if (read_outside != 32'(p.drop_outside + zeros)) begin
+      fail($sformatf("DROP_OUTSIDE_WINDOW reads %0d, while %0d words were lost surely and %0d more read as zeros",
+                     read_outside, p.drop_outside, zeros));
+    end
+    check_strobes(p, 0);
+    apb_read(ADDRESS_UNDERRUN, data);
+    if (data != 32'(p.underruns_until(cycle, 0) + zeros)) begin
+      fail($sformatf("UNDERRUN reads %0d, the model gives %0d and %0d undecided words read as zeros", data,
+                     p.underruns_until(cycle, 0), zeros));
+    end
+    if (p.lane_drops[3] == 0 || p.lane_drops[0] + p.lane_drops[1] + p.lane_drops[2] != 0) begin
+      fail($sformatf("the break loses %0d words on lane 3 and %0d on the others", p.lane_drops[3],
+                     p.lane_drops[0] + p.lane_drops[1] + p.lane_drops[2]));
+    end
+    report_case("SR2b", "lane 3 past the envelope: its lost words are counted as drops and read as zeros, every other word bit-exact",
                 errors == start_errors);
   endtask
 
@@ -1648,7 +1748,7 @@ module gc_tb;
     // Lane 0's section of PRBs 0 to 3 comes late: its last word arrives between its two reads, in rounds 11 and 12
     frame = p.find_frame(0, 0, 0, 6, 0);
     p.remove_frame(frame);
-    target = p.round_start_cycle(symbol, first_use(11, symbol.first_bin)) + 10;
+    target = p.round_start_cycle(symbol, first_use(11, symbol.first_bin), 6) + 10;
     extra = p.add_timed_section(0, 6, symbol, 0, 4, p.iq_width[0], target - p.word_offset(0, 3, 2, p.iq_width[0], core_period_ns), core_period_ns);
     extra.outside = 1;
     p.watch_range("T1", symbol, 6, first_use(0, symbol.first_bin), last_use(11, symbol.first_bin) - 1, WATCH_ZERO);
@@ -1817,7 +1917,7 @@ module gc_tb;
     end
     void'($urandom(seed));
     trace_frames = $test$plusargs("trace_frames");
-    if (test_name == "acceptance") begin
+    if (test_name == "acceptance" || test_name == "envelope_break") begin
       lane_ppm = '{-100.0, -40.0, 40.0, 100.0};
     end
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
@@ -1835,6 +1935,7 @@ module gc_tb;
       "alignment": test_alignment();
       "staggered": test_staggered();
       "envelope_overflow": test_envelope_overflow();
+      "envelope_break": test_envelope_break();
       "bank_rewrite": test_bank_rewrite();
       "carrier_273": test_carrier_273();
       default: fail({"unknown test ", test_name});

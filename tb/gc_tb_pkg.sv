@@ -10,6 +10,12 @@ package gc_tb_pkg;
   localparam int LONG_CP_EXTRA = 96;
   localparam int LATENCY_MARGIN = 100;
   localparam int OPEN_MARGIN = 12;
+
+  // Margins from a late word's last block on the link to its antenna's block below which the word is surely lost, and
+  // above which it is surely kept. A lane that is otherwise idle takes about 34 cycles from that block to the window
+  // check, and rx clock phase, bank turns and arbitration move it by a few cycles.
+  localparam int LATE_LOST_BELOW = 28;
+  localparam int LATE_KEPT_ABOVE = 40;
   localparam longint FAR_CYCLES = 1000000000;
   localparam int STEP_SETTLE = 3000;
   localparam int UNDERRUN_LAG = 12;
@@ -48,6 +54,8 @@ package gc_tb_pkg;
     word_q_t words [32];
     bit_q_t valid [32];
     bit_q_t care [32];
+    bit_q_t unsure [32];
+    int margin [32][int];
     tb_symbol previous;
 
     function new(int numerology, int index, int strobe, int first_bin, int num_prb, int subframe_id);
@@ -66,6 +74,7 @@ package gc_tb_pkg;
           words[a].push_back('0);
           valid[a].push_back(0);
           care[a].push_back(1);
+          unsure[a].push_back(0);
         end
       end
     endfunction
@@ -83,6 +92,7 @@ package gc_tb_pkg;
     tb_symbol target;
     longint release_cycle;
     longint deadline_cycle;
+    longint group_deadline;
     longint drain_deadline;
     int drain_lead;
     longint start_cycle;
@@ -95,6 +105,7 @@ package gc_tb_pkg;
     bit dont_care;
     bit unmodeled;
     bit timed;
+    bit late;
     int start_prb;
 
     function new(int lane, int antenna, tb_symbol target);
@@ -106,10 +117,17 @@ package gc_tb_pkg;
       this.dont_care = 0;
       this.unmodeled = 0;
       this.timed = 0;
+      this.late = 0;
       this.res = 0;
       this.drain_deadline = FAR_CYCLES;
+      this.group_deadline = FAR_CYCLES;
       this.drain_lead = 0;
       this.start_prb = 0;
+    endfunction
+
+    // Deadline that orders the frame on its lane: its group's where that is earlier, else its own
+    function longint order_deadline();
+      return group_deadline < deadline_cycle ? group_deadline : deadline_cycle;
     endfunction
   endclass
 
@@ -126,6 +144,8 @@ package gc_tb_pkg;
     bit           data_care;
     bit           optional;
     bit           last;
+    bit           either;
+    int           late_margin;
   } expected_word_t;
 
   typedef expected_word_t expected_q_t[$];
@@ -215,6 +235,10 @@ package gc_tb_pkg;
     int drop_out_of_part;
     int drop_outside;
     int drop_slot_full;
+    int lane_words [4];
+    int lane_drops [4];
+    int lane_unsure [4];
+    longint lane_margin [4];
     longint underrun_cycles [$];
     int underrun_counts [$];
     bit underrun_optional [$];
@@ -435,9 +459,15 @@ package gc_tb_pkg;
       return result;
     endfunction
 
-    // Start of the round that reads a grid word of a symbol; the window closes on a word when that round starts
-    function longint round_start_cycle(tb_symbol symbol, int grid_word);
-      return read_cycle(symbol, 0, grid_word) - (symbol.numerology == 0 ? grid_word % 2 : 2);
+    // Start of an antenna's block that reads a grid word of a symbol; the window closes on a word when that block
+    // starts. A release sets every antenna's window at once, so in round 0 all blocks count from the round's start.
+    // Antenna 0 reads first, so it gives the round's start.
+    function longint round_start_cycle(tb_symbol symbol, int grid_word, int antenna = 0);
+      int half;
+      int round;
+      int slot;
+      grid_word_slot(fft_size(), antenna, symbol.numerology, grid_word, half, round, slot);
+      return read_cycle(symbol, antenna, grid_word) - (round == 0 ? slot : slot % 3);
     endfunction
 
     // First cycle in which a symbol is the current one and its window takes writes
@@ -465,8 +495,10 @@ package gc_tb_pkg;
       return symbols[numerology][current].part_words();
     endfunction
 
-    // Cycle after which at least need part words of a symbol are used up by completed rounds
-    function longint used_up_cycle(tb_symbol symbol, int need);
+    // Cycle after which at least need part words of a symbol are used up by an antenna's completed blocks
+    // Round 0's blocks move the bounds together at the round's end, and antenna 31's block ends the round, so it gives
+    // the round's bound, which the next symbol's window uses.
+    function longint used_up_cycle(tb_symbol symbol, int need, int antenna = 31);
       int grid_words;
       int rounds;
       int half;
@@ -494,7 +526,8 @@ package gc_tb_pkg;
       end else if (strobe >= strobe_cycle.size()) begin
         result = strobe_cycle[strobe_cycle.size() - 1] + FAR_CYCLES;
       end else begin
-        result = strobe_cycle[strobe] + 2 + round_offset(round, round_period) + SLOTS_PER_ROUND;
+        result = strobe_cycle[strobe] + 2 + round_offset(round, round_period)
+                 + (round == 0 ? SLOTS_PER_ROUND : 3 * antenna_block(antenna) + 3);
         if (result > cut_cycle[strobe]) begin
           result = strobe_cycle[strobe] + FAR_CYCLES;
         end
@@ -502,8 +535,9 @@ package gc_tb_pkg;
       return result;
     endfunction
 
-    // First cycle in which a write of part word w of a symbol is inside the window
-    function longint legal_cycle(tb_symbol symbol, int word);
+    // First cycle in which a write of part word w of a symbol for an antenna is inside the window
+    // A word of the current symbol waits for its antenna's block, and a word of the next symbol for the round.
+    function longint legal_cycle(tb_symbol symbol, int word, int antenna = 31);
       tb_symbol previous;
       int rounded;
       int need;
@@ -511,7 +545,7 @@ package gc_tb_pkg;
       longint result;
       previous = symbol.previous;
       if (word >= WINDOW_WORDS) begin
-        ahead = used_up_cycle(symbol, word - WINDOW_WORDS + 1);
+        ahead = used_up_cycle(symbol, word - WINDOW_WORDS + 1, antenna);
         result = ahead > release_cycle(symbol) ? ahead : release_cycle(symbol);
 
       // After reset only symbol 0 of either numerology can be written ahead
@@ -682,23 +716,32 @@ package gc_tb_pkg;
       longint bound;
       frame.release_cycle = -FAR_CYCLES;
       frame.deadline_cycle = FAR_CYCLES;
+      frame.group_deadline = FAR_CYCLES;
       for (int prb = 0; prb < prbs; prb++) begin
         for (int k = 0; k < 3; k++) begin
           word = 3 * (start_prb + prb) + k;
           last_byte = header_bytes + prb * (1 + 3 * width) + (k + 1) * width;
-          bound = legal_cycle(frame.target, word) + OPEN_MARGIN - longint'(byte_arrival(frame.lane, last_byte, core_period_ns));
+          bound = legal_cycle(frame.target, word, 8 * frame.lane + frame.antenna) + OPEN_MARGIN
+                  - longint'(byte_arrival(frame.lane, last_byte, core_period_ns));
           if (bound > frame.release_cycle) begin
             frame.release_cycle = bound;
           end
-          bound = round_start_cycle(frame.target, first_use(word, frame.target.first_bin)) - latency_margin
-                  - longint'(byte_arrival(frame.lane, last_byte, core_period_ns) + 1.0);
+          bound = round_start_cycle(frame.target, first_use(word, frame.target.first_bin), 8 * frame.lane + frame.antenna)
+                  - latency_margin - longint'(byte_arrival(frame.lane, last_byte, core_period_ns) + 1.0);
           if (bound < frame.deadline_cycle) begin
             frame.deadline_cycle = bound;
           end
 
+          // Deadline of the lane's antenna 0, which orders the groups
+          bound = round_start_cycle(frame.target, first_use(word, frame.target.first_bin), 8 * frame.lane) - latency_margin
+                  - longint'(byte_arrival(frame.lane, last_byte, core_period_ns) + 1.0);
+          if (bound < frame.group_deadline) begin
+            frame.group_deadline = bound;
+          end
+
           // Latest cycle at which the lane may begin the section's REs, at W a cycle
-          bound = round_start_cycle(frame.target, first_use(word, frame.target.first_bin)) - latency_margin
-                  - (12 * prb + 4 * (k + 1) + gc_pkg::W - 1) / gc_pkg::W;
+          bound = round_start_cycle(frame.target, first_use(word, frame.target.first_bin), 8 * frame.lane + frame.antenna)
+                  - latency_margin - (12 * prb + 4 * (k + 1) + gc_pkg::W - 1) / gc_pkg::W;
           if (bound < frame.drain_deadline) begin
             frame.drain_deadline = bound;
           end
@@ -790,6 +833,7 @@ package gc_tb_pkg;
       set_bytes(frame, build_frame(header_of(frame.target, eaxc_of(frame.lane, frame.antenna, frame.target.numerology)),
                                    sections, 0));
       frame.deadline_cycle = frame.deadline_cycle < extra.deadline_cycle ? frame.deadline_cycle : extra.deadline_cycle;
+      frame.group_deadline = frame.group_deadline < extra.group_deadline ? frame.group_deadline : extra.group_deadline;
       frame.release_cycle = frame.release_cycle > extra.release_cycle ? frame.release_cycle : extra.release_cycle;
       frame.duration += extra.duration;
       frame.res += extra.res;
@@ -853,9 +897,13 @@ package gc_tb_pkg;
             now = waiting[0].release_cycle;
             continue;
           end
+          // Send groups in the order of their first reads, and a group's sections in antenna order
           best = 0;
           foreach (ready[r]) begin
-            if (ready[r].deadline_cycle < ready[best].deadline_cycle) begin
+            if (ready[r].order_deadline() < ready[best].order_deadline()
+                || (ready[r].order_deadline() == ready[best].order_deadline() && ready[r].antenna < ready[best].antenna)
+                || (ready[r].order_deadline() == ready[best].order_deadline() && ready[r].antenna == ready[best].antenna
+                    && ready[r].deadline_cycle < ready[best].deadline_cycle)) begin
               best = r;
             end
           end
@@ -1129,6 +1177,10 @@ package gc_tb_pkg;
       drop_slot_full = 0;
       for (int lane = 0; lane < 4; lane++) begin
         counts[lane] = '0;
+        lane_words[lane] = 0;
+        lane_drops[lane] = 0;
+        lane_unsure[lane] = 0;
+        lane_margin[lane] = FAR_CYCLES;
         for (int e = 0; e < PHASOR_ENTRIES; e++) begin
           model_tables[0][e] = identity_entry();
           model_tables[1][e] = identity_entry();
@@ -1187,9 +1239,33 @@ package gc_tb_pkg;
                 drop_outside++;
                 continue;
               end
+              lane_words[lane]++;
+              if (!frame.timed && !frame.outside && word_margin(frame, symbol, antenna, word, core_period_ns) < lane_margin[lane]) begin
+                lane_margin[lane] = word_margin(frame, symbol, antenna, word, core_period_ns);
+              end
               if (frame.outside || word >= frame.outside_from) begin
                 drop_outside++;
+                lane_drops[lane]++;
                 continue;
+              end
+
+              // A late sender's word is lost or kept by its margin, and in the few cycles between the bench takes
+              // either outcome and counts it
+              if (frame.late) begin
+                case (late_outcome(frame, symbol, antenna, word, core_period_ns))
+                  2: begin
+                    drop_outside++;
+                    lane_drops[lane]++;
+                    continue;
+                  end
+                  1: begin
+                    symbol.unsure[antenna][word] = 1;
+                    symbol.margin[antenna][word] = int'(word_margin(frame, symbol, antenna, word, core_period_ns));
+                    lane_unsure[lane]++;
+                  end
+                  default: begin
+                  end
+                endcase
               end
 
               // Words that fall into the silent grid words: discarded at the release, or late
@@ -1221,6 +1297,29 @@ package gc_tb_pkg;
         end
         lane_pending[lane] = model_pending;
       end
+    endfunction
+
+    // Cycles from the block that carries a word's last byte to the start of its antenna's block that first reads it
+    function longint word_margin(tb_frame frame, tb_symbol symbol, int antenna, int word, real core_period_ns);
+      int n;
+      int width;
+      n = word - 3 * frame.start_prb;
+      width = lane_width(frame.lane, symbol.numerology);
+      return round_start_cycle(symbol, first_use(word, symbol.first_bin), antenna)
+             - (frame.start_cycle + word_offset(frame.lane, n / 3, n % 3, width, core_period_ns));
+    endfunction
+
+    // Outcome of a late sender's word: 0 kept, 1 either, 2 lost
+    function int late_outcome(tb_frame frame, tb_symbol symbol, int antenna, int word, real core_period_ns);
+      longint margin;
+      margin = word_margin(frame, symbol, antenna, word, core_period_ns);
+      if (margin < LATE_LOST_BELOW) begin
+        return 2;
+      end
+      if (margin > LATE_KEPT_ABOVE) begin
+        return 0;
+      end
+      return 1;
     endfunction
 
     // Expected words of the period of a strobe, in read-out order
@@ -1288,6 +1387,16 @@ package gc_tb_pkg;
           entry.optional = offset + slot >= cut - 2;
           entry.underruns = numerology == 0 ? empty_sources(symbol_30k, antenna, grid_word)
                                             : empty_sources(symbol_15k, antenna, grid_word);
+          entry.either = numerology == 0 ? unsure_sources(symbol_30k, antenna, grid_word) > 0
+                                         : unsure_sources(symbol_15k, antenna, grid_word) > 0;
+          entry.late_margin = 0;
+          if (entry.either) begin
+            entry.late_margin = numerology == 0 ? late_margin_of(symbol_30k, antenna, grid_word)
+                                                : late_margin_of(symbol_15k, antenna, grid_word);
+            underrun_cycles.push_back(entry.base_cycle);
+            underrun_counts.push_back(1);
+            underrun_optional.push_back(1);
+          end
           if (entry.underruns > 0) begin
             underrun_cycles.push_back(entry.base_cycle);
             underrun_counts.push_back(entry.underruns);
@@ -1310,6 +1419,38 @@ package gc_tb_pkg;
       return care;
     endfunction
 
+    // Least margin of the undecided part words that a grid word reads
+    function int late_margin_of(tb_symbol symbol, int antenna, int grid_word);
+      int low_word;
+      int high_word;
+      int result;
+      grid_word_sources(grid_word, symbol.first_bin, symbol.num_prb, symbol.numerology, low_word, high_word);
+      result = 1 << 30;
+      if (low_word >= 0 && symbol.unsure[antenna][low_word] && symbol.margin[antenna][low_word] < result) begin
+        result = symbol.margin[antenna][low_word];
+      end
+      if (high_word >= 0 && symbol.unsure[antenna][high_word] && symbol.margin[antenna][high_word] < result) begin
+        result = symbol.margin[antenna][high_word];
+      end
+      return result;
+    endfunction
+
+    // Part words of a late sender that a grid word reads and that may or may not have been kept
+    function int unsure_sources(tb_symbol symbol, int antenna, int grid_word);
+      int low_word;
+      int high_word;
+      int count;
+      grid_word_sources(grid_word, symbol.first_bin, symbol.num_prb, symbol.numerology, low_word, high_word);
+      count = 0;
+      if (low_word >= 0 && symbol.unsure[antenna][low_word]) begin
+        count++;
+      end
+      if (high_word >= 0 && symbol.unsure[antenna][high_word]) begin
+        count++;
+      end
+      return count;
+    endfunction
+
     // Empty part words that a grid word reads
     function int empty_sources(tb_symbol symbol, int antenna, int grid_word);
       int low_word;
@@ -1327,5 +1468,34 @@ package gc_tb_pkg;
     endfunction
 
   endclass
+
+  // Elastic buffer fill of each lane while a plan runs, noted by the fill probe of the RTL bench
+  // The sign-off bench runs without the probe too, so the lines say when nothing was noted.
+  bit probe_active;
+  bit probe_seen [4];
+  int probe_fill_min [4];
+  int probe_fill_max [4];
+
+  // Start the fill range of every lane again
+  function automatic void clear_fill();
+    for (int lane = 0; lane < 4; lane++) begin
+      probe_seen[lane] = 0;
+      probe_fill_min[lane] = 1 << 30;
+      probe_fill_max[lane] = 0;
+    end
+  endfunction
+
+  // Note one lane's fill in one core cycle
+  function automatic void note_fill(int lane, int fill);
+    if (probe_active && lane >= 0 && lane < 4) begin
+      probe_seen[lane] = 1;
+      if (fill < probe_fill_min[lane]) begin
+        probe_fill_min[lane] = fill;
+      end
+      if (fill > probe_fill_max[lane]) begin
+        probe_fill_max[lane] = fill;
+      end
+    end
+  endfunction
 
 endpackage

@@ -241,6 +241,12 @@ module model_selftest;
     word_q_t grid;
     int low_word;
     int high_word;
+    int half;
+    int round;
+    int slot;
+    int antenna;
+    int numerology;
+    int grid_word;
     for (int w = 0; w < 3; w++) begin
       part.push_back({32'(4*w + 3), 32'(4*w + 2), 32'(4*w + 1), 32'(4*w)} | {4{32'h1000_0000}});
       valid.push_back(1);
@@ -267,6 +273,16 @@ module model_selftest;
     check("last use", last_use(0, 6) == 2 && first_use(1, 6) == 2);
     check("bank striping", bank_of(window_index(1, 0, 1), 5) == 6 && address_of(window_index(1, 0, 1), 20) == 69);
     check("15 kHz release", released_15k(27) == 0 && released_15k(1) == 1 && released_15k(2) == -1);
+
+    // Antenna-major rounds: lane L antenna a is block 4a + L
+    check("blocks of antennas", antenna_block(8) == 1 && antenna_block(1) == 4 && antenna_block(31) == 31
+          && block_antenna(5) == 9 && block_antenna(3) == 24);
+    grid_word_slot(512, 9, 0, 7, half, round, slot);
+    check("slot of a 30 kHz word", half == 0 && round == 3 && slot == 16);
+    grid_word_slot(512, 24, 1, 70, half, round, slot);
+    check("slot of a 15 kHz word", half == 1 && round == 6 && slot == 11);
+    readout_slot(512, 3, 16, 0, antenna, numerology, grid_word);
+    check("word of a slot", antenna == 9 && numerology == 0 && grid_word == 7);
   endtask
 
   // Check when the bench may send the words of a 15 kHz part that reaches past the grid
@@ -293,6 +309,14 @@ module model_selftest;
       end
     end
     check("15 kHz words 127 to 131 wait for second-half rounds 0 to 4", good);
+
+    // After round 0 each antenna's window moves with its own block, 4a + L
+    check("word 128 of lane 1 antenna 5 waits for its block of round 1", plan.legal_cycle(symbol, 128, 13)
+          == plan.strobe_cycle[1] + 2 + round_offset(1, plan.round_period) + 3 * 21 + 3);
+    check("word 127 of lane 1 antenna 5 waits for round 0's end", plan.legal_cycle(symbol, 127, 13)
+          == plan.strobe_cycle[1] + 2 + round_offset(0, plan.round_period) + SLOTS_PER_ROUND);
+    check("grid word 70 closes at the block of lane 0 antenna 2",
+          plan.round_start_cycle(symbol, 70, 2) == plan.strobe_cycle[1] + 2 + round_offset(6, plan.round_period) + 24);
   endtask
 
   initial begin
