@@ -124,8 +124,8 @@ report come from the layout flow. A row whose check fails or does not exist yet 
        At 2 us 1-PRB 30 kHz sections of all eight antennas fit with an aligned part, and with b0
        not a multiple of four up to 1.98 us. The next symbol's window keeps the round's bound
        (M9).
-     - ``+test=acceptance``, ``+test=envelope_break``, ``+test=envelope_overflow``,
-       gc_readout_tb, gc_write_xbar_tb, ``make model``
+     - ``+test=acceptance`` (cases SR2 and SR2b, the second past the envelope),
+       ``+test=envelope_overflow``, gc_readout_tb, gc_write_xbar_tb, ``make model``
    * - SR3
      - A new phasor table taken at 15 kHz symbol 0 of the next subframe also rotates most of
        the 30 kHz symbol 27 that is still arriving.

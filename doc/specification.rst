@@ -766,9 +766,10 @@ the read pace. A slot whose numerology has no released symbol is idle (no ``ifft
 ``ifft_first`` marks grid word 0 of each antenna and numerology symbol.
 
 The four lanes of one antenna number read the same banks, because window ``j`` of lane L lies
-16L banks on, which is the same bank. In the 12 cycles of one lane antenna the read-out takes
-three banks in turn (four or five when m is not 0), each at most two cycles in three, so a write
-for such a bank waits at most two cycles at a time.
+16L banks on, which is the same bank. For 12 cycles the read-out takes the same three to five
+banks over and over, and the next antenna number's banks overlap them by one or two. A write for
+one of these banks can therefore wait for most of 24 cycles, while its landing FIFO holds the
+lane's later writes. This wait is part of the lane transit allowance (see `Arrival envelope`_).
 
 Window bounds
 ~~~~~~~~~~~~~
@@ -1009,10 +1010,11 @@ time of a k-PRB section is about 13 + 4.5k cycles at 6 bits and 13 + 8.7k at 12 
      - 2,363 + 100 + 580 + 144 = 3,187
 
 The acceptance run sends, on every lane under 2 us of skew, 1-PRB 30 kHz sections of all eight
-antennas and 8-PRB 15 kHz sections of 12 bits, in the sender order above. The envelope-break run
-sends the same traffic with 150 cycles more skew on lane 3, so that lane's last antennas lose
-words, and the model predicts which. The workload, with aligned lanes, sends line-rate bursts of
-16-PRB sections.
+antennas and 8-PRB 15 kHz sections of 12 bits, in the sender order above. It then sends the same
+traffic again from a fresh reset with lane 3 400 cycles later, which breaks the envelope by 135
+cycles. A word of that lane is lost when its last block reaches the link less than about 34
+cycles before its antenna's block starts, which is the lane's transit to the window check. The
+workload, with aligned lanes, sends line-rate bursts of 16-PRB sections.
 
 Line-rate bursts
 ~~~~~~~~~~~~~~~~
