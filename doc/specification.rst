@@ -751,8 +751,8 @@ cycles apart, in the order in which their sections come over the link (see `Send
      - 31 (lane 3, antenna 7)
      - 30 kHz 2r, 2r + 1, 15 kHz
 
-Round 0 starts with the release, and its block 0 is lane 0 antenna 0, so the release takes six
-cycles to the first output word as before. A larger stagger than 12 cycles is not possible,
+Round 0 starts with the release, and its block 0 is lane 0 antenna 0, whose 15 kHz word is the
+release's own read (see `Release`_). A larger stagger than 12 cycles is not possible,
 because eight blocks of one lane 12 cycles apart already take the 96 slots of a round. A pitch of
 about D / 8 would need antennas that read different grid words in one round.
 

@@ -261,8 +261,8 @@ module gc_read_window (
   end
 
   // Step through the blocks of each round after round 0
-  // Block k starts 3k cycles after the round's announcement, which is when its first slot is issued, and its last
-  // slot reaches the banks five cycles after that.
+  // Block k starts 3k cycles after the round's announcement, which is when its first slot is issued, and the banks
+  // take its last read five cycles after that.
   always_ff @(posedge clk) begin
     if (rst || release_start) begin
       block_running <= 1'b0;
@@ -309,8 +309,8 @@ module gc_read_window (
     end
   end
 
-  // Move each block's high bound two cycles after its last slot reaches the banks
-  // That is two cycles after the next block starts. Block 31 moves with the round's bound at the round's last slot.
+  // Move each block's high bound in the cycle in which the banks take its last read, as the round's bound moves
+  // That is two cycles after the next block starts. Block 31 moves with the round's bound at the round's last read.
   always_ff @(posedge clk) begin
     if (rst || release_start) begin
       high_event_pending <= '0;
