@@ -1010,10 +1010,14 @@ time of a k-PRB section is about 13 + 4.5k cycles at 6 bits and 13 + 8.7k at 12 
      - 2,363 + 100 + 580 + 144 = 3,187
 
 The acceptance run sends, on every lane under 2 us of skew, 1-PRB 30 kHz sections of all eight
-antennas and 8-PRB 15 kHz sections of 12 bits, in the sender order above. It then sends the same
-traffic again from a fresh reset with lane 3 400 cycles later, which breaks the envelope by 135
-cycles. A word of that lane is lost when its last block reaches the link less than about 34
-cycles before its antenna's block starts, which is the lane's transit to the window check. The
+antennas for a 30-PRB part and 8-PRB 15 kHz sections of 12 bits, in the sender order above. The
+30 kHz part has 90 words, so words 64 and up take the slots of words 0 to 25 of the same symbol,
+and their windows open and close at the antennas' blocks as the budget assumes. The late lane's
+least margin, from a word's last block on the link to the start of its antenna's block, is then
+156 cycles, 56 above the transit allowance. The budget leaves 67, less the 12 cycles by which the
+bench keeps clear of a window's opening. The run then sends the same traffic again from a fresh
+reset with lane 3 400 cycles later, which leaves that lane's least margin at -244 cycles. A word
+is lost when its margin is below about 34 cycles, the lane's transit to the window check. The
 workload, with aligned lanes, sends line-rate bursts of 16-PRB sections.
 
 Line-rate bursts

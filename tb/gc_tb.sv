@@ -809,11 +809,14 @@ module gc_tb;
   // Acceptance: lanes at -100, -40, +40 and +100 ppm and 2 us of skew, inside the arrival envelope
   // Every lane sends 1-PRB 30 kHz sections of all eight antennas and 8-PRB 15 kHz sections, in groups of eight
   // antennas in antenna order, groups earliest first. Lane 3 gets late_skew cycles more than the envelope allows.
+  // The 30 kHz part has 90 words, so words 64 and up wait for their antenna's block to free the slot, as in a
+  // long symbol, and FFT 1,024 holds it.
   task automatic run_acceptance(input longint late_skew, output tb_plan p);
     longint skew_budget;
     p = new();
     p.strobe_count = 1;
-    p.num_prb = '{8, 8};
+    p.fft_log2 = 10;
+    p.num_prb = '{30, 8};
     p.first_bin = '{264, 104};
     p.section_prbs = '{1, 8};
     p.iq_width = '{6, 12};
@@ -855,7 +858,7 @@ module gc_tb;
     end
     check_drops(p, 0, 1);
     check_underrun(p);
-    report_case("SR2", "1-PRB 30 kHz and 8-PRB 15 kHz sections of all eight antennas of every lane under 2 us of skew, bit-exact with no drop",
+    report_case("SR2", "1-PRB 30 kHz sections of a 30-PRB part and 8-PRB 15 kHz sections, all eight antennas of every lane under 2 us of skew, bit-exact with no drop",
                 errors == start_errors && p.drop_outside == 0 && p.drop_slot_full == 0 && p.drop_out_of_part == 0);
 
     // Break the envelope in the same run, from a fresh reset
@@ -864,7 +867,7 @@ module gc_tb;
   endtask
 
   // Envelope break: lane 3 sends the acceptance traffic 400 cycles later than 2 us of skew, which leaves its least
-  // margin 135 cycles short of the envelope's 100. The model loses each word whose margin is clearly too short and
+  // margin 344 cycles short of the envelope's 100. The model loses each word whose margin is clearly too short and
   // keeps each whose margin is clearly long enough. The few between may go either way, and every one read as zeros
   // must be a counted drop and underrun.
   task automatic test_envelope_break();
