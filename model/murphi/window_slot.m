@@ -9,6 +9,7 @@ const
   PART: 3;
   SYMBOLS: 3;
   DEPTH: 1;
+  HALF: 1;
 
 type
   lane_t: 0..LANES-1;
@@ -47,6 +48,7 @@ var
   realign: boolean;
   read_symbol: symbol_t;
   active: boolean;
+  second: boolean;
   grid: grid_t;
   read_lane: lane_t;
   phase: 0..1;
@@ -98,11 +100,12 @@ begin
   return grid - 1;
 end;
 
--- Test whether a word the release discards uses a slot
-function Discarded(slot: slot_t): boolean;
+-- Test whether a word the release discards uses a slot of a lane
+-- Each lane's discards start at its own high bound.
+function Discarded(a: lane_t; slot: slot_t; last: 0..PART): boolean;
 begin
   for w: 0..PART-1 do
-    if w >= high & w % SLOTS = slot then
+    if w >= lane_high[a] & w < last & w % SLOTS = slot then
       return true;
     end;
   end;
@@ -236,12 +239,16 @@ begin
     if bank[a][slot].data.symbol != read_symbol | bank[a][slot].data.word != word then
       error "read-out sent another word's data";
     end;
-    if last & realign & first_use[a] = FIRST_EMPTY then
-      error "word arrived between its two reads";
+    if last & realign & !isundefined(first_use[a]) then
+      if first_use[a] = FIRST_EMPTY then
+        error "word arrived between its two reads";
+      end;
     end;
   else
-    if last & realign & first_use[a] = FIRST_DATA then
-      error "word lost between its two reads";
+    if last & realign & !isundefined(first_use[a]) then
+      if first_use[a] = FIRST_DATA then
+        error "word lost between its two reads";
+      end;
     end;
   end;
   if !last then
@@ -288,6 +295,7 @@ begin
   realign := false;
   read_symbol := SYMBOLS - 1;
   active := false;
+  second := false;
   undefine grid;
   undefine read_lane;
   undefine phase;
@@ -317,6 +325,7 @@ begin
   realign := true;
   read_symbol := SYMBOLS - 1;
   active := false;
+  second := false;
   undefine grid;
   undefine read_lane;
   undefine phase;
@@ -417,7 +426,7 @@ end;
 
 -- Start a lane's block, moving its low bound past the words it reads first
 rule "start block"
-  active & !block_open
+  active & !block_open & (second | grid < HALF)
 ==>
 begin
   block_open := true;
@@ -426,7 +435,7 @@ end;
 
 -- Read the next slot of the schedule
 rule "read"
-  active & block_open
+  active & block_open & (second | grid < HALF)
 ==>
 begin
   if realign then
@@ -454,7 +463,7 @@ rule "strobe"
 begin
   for a: lane_t do
     for k: slot_t do
-      if Discarded(k) then
+      if Discarded(a, k, PART) then
         if bank[a][k].valid & bank[a][k].data.symbol != read_symbol then
           error "early strobe cleared a word of the next symbol";
         end;
@@ -466,6 +475,7 @@ begin
   end;
   read_symbol := (read_symbol + 1) % SYMBOLS;
   active := true;
+  second := false;
   grid := 0;
   read_lane := 0;
   phase := 0;
@@ -474,6 +484,49 @@ begin
   for a: lane_t do
     lane_high[a] := 0;
     lane_low[a] := 0;
+  end;
+end;
+
+-- Release the second half of the symbol, cutting the first half short if it is unfinished
+-- Each lane discards the words of the first half that its block has not used, from its own high bound, and every
+-- block then moves its own bounds in the first round of the second half.
+rule "half strobe"
+  active & !second &
+  forall a: lane_t do
+    Ahead(lane[a].symbol) != SYMBOLS - 1 &
+    forall e: entry_t do
+      e >= lane[a].fill | Ahead(lane[a].fifo[e].symbol) != SYMBOLS - 1
+    end
+  end
+==>
+begin
+  for a: lane_t do
+    for k: slot_t do
+      if Discarded(a, k, Used(HALF - (realign ? 1 : 0))) then
+        if bank[a][k].valid & bank[a][k].data.symbol = read_symbol
+           & bank[a][k].data.word >= Used(HALF - (realign ? 1 : 0)) then
+          error "half strobe cleared a word that the second half reads";
+        end;
+        if bank[a][k].valid & bank[a][k].data.symbol != read_symbol then
+          error "half strobe cleared a word of the next symbol";
+        end;
+        bank[a][k].valid := false;
+        undefine bank[a][k].data;
+      end;
+    end;
+    if !(grid = HALF | (grid + 1 = HALF & a < read_lane)) then
+      undefine first_use[a];
+    end;
+  end;
+  second := true;
+  grid := HALF;
+  read_lane := 0;
+  phase := 0;
+  block_open := false;
+  high := Used(HALF - (realign ? 1 : 0));
+  for a: lane_t do
+    lane_high[a] := Used(HALF - (realign ? 1 : 0));
+    lane_low[a] := Used(HALF);
   end;
 end;
 
