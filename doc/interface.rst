@@ -191,6 +191,24 @@ Round 0 starts in cycle 6 after the strobe, with antenna 0's slot 0. The rounds 
 cycle follows from its round and slot. ``ifft_antenna``, ``ifft_numerology`` and ``ifft_first``
 are valid with ``ifft_valid``. Guard bins and REs of empty slots are 0.
 
+``ifft_first`` is 1 with 30 kHz grid word 0 of each antenna, and with 15 kHz grid word 0 of each
+antenna in the period that reads a 15 kHz first half. A second half starts at grid word N / 8
+without ``ifft_first``, so you count the grid words of a 15 kHz symbol across the two periods.
+
+A strobe that comes while a period still has slots to issue cuts it. With that strobe at the pins
+in cycle 0, the cut period's last word on the stream is that of the slot issued in cycle 1, in
+cycle 5, and slot 0 of the new period, with ``ifft_first``, follows in cycle 6. The words of the
+cut period's remaining slots are never sent, not even as zeros. If the cut falls in round r, the
+antennas whose blocks were issued in full have 30 kHz grid words 0 to 2r + 1, those not yet
+reached have grid words 0 to 2r - 1, and the antenna whose block was cut has one or two words of
+round r. The 15 kHz words of the period end the same way, at grid word h * N / 8 + r or the one
+before it. A cut 30 kHz symbol, or a cut 15 kHz second half, is therefore shorter than N / 4 grid
+words. A cut 15 kHz first half is followed by its second half from grid word N / 8 on, so that
+symbol lacks the grid words between the last one sent and N / 8, for some antennas one more than
+for others. The grid word of every word follows from its period and round: a period starts with
+the ``ifft_first`` of antenna 0's 30 kHz grid word 0, and the 15 kHz word of round r of a second
+half is grid word N / 8 + r. The front end fills the grid words that were not sent as it needs.
+
 Lane ports
 ----------
 

@@ -704,7 +704,10 @@ count two.
 
 The 30 kHz grid words 0 and 1 (bins 0 to 7) are always zero and read nothing, because the first
 slots of a period start in the cycle of the release. The 30 kHz part must therefore start at
-bin 8 or above. If it starts lower, its REs in bins 0 to 7 are discarded.
+bin 8 or above. If it starts lower, the part words that grid words 0 and 1 would read first,
+words 0 to 1 - q, are discarded at the release and refused after it. They hold bins b0 to
+7 + m, so when m is not 0 the REs of bins 8 to 7 + m are lost as well. Those bins are sent as
+zeros, and the lower-word read of grid word 2 counts one ``UNDERRUN`` for each antenna.
 
 Part word ``w`` is used for the first time by grid word ``w + q`` and for the last time by grid
 word ``w + q + e``. After grid words 0 to G - 1 have been read, the part words read at least once
@@ -766,9 +769,16 @@ the read pace. A slot whose numerology has no released symbol is idle (no ``ifft
 ``ifft_first`` marks grid word 0 of each antenna and numerology symbol.
 
 The four lanes of one antenna number read the same banks, because window ``j`` of lane L lies
-16L banks on, which is the same bank. In the 12 cycles of one lane antenna the read-out takes
-three banks in turn (four or five when m is not 0), each at most two cycles in three, so a write
-for such a bank waits at most two cycles at a time.
+16L banks on, which is the same bank. In the 12 cycles of one antenna number the read-out
+repeats one block's three slots four times. Each slot reads the bank of its upper word and, when
+m is not 0, the bank below it. A bank that all three slots read is therefore read in 12
+consecutive cycles. This happens when the 30 kHz part is realigned, because its two slots share
+the bank of the word that grid word 2r reads as its upper word and grid word 2r + 1 as its lower
+word, and the 15 kHz slot reads that bank too. For example, with the 30 kHz part at bin 9 and the 15 kHz part at bin 64,
+round 35 reads bank 4 + 2a in every cycle of antenna number a. The next antenna number reads
+banks two higher, and no bank is read by all three slots of two neighbouring antenna numbers,
+so a bank is never read for more than 12 cycles in a row. Any other bank is read at most two
+cycles in three while one antenna number is read.
 
 Window bounds
 ~~~~~~~~~~~~~
@@ -781,27 +791,32 @@ block k two bounds:
 * ``L_k``, the part words of c that block k reads at least once by the end of its block in
   progress.
 
-``done_k`` means ``H_k = P``. When block k's first slot is issued, L_k becomes F of the grid words
-read by the end of that block. Two cycles after block k's last slot has been issued, H_k becomes
-C of the grid words read so far. All blocks read the same grid words in a round, so the bounds of
-the blocks differ only by the blocks that the round in progress has passed. A numerology's
-bounds move only in rounds that read a symbol of that numerology. A part word therefore leaves
-an antenna's window when that antenna's block that first reads it starts, and its slot is
-offered to the word 64 places later once that antenna's block that reads it for the last time
-has been issued.
+``done_k`` means ``H_k = P``. Let block k of a round issue its first slot in cycle X, so its last
+slot is issued in cycle X + 2. L_k becomes F of the grid words read by the end of the block, and
+every write checked in cycle X - 2 or later is checked against the new L_k. H_k becomes C of the
+same grid words, and every write checked in cycle X + 4 or later is checked against the new H_k
+(see `Timing of the window`_ for the cycles of a check). All blocks read the same grid words in a
+round, so the bounds of the blocks differ only by the blocks that the round in progress has
+passed. A numerology's bounds move only in rounds that read a symbol of that numerology. A part
+word therefore leaves an antenna's window just before that antenna's block that first reads it
+starts, and its slot is offered to the word 64 places later just after that antenna's block
+that reads it for the last time has been issued.
 
 The round's bounds ``H``, ``L`` and ``done`` are those of block 31, the lowest. The window of the
-next symbol and the discards use them (see `Write legality`_ and `Releases and discards`_).
+next symbol uses them (see `Write legality`_).
 
-A release sets the bounds of every block to the release's values, and the blocks of round 0 do
-not move them. H of round 0 moves for every block together, two cycles after block 31's last
-slot has been issued. From round 1 on each block moves its own bounds.
+A release sets the bounds of every block to their values before round 0 (see `Releases and
+discards`_), and round 0 then moves each block's bounds like any other round. Blocks 0 and 1
+would move L in cycles before the release reaches the window, so they take their round-0 L at
+the release itself, which the write freeze after a release makes equivalent (see `Timing of
+the window`_).
 
 Write legality
 ~~~~~~~~~~~~~~
 
-A write carries its window j, symbol s and part word w. It is checked when it reaches its bank,
-in this order, and the first failing check drops it and counts it once:
+A write carries its window j, symbol s and part word w. It is checked in this order, the first
+two at the head of its landing FIFO and the third at its bank (see `Timing of the window`_), and
+the first failing check drops it and counts it once:
 
 1. Out of part (``DROP_OUT_OF_PART``) when ``w >= P'``. P' is ``3 * num_prb`` of the part
    register as written when ``s = n`` and ``n = 0``, because the part settings load with symbol 0.
@@ -820,9 +835,13 @@ A write that passes all three is stored and sets the slot's valid bit. No check 
 lane. With these bounds a write never lands in a slot whose previous word has not been used up,
 and never after the first read of its own word.
 
-The next symbol's words are held to the round's H. A slot that block k has freed before the
-round's end can therefore take a word of c but never one of n, which keeps the discards of an
-early strobe away from legal words of n.
+The next symbol's words are held to the round's H, which is block 31's. The window of the next
+symbol therefore opens for every antenna when block 31 moves its H, up to 93 cycles after the
+antenna's own block has used the slot. While the part settings stay the same the next symbol's
+windows are far longer than the envelope needs, so this costs nothing there, and after a part
+change at symbol 0 it shortens the first words' windows (see `Budget at 30 kHz`_). With the
+discards of each block starting at its own H_k, the block's own bound would be safe here too.
+The round's bound is kept because it is one bound for every antenna.
 
 After reset, and until the first release, both numerologies are done, with c = 27 at 30 kHz and
 c = 13 at 15 kHz, so the first 64 part words of symbol 0 of either numerology can be written
@@ -835,31 +854,43 @@ Releases and discards
 ~~~~~~~~~~~~~~~~~~~~~
 
 A release changes the windows as follows. A word is discarded by clearing its slot's valid bit
-without reading it.
+without reading it. Each block discards from its own H_k. A block whose three slots of the cut
+round were all issued before the release (see `Timing of the window`_) has moved H_k, and every
+other block has the round's H. The words from H_k to the end of a discard lie in slots
+``H_k mod 64`` onwards, and a discard of 64 words or more takes every slot of the window.
 
 At 30 kHz, with symbol s released:
 
-* If s = n, the part words of c from the round's H to P - 1 are discarded. They were not read
-  because the strobe came early, or because the part reaches beyond the grid. Where an early
-  strobe cuts a round, the blocks that it has passed have used up some of these words already,
-  and their slots hold nothing or a word of c that is 64 places later, which is unread too.
+* If s = n, every block discards the part words of c from H_k to P - 1. They were not read
+  because the strobe came early, or because the part reaches beyond the grid. A slot that a
+  passed block freed in the cut round holds nothing or a word of c that is 64 places later,
+  which is among these words or beyond the part.
 * Otherwise every slot of every 30 kHz window is discarded.
-* Then c = s, the part settings of s apply, ``H = C(2)`` and ``L = F(2)``. The part words below
-  F(2), those that fall into bins 0 to 7, are discarded.
+* Then c = s, the part settings of s apply, and every block's bounds become ``H = C(2)`` and
+  ``L = F(2)``, which round 0 does not move because it reads no 30 kHz word. The part words
+  below F(2) are discarded (see `Grid words and zero fill`_).
 
 At 15 kHz, at the same release, one of three cases applies:
 
-* Symbol s released (half 0). As at 30 kHz with the 15 kHz part, except that the release reads
-  grid word 0 at once, so ``H = 0`` and ``L = F(1)``, and nothing is discarded below.
-* Second half of c (half 1). The part words from H to C(N / 8) - 1 are discarded,
-  ``H = C(N / 8)`` and ``L = F(N / 8 + 1)``, because the release reads grid word N / 8 at once.
-* No 15 kHz symbol. The part words of c from H to P - 1 are discarded and H = P (done). c is
-  kept, so the next 15 kHz release is expected to be n.
+* Symbol s released (half 0). As at 30 kHz with the 15 kHz part, except that every block's
+  bounds become ``H = 0`` and ``L = 0``, and round 0 moves them to C(1) and F(1) block by block
+  as it reads grid word 0. Nothing is discarded below.
+* Second half of c (half 1). Every block discards the part words from H_k to C(N / 8) - 1,
+  which the first half left unread and the second half does not read. A passed block keeps the
+  words of c from C(N / 8) up to H_k + 63 that it took in the cut round, because the second
+  half reads them. Every block's bounds become ``H = C(N / 8)`` and ``L = F(N / 8)``, and round 0
+  moves them to C(N / 8 + 1) and F(N / 8 + 1) block by block.
+* No 15 kHz symbol. Every block discards the part words of c from H_k to P - 1, and H = P
+  (done). c is kept, so the next 15 kHz release is expected to be n.
 
-Discarding never touches a word of the next symbol that was written legally, because the window
-keeps the two apart. The discards reach the banks in the cycle in which the release's own read
-(15 kHz grid word 0, or the first word of a second half) looks up its slots, and that lookup
-treats a discarded slot as empty.
+Discarding never touches a word that a later read uses. The words of the next symbol lie in
+slots that the words of c from H to P - 1 do not use, because the next symbol is held to the
+round's H, and a block's own words of c from C(N / 8) on lie beyond its discard.
+
+Every discard of a release clears its slots in one cycle, cycle 6 when the strobe is at the pins
+in cycle 0, whether or not a 15 kHz symbol is read. It is the cycle in which the release's own
+read (slot 2 of round 0, issued in cycle 4) looks up its slot, and that lookup treats a slot
+discarded in the same cycle as empty.
 
 An early strobe, one that comes while the period still has slots to issue, cuts the period,
 counts ``EARLY_STROBE`` and starts the new period as usual. The discards above clear the unread
@@ -881,19 +912,83 @@ Timing of the window
 A write reaches its bank six core cycles after the cycle in which ``wr_valid`` is 1 at the
 lane's port (three crossbar stages, the landing FIFO, the check of its head and the grant), or
 later when the landing FIFO holds earlier writes or lanes meet on a bank. The credit loop is 11
-cycles, within the landing FIFO's 16 entries. It is checked against the window as the
-read-out had it two cycles before that. The window of an antenna changes at the start and end of
-its block and at releases, so a write that reaches its bank within three cycles of such a change
-may be checked against either window. For every write the outcome is one of the two.
+cycles, within the landing FIFO's 16 entries. The head of a landing FIFO is checked in every
+cycle against the window registers of that cycle, and a head that waits is checked again.
 
-Each block's bounds are picked in the write crossbar from two registered sets, the round's
-bounds before the blocks in progress moved them and after, by a registered flag for each lane
-antenna that tells whether its block has moved. The flags move in the same cycles as a single
-block's bounds would, so the margins above hold for every block.
+.. list-table:: Cycles of a write and a read
+   :header-rows: 1
+   :widths: 50 25 25
 
-For three cycles after each release the crossbar grants no write, and writes wait in the landing
-FIFOs. No write therefore reaches a bank in the cycle of the release's discards. No slot is ever
-left holding a used-up word.
+   * - Step
+     - Write checked in t
+     - Read issued in X
+   * - check against the window registers
+     - t
+     -
+   * - grant, or the read's bank claimed
+     - t + 1
+     - X - 2
+   * - slot valid bit looked up, then set or cleared
+     - t + 3
+     - X + 2
+   * - macro pins
+     - t + 4
+     - X + 1
+
+A write checked in cycle X - 2 for a slot that is first read in cycle X would set the valid bit
+in X + 1 and reach the macro in X + 2, after the read in X + 1. The read's lookup in X + 2 would
+then take the slot's earlier data for the word. The new L_k of a block that issues its first slot
+in cycle X therefore applies to every write checked in cycle X - 2 or later. A write checked in X - 3 is granted in X - 2
+only for a bank that the read does not claim, so it never reaches the word's bank in the read's
+cycle, and one checked in X - 4 or earlier is written before the read. There is no tolerance on
+L: a write of the block's first word checked in X - 2 or later is dropped as
+``DROP_OUTSIDE_WINDOW``, and one checked in X - 4 or earlier is stored and read.
+
+The block's last read of a slot looks it up in cycle X + 4 at the latest. The new H_k applies to
+every write checked in cycle X + 4 or later, whose lookup is in X + 7 or later. A write checked
+in X + 2 or X + 3 is looked up after the clear as well, so it may be checked against either H_k.
+For every such write the outcome is one of the two. Block 0 of round 0 takes its new H at the
+release, for writes checked from cycle 5 on, which is X + 3 for that block.
+
+Each block's bounds are picked in the write crossbar from two registered sets per numerology,
+the bounds before the blocks of the round in progress moved them and after, by a registered
+flag for each block. The L set is re-based, and its flags cleared, when block 31 moves its L,
+and the H set when block 31 moves its H. The two sets therefore change in different cycles, and
+when rounds follow each other 96 cycles apart, block 0's new L of the next round (from cycle
+T + 94, with the round starting in T) comes after the L set was re-based (T + 91), and block 31's
+new H (from T + 97) before block 0 of the next round moves its H (T + 100). Rounds are never
+closer than 96 cycles, so two sets of each cover every block at every ``ROUND_PERIOD``.
+
+A release goes through the window as follows, with the strobe at the pins in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Window and writes
+   * - 0
+     - last check against the old window whose write can be granted (in cycle 1)
+   * - 1 to 4
+     - no grant follows these checks, and no head is dropped after them
+   * - 2
+     - slot 0 of round 0 issued. The cut period's last slot was issued in cycle 1, and the
+       reads of its next two slots, already on their way, still look up and clear their slots
+       in cycles 4 and 5 but send nothing
+   * - 3
+     - the read-out takes the release: every block's bounds and the discards are set, from
+       H_k as it stands
+   * - 4
+     - the release's own read issued; the L of blocks 0 and 1 apply
+   * - 5
+     - first check against the new window whose write is granted (in cycle 6)
+   * - 6
+     - the discards clear their slots
+   * - 8
+     - first lookup of a write checked against the new window
+
+No write is looked up in cycles 4 to 7, so none meets the discards, and every write checked
+against the new window is looked up after them. No slot is ever left holding a used-up word.
 
 Arrival envelope
 ----------------
@@ -907,40 +1002,74 @@ sender must keep. Senders pace in core time, so a lane's ppm offset only moves i
 Rule
 ~~~~
 
-Every word of a section must reach its bank while the window rule above accepts it, that is
-after its antenna's block that uses its slot's previous word for the last time has been issued,
-and before its antenna's block that reads the word for the first time starts. At the lane's port
+Every word of a section must be checked while the window rule above accepts it, that is after
+its antenna's block that uses its slot's previous word for the last time has been issued, and
+before its antenna's block that reads the word for the first time starts. At the lane's port
 this means that the block carrying the last byte of each word enters ``rx_dataL`` no earlier
-than the cycle in which the word's window opens, and at least 100 core cycles before the block
-that first reads the word starts. The 100 cycles cover the lane's longest transit from a block
-to its bank while the lane keeps up with its link. A section that breaks the rule loses the
-words outside the window, which are counted as drops, and the read-out sends zeros for them.
+than the first cycle in which the window accepts the word, and at least 100 core cycles before
+the last. The 100 cycles cover the lane's longest transit from a block to the check of its
+landing FIFO head while the lane keeps up with its link. A section that breaks the rule loses
+the words outside the window, which are counted as drops, and the read-out sends zeros for them.
+
+The transit allowance is made up as follows. The stage counts give the fixed part as an
+estimate, and the longest transit of the acceptance run is to be measured against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the transit
+     - Cycles
+   * - fixed latency: block decode, the elastic buffer's crossing, parser, decompressor,
+       rotator, the lane's port registers, the crossbar and the landing FIFO
+     - about 40
+   * - wait of a landing FIFO head: a bank read in 12 consecutive cycles (see `Rounds and
+       schedule`_), then three other lanes' heads for the same bank
+     - 15
+   * - wait behind earlier entries: at most 9 words (15 cycles at 0.57 words per cycle, 6-bit
+       mantissas) that target the next banks, each read at most two cycles in three
+     - 18
+   * - sum, within the allowance
+     - about 73 of 100
+
+The landing FIFO holds the words of the 11-cycle credit loop at the link's rate (7) and the
+9 words of such a wait, 16 in all, so credits do not hold the lane back at the link's rate.
 
 Sender order
 ~~~~~~~~~~~~
 
 Each lane sends its sections in groups. A group holds one section for each of the lane's
 antennas, all of one numerology, symbol and set of PRBs, sent back to back in antenna order 0
-to 7. Groups are sent in the order of the first read of their first word, earliest first, and a
-group is never split by another, so a 15 kHz group goes between two 30 kHz groups. This is the
-order in which the read-out reads one lane's antennas, so every antenna's deadline follows its
-frame by about the same time.
+to 7. This is the order in which the read-out reads one lane's antennas, so every antenna's
+deadline follows its frame by about the same time. A group is never split by another. Each lane
+times its groups to its own blocks, which come 3L cycles after lane 0's.
+
+The 30 kHz groups are sent in the order of the first read of their first word, earliest first.
+A 15 kHz group is sent only where it delays no 30 kHz group past that group's latest start, the
+latest at which its last frame still meets its deadline. It goes ahead of the next 30 kHz group
+when its window is open and it ends before that group's latest start, or into a gap between 30 kHz
+groups at least as long as itself. The 15 kHz window is 64 rounds long, so a 15 kHz group can
+usually go well ahead of its deadline. A group of eight 1-PRB 6-bit 30 kHz sections takes 142 of
+the 154 cycles between two groups of one part (92% of the link), so while such a part is being
+sent no 15 kHz group fits between its groups. The envelope below holds for part placements in
+which every 15 kHz group finds such link time within its window.
 
 Budget at 30 kHz
 ~~~~~~~~~~~~~~~~
 
-A 30 kHz word is accepted from the end of its antenna's block that last reads its slot's
-previous word (plus three cycles for the registered bound) to the start of its antenna's block
-that first reads it (less two cycles). At the product's pace this is 32 rounds less 8 cycles,
-3,280 cycles, when b0 is a multiple of four. Otherwise the second read of the previous word can
-fall in the next round, and the time is 3,177 cycles. The window of the next symbol's words
-opens at the end of the round instead, which does not shorten the envelope when F is 12 cycles
-or more, because the group's first antenna then sets the opening.
+A 30 kHz word is accepted by the checks from cycle X' + 4 to cycle X - 3, where X' is the first
+slot of its antenna's block that last uses its slot's previous word and X the first slot of its
+antenna's block that first reads it. At the product's pace the first and last accepting checks
+are 32 rounds less 7 cycles apart, 3,281 cycles, when b0 is a multiple of four. Otherwise the
+second read of the previous word can fall in the next round, and they are 31 rounds less 7
+cycles apart, 3,178 cycles at least.
 
 A lane's group of n sections is on the link for about n x F cycles, while the antennas' windows
 move 12 cycles apart. For antenna a the frame ends about a x (F - 12) cycles later, relative to
 its deadline, than antenna 0's, and starts a x (F - 12) cycles later relative to its opening. The
-late lane's last antenna and the early lane's first antenna bound the skew.
+late lane's last antenna and the early lane's first antenna bound the skew. A section's words are
+read in floor(3k / 2) + 1 rounds at most, so its last word's window closes up to floor(3k / 2)
+rounds after its first word's.
 
 .. list-table::
    :header-rows: 1
@@ -948,40 +1077,53 @@ late lane's last antenna and the early lane's first antenna bound the skew.
 
    * - Item
      - Cycles
-   * - time a word is accepted, b0 a multiple of 4
-     - 3,280
-   * - time a word is accepted, b0 not a multiple of 4
-     - 3,177
+   * - time between the first and last accepting check, b0 a multiple of 4
+     - 3,281
+   * - time between the first and last accepting check, b0 not a multiple of 4
+     - 3,178
    * - span of a section of k PRBs
-     - (3k - 1) x 51.4, which is 103 for one PRB
+     - floor(3k / 2) rounds, 103 for one PRB and 309 for two
    * - lane transit allowance
      - 100
    * - serialization of a group of n sections
-     - (n - 1) x \|F - 12\| + F, with F the frame time and 12 cycles between a lane's antennas'
-       blocks
-   * - frame time F of one PRB at 6 bits
-     - about 18 (55 bytes, the start block and the idles)
+     - (n - 1) x \|F - 12\| + F, with 12 cycles between a lane's antennas' blocks
+   * - frame time F of a k-PRB section of b-bit mantissas
+     - (56 + k (1 + 3b)) / 8 link blocks of 1.887 core cycles (the frame, its start and the
+       idles), 17.7 for one PRB at 6 bits
    * - lane-to-lane skew
      - the rest
 
-At 2 us of skew (2,949 cycles) this leaves 331 cycles with b0 a multiple of four for the section
+At 2 us of skew (2,949 cycles) 332 cycles are left with b0 a multiple of four for the section
 span, the transit allowance and the serialization. A group of eight 1-PRB sections at 6 bits
-needs 103 + 100 + 60 = 263 cycles, so 1-PRB 30 kHz sections of all eight antennas of every lane
-fit, with 68 cycles to spare for the group's start. Sections of 2 PRBs need 257 + 100 + 92 = 449
-cycles and do not fit. With b0 not a multiple of four 228 cycles are left, enough for one or two
-antennas, and eight antennas of 1-PRB sections fit under 2,914 cycles (1.98 us) of skew.
+needs 103 + 100 + 58 = 261 cycles, so 1-PRB 30 kHz sections of all eight antennas of every lane
+fit, with 71 cycles to spare for the group's start. A sender that times every lane to lane 0's
+blocks spends 9 of them. Sections of 2 PRBs need 309 + 100 + 94 = 503 cycles and do not fit.
+With b0 not a multiple of four 229 cycles are left, enough for two antennas (227), and eight
+antennas of 1-PRB sections fit under 2,917 cycles (1.98 us) of skew. The realigned part loses
+one round because a word's second read can fall in the next round.
 
-A group of 1-PRB 6-bit sections of eight antennas is on the link for about 144 cycles, and a
-part's groups are due every 1.5 rounds (154 cycles), so the link carries such sections of a
-whole carrier only with little else. This bound is the link's, not the window's.
+The window of the next symbol's words opens when the round's H (block 31's) has used the slot,
+up to 93 - 12a - 3L cycles after lane L antenna a's own block. While the part settings stay the
+same, the next symbol's word w becomes legal once the round's H has passed w + P64 - 64, at least
+N / 8 - (P64 - 63) / 2 rounds before its first read, 127 rounds at N = 4,096, so this window is
+far longer than the current symbol's. After a part change at symbol 0, from first grid word q_c
+and P64_c to q_n, the first words of the new part are accepted for about
+N / 8 - (q_c + P64_c - 63 - q_n) / 2 rounds, less 7 cycles and less 93 - 12a - 3L. This keeps the
+envelope above when ``q_n >= q_c + P64_c + 3 - N / 4`` (``q_c + P64_c - 1021`` at N = 4,096),
+and the same bound keeps the 15 kHz envelope. Otherwise the sender must send those words within
+the shorter window. For example, a move from b0 = 820 with 273 PRBs (P64 = 832) to b0 = 8 leaves
+26 rounds, about 2,670 cycles for lane 0 antenna 0, and a 1-PRB group of eight antennas then fits
+under about 2,400 cycles (1.63 us) of skew.
 
 Budget at 15 kHz
 ~~~~~~~~~~~~~~~~
 
-A 15 kHz word is accepted for 64 rounds less 8 cycles, 6,568 cycles, or 6,465 with b0 not a
-multiple of four. A 15 kHz group can wait behind a 30 kHz group on the link, about 144 cycles,
-which the budget adds. The span of a k-PRB section is (3k - 1) x 102.75 cycles, and the frame
-time of a k-PRB section is about 13 + 4.5k cycles at 6 bits and 13 + 8.7k at 12 bits.
+A 15 kHz word is accepted for 64 rounds less 7 cycles, 6,569 cycles between the first and last
+accepting check, or 63 rounds less 7 cycles, 6,466, with b0 not a multiple of four. Round 0 of
+either half moves each block's bounds on its own, so it shortens no window. A 15 kHz group can
+wait for a 30 kHz group on the link, 142 cycles, which the budget adds. The span of a k-PRB
+section is 3k - 1 rounds, and the frame time F is the one given for 30 kHz, 13.2 + 4.5k cycles
+at 6 bits and 13.2 + 8.7k at 12 bits.
 
 .. list-table:: Largest 15 kHz section of eight antennas under 2 us of skew
    :header-rows: 1
@@ -990,29 +1132,43 @@ time of a k-PRB section is about 13 + 4.5k cycles at 6 bits and 13 + 8.7k at 12 
    * - Mantissa
      - b0
      - PRBs
-     - Cycles used of 3,619 or 3,516
+     - Cycles used of 3,620 or 3,517
    * - 6 bits
      - multiple of 4
      - 10
-     - 2,980 + 100 + 380 + 144 = 3,604
+     - 2,980 + 100 + 381 + 142 = 3,603
    * - 12 bits
      - multiple of 4
      - 9
-     - 2,672 + 100 + 644 + 144 = 3,560
+     - 2,672 + 100 + 651 + 142 = 3,565
    * - 6 bits
      - not a multiple of 4
      - 9
-     - 2,672 + 100 + 342 + 144 = 3,258
+     - 2,672 + 100 + 345 + 142 = 3,259
    * - 12 bits
      - not a multiple of 4
      - 8
-     - 2,363 + 100 + 580 + 144 = 3,187
+     - 2,364 + 100 + 581 + 142 = 3,187
+
+Best envelope
+~~~~~~~~~~~~~
+
+At 2 us of lane-to-lane skew the windows take 1-PRB 30 kHz sections of all eight antennas of
+every lane when the 30 kHz part starts at a multiple of four bins, and 15 kHz sections of up to
+10 PRBs at 6 bits or 9 PRBs at 12 bits (9 and 8 when the 15 kHz part does not start at a multiple
+of four bins), in the sender order above. With a 30 kHz part that does
+not start at a multiple of four bins, eight antennas reach 1.98 us, limited by the realigned
+word's second read in the next round. 15 kHz groups share the link with such a 30 kHz part only
+in rounds in which it is not being sent, a limit of the link and not of the windows.
 
 The acceptance run sends, on every lane under 2 us of skew, 1-PRB 30 kHz sections of all eight
-antennas and 8-PRB 15 kHz sections of 12 bits, in the sender order above. The envelope-break run
-sends the same traffic with 150 cycles more skew on lane 3, so that lane's last antennas lose
-words, and the model predicts which. The workload, with aligned lanes, sends line-rate bursts of
-16-PRB sections.
+antennas of an 8-PRB part at bin 264 (read in rounds 33 to 44) and 8-PRB 15 kHz sections of
+12 bits of a part at bin 104 (read in rounds 26 to 49 of the first half), in the sender order
+above. The 15 kHz group's first read comes first, so it is sent first, and its 664 cycles end
+about 580 cycles before the first 30 kHz group's latest start. The eight 30 kHz groups then
+follow each other with 12 cycles between them. The envelope-break run sends the same traffic
+with 150 cycles more skew on lane 3, so that lane's last antennas lose words, and the model
+predicts which. The workload, with aligned lanes, sends line-rate bursts of 16-PRB sections.
 
 Line-rate bursts
 ~~~~~~~~~~~~~~~~
@@ -1132,18 +1288,24 @@ Window slot protocol
 FIFO of one entry per lane with credits returned through a pipeline, and a read-out that reads
 one grid word of each window per round, with and without realignment, in a block for each lane.
 The write check uses the block bounds above: each lane's low bound moves when its block starts
-and its high bound when its block ends, and the next symbol's words and the discards use the
-round's high bound, which moves after the last block. A part of three words, which is not a multiple of the window, moves a slot's
-owner across the symbol boundary as in the full design. Symbols are numbered modulo three. Each
-lane's sender may send its next word, skip it (a lost section), send a word beyond the part,
-give up a symbol the read-out has passed, and send whenever it holds a credit, so every early
-and late case arises. The strobe may come at any time, early or not.
+and its high bound when its block ends, in the first round after a release too, and the next
+symbol's words use the round's high bound, which moves after the last block. A release's
+discards start at each lane's own high bound. A part of three words, which is not a multiple of
+the window, moves a slot's owner across the symbol boundary as in the full design. Each symbol
+has two halves as at 15 kHz: the first reads grid word 0, and the second, from grid word 1 on,
+starts only with a half strobe, which discards the first half's unread words and moves the
+bounds to the second half. Symbols are numbered modulo three. Each lane's sender may send its
+next word, skip it (a lost section), send a word beyond the part, give up a symbol the read-out
+has passed, and send whenever it holds a credit, so every early and late case arises. The strobe
+and the half strobe may come at any time, early or not, and a strobe may also follow a first
+half without its second, as it does at 15 kHz.
 
 The model checks that every valid slot holds the word that owns it by the exact reads (data and
 ownership), that the read-out never sends another word's data and never sends a word that
 arrived between its two reads (order), that a FIFO never receives a word while full and no lane
 receives a credit it did not spend, that credits are conserved, and that every lane can always
-reach a state in which it can send (deadlock). It explores about 1.18 million states in about
+reach a state in which it can send (deadlock), and that no half strobe clears a word that the
+second half reads or a word of the next symbol. It explores about 1.01 million states in about
 10 seconds.
 
 Bank pipeline
@@ -1225,11 +1387,22 @@ What the models found
        early strobe then discards the cut symbol's unread words from the round's high bound,
        which still covers that slot, and clears the new word.
      - The next symbol's words are held to the round's high bound. Only the current symbol's
-       words use the block bounds.
+       words use the block bounds. Since the discards start at each block's own high bound
+       (M10), the model also passes with the next symbol held to the lane's own bound. The
+       plant now pairs it with discards from the round's high bound, as first built.
+   * - M10
+     - A half strobe cuts the first half after lane 0's block has read grid word 0, so lane 0 has
+       already taken word 2 of the same symbol into word 0's slot, legally, for the second half.
+       Lane 1's block has not read word 0. Discards from the round's high bound clear slot 0 in
+       both lanes, and lane 0's word 2 is lost.
+     - Each block discards from its own high bound, so lane 0 discards nothing and lane 1 its
+       unread word 0.
 
 M1 and M2 are faults of the design as first built, found by the models. M3 shows why the banks
 take no writes right after a release. M4 to M7 were planted to show that the models can fail.
 M9 was planted when the block bounds were added, and decides which bound the next symbol uses.
+M10 is the case of row SR2-2 of the design review, planted when the 15 kHz halves were added to
+the window slot model.
 M8 was found by a first version of the bank pipeline model, which had separate check and commit
 stages and no bypass, because the plan states none. The pipeline as built avoids it as the
 decision states, and the present model follows that pipeline.
@@ -1240,8 +1413,9 @@ What the models leave out
 The window slot model has one bank, two lanes, windows of two slots and parts of three words,
 and the bank pipeline model one window of two slots and a part of three words, whose slots stand
 for different banks. Both leave out the data values (each word carries only its symbol and word
-number), the bins below the part's first bin (q = 0), the second numerology and the 15 kHz
-halves. The window slot model treats the time a write spends in the crossbar as any
+number), the bins below the part's first bin (q = 0) and the second numerology. The bank pipeline
+model leaves out the 15 kHz halves, and the window slot model has one grid word in a first
+half. The window slot model treats the time a write spends in the crossbar as any
 interleaving. The bank pipeline model has rounds of one slot, which bring the window's moves
 closer to the reads than rounds of 96 slots do, covers other lanes only as lost grants, and
 leaves out conflicts on the macro's single port between different addresses of one bank, which
