@@ -165,10 +165,109 @@ report come from the layout flow. A row whose check fails or does not exist yet 
      - High
      - A read's lookup treats a slot discarded in the same cycle as empty. Fixed in the RTL.
      - gc_bank_tb, gc_readout_tb, ``make model``
+   * - SR2-1
+     - 30 kHz, b0 = 8, round 10, lane 0 antenna 1. A write of the block's first word that
+       reaches the macro one cycle after the word's first read was allowed to be judged
+       against the old L, so the word stayed in its slot after its only read and was sent 64
+       words later in place of another.
+     - High
+     - L_k applies to every write checked from two cycles before the block's first slot is
+       issued, with no tolerance. Only the H move keeps an either-outcome range, where both
+       outcomes are safe.
+     - test to be added in gc_write_xbar_tb: the block's first word checked two cycles before
+       the block's first slot is dropped as outside the window, and checked four cycles before
+       it is stored and read
+   * - SR2-2
+     - 15 kHz, b0 = 400, 200 PRBs. An even strobe 18 cycles early cuts round 511 of a first
+       half. The second-half discards from the round's H clear word 475 in the blocks that the
+       round had passed, a legal word of the same symbol.
+     - High
+     - Each block discards from its own H_k, kept as the round's bounds before and after the
+       blocks moved and a flag per block.
+     - ``make model`` (window slot model with halves, plant M10); test to be added: bench run
+       with an early even strobe in round 511 of a first half
+   * - SR2-3
+     - The acceptance traffic placed a 661-cycle 15 kHz group between 30 kHz groups that leave
+       78-cycle gaps, so the following 30 kHz words missed their windows. Overlapping parts also
+       loaded the link to 119%.
+     - High
+     - 15 kHz groups go into the sender order only where they delay no 30 kHz group past its
+       latest start. The acceptance parts are placed so that the 15 kHz group is sent first,
+       about 580 cycles ahead of the first 30 kHz group's latest start.
+     - test to be added: ``+test=acceptance`` with the parts and order of the specification's
+       section "Best envelope", and ``+test=envelope_break`` on the same traffic
+   * - SR2-4
+     - 15 kHz second half, b0 = 400. Round 0 moved H for every block together after block 31,
+       so block 0's next word was accepted 93 cycles late, and table rows 1 and 2 did not fit.
+     - Medium
+     - Round 0 moves each block's bounds like any other round, from the values before round 0.
+       Blocks 0 and 1 take their L at the release, inside the write freeze.
+     - test to be added in gc_readout_tb: in round 0 of a second half, block 0 accepts the word
+       64 places after the round's word from cycle 6 after the strobe, and block 31 only after
+       its own block
+   * - SR2-5
+     - 30 kHz b0 = 9 with 15 kHz b0 = 64, round 35. Bank 4 + 2a is read in all 12 cycles of
+       antenna number a, not two cycles in three, and the 100-cycle transit allowance rested on
+       the shorter wait.
+     - Medium
+     - Runs of 12 cycles stated as the worst case, and the transit allowance derived again
+       from them (about 73 of 100 cycles, the fixed latency an estimate).
+     - test to be added: bench run with these parts through round 35 that reports the longest
+       transit, which must stay within 100 cycles
+   * - SR2-6
+     - 30 kHz early strobe with s = n, cut in round 200. If each block's discards came with its
+       own round-0 lookup, new word 10 found its slot still full and was dropped.
+     - Medium
+     - Every discard clears its slots in cycle 6 after the strobe, with or without a 15 kHz
+       symbol. No write is looked up in cycles 4 to 7, and every write checked against the new
+       window is looked up from cycle 8.
+     - ``make model`` (bank pipeline, plant M3); test to be added in gc_readout_tb: an early
+       strobe with s = n and the new symbol's word 10 written right after the freeze, stored
+       and read
+   * - SR2-7
+     - 30 kHz b0 = 6. Word 0 holds bins 6 to 9 and is discarded, so bins 8 and 9 were lost,
+       though the text said only bins 0 to 7.
+     - Low
+     - The part must start at bin 8 or above. Below it, the text states the loss: bins b0 to
+       7 + m, and one UNDERRUN per antenna for grid word 2.
+     - test to be added: ``+test=part_offsets`` case with the 30 kHz part at bin 6
+   * - SR2-8
+     - 30 kHz part moved at symbol 0 from b0 = 820 with 273 PRBs to b0 = 8. The first words of
+       the new part are accepted for about 2,670 cycles, not 3,281, and the stated reason for
+       the round-level opening was wrong.
+     - Low
+     - The next symbol keeps the round's H. The specification states the window after a part
+       change and the move that keeps the full envelope (q_n >= q_c + P64_c - 1,021).
+     - specification only; test to be added: ``+test=reprogram`` case with this move and the
+       new part's first words sent within the shorter window
+   * - SR2-9
+     - ROUND_PERIOD 1,536 (rounds of 96 cycles). Two bound sets re-based in one cycle could not
+       hold block 31's old H and block 0's new L together.
+     - Low
+     - The L set re-bases when block 31 moves L and the H set when block 31 moves H, so rounds
+       of 96 cycles are covered. The RTL re-bases them apart.
+     - gc_readout_tb setups at 96-cycle rounds (legal traffic); test to be added: a write of
+       block 0's next-round word and one of block 31's freed slot around the round boundary
+   * - SR2-10
+     - An early strobe in round 511. Antennas end their symbols with different numbers of grid
+       words, and the interface did not say what the stream shows.
+     - Low
+     - The interface states the last word of a cut period (cycle 5), the words of each antenna,
+       that missing words are not sent, and how the next period and a second half are marked.
+     - gc_readout_tb (cut period in its setups); test to be added: the words per antenna of a
+       period cut in round 511
+   * - SR2-11
+     - Figures that did not follow from their formulas: the 2-PRB span, three 15 kHz
+       serialization figures and row 2's sum.
+     - Low
+     - Figures recomputed from the frame's bytes and the round lengths, and the spans taken as
+       whole rounds.
+     - specification only
 
-The read schedule of SR2 changes the architecture, so the specification's sections "Rounds and
-schedule", "Window bounds", "Write legality" and "Arrival envelope" are reviewed again in the same
-way. Their cases are added to the table above as they are found.
+The read schedule of SR2 changed the architecture, so the specification's sections "Rounds and
+schedule", "Window bounds", "Write legality", "Releases and discards", "Timing of the window" and
+"Arrival envelope" and the interface's IFFT stream were reviewed again in the same way. Rows
+SR2-1 to SR2-11 give that review's cases. A row that names a test to be added has no test yet.
 
 The limits review found the switch between functional and scan shift mode without a failing
 case. The ordinary-operation review found W = 3 sufficient for a saturated link at 6-bit
