@@ -774,11 +774,11 @@ repeats one block's three slots four times. Each slot reads the bank of its uppe
 m is not 0, the bank below it. A bank that all three slots read is therefore read in 12
 consecutive cycles. This happens when the 30 kHz part is realigned, because its two slots share
 the bank of the word that grid word 2r reads as its upper word and grid word 2r + 1 as its lower
-word, and the 15 kHz slot reads that bank too. For example, with the 30 kHz part at bin 9 and the 15 kHz part at bin 64,
-round 35 reads bank 4 + 2a in every cycle of antenna number a. The next antenna number reads
-banks two higher, and no bank is read by all three slots of two neighbouring antenna numbers,
-so a bank is never read for more than 12 cycles in a row. Any other bank is read at most two
-cycles in three while one antenna number is read.
+word, and the 15 kHz slot reads that bank too. For example, with the 30 kHz part at bin 9 and
+the 15 kHz part at bin 64, round 35 reads bank 4 + 2a in every cycle of antenna number a. The
+next antenna number reads banks two higher, and no bank is read by all three slots of two
+neighbouring antenna numbers, so a bank is never read for more than 12 cycles in a row. Any
+other bank is read at most two cycles in three while one antenna number is read.
 
 Window bounds
 ~~~~~~~~~~~~~
@@ -937,12 +937,13 @@ cycle against the window registers of that cycle, and a head that waits is check
 
 A write checked in cycle X - 2 for a slot that is first read in cycle X would set the valid bit
 in X + 1 and reach the macro in X + 2, after the read in X + 1. The read's lookup in X + 2 would
-then take the slot's earlier data for the word. The new L_k of a block that issues its first slot
-in cycle X therefore applies to every write checked in cycle X - 2 or later. A write checked in X - 3 is granted in X - 2
-only for a bank that the read does not claim, so it never reaches the word's bank in the read's
-cycle, and one checked in X - 4 or earlier is written before the read. There is no tolerance on
-L: a write of the block's first word checked in X - 2 or later is dropped as
-``DROP_OUTSIDE_WINDOW``, and one checked in X - 4 or earlier is stored and read.
+then take the slot's earlier data for the word. The new L_k of a block that issues its first
+slot in cycle X therefore applies to every write checked in cycle X - 2 or later. A write
+checked in X - 3 is granted in X - 2 only for a bank that the read does not claim, so it never
+reaches the word's bank in the read's cycle, and one checked in X - 4 or earlier is written
+before the read. There is no tolerance on L: a write of the block's first word checked in X - 2
+or later is dropped as ``DROP_OUTSIDE_WINDOW``, and one checked in X - 4 or earlier is stored
+and read.
 
 The block's last read of a slot looks it up in cycle X + 4 at the latest. The new H_k applies to
 every write checked in cycle X + 4 or later, whose lookup is in X + 7 or later. A write checked
