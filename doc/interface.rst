@@ -559,17 +559,20 @@ Where requests meet
      - The read goes first. The read-out tells the arbiters a cycle ahead, so no write is granted
        to that bank in that cycle and the writes wait. A read is never delayed.
    * - A write and a read of one slot
-     - A write of part word w is accepted only before its antenna's block that first reads w
-       starts, into a slot whose previous word has been used up. A write that reaches its bank within
-       three cycles of a change of the window is checked against either the old or the new
-       window, and the outcome is one of the two. An accepted word is always read.
+     - A write of part word w is accepted only when its check comes at least three cycles before
+       its antenna's block that first reads w issues its first slot, and only into a slot whose
+       previous word has been used up. An accepted word is always read. A write checked in the
+       two cycles before a block's new high bound applies is checked against either bound, and
+       the outcome is one of the two. The cycles are in the specification's section "Timing of
+       the window".
    * - Two writes of one part word (a repeated section)
      - The first one inside the window is stored. The later one finds the slot full and is
        dropped and counted as ``DROP_SLOT_FULL``.
    * - A write and a release's discard of one slot
      - They cannot meet. The window keeps a legal write of the next symbol away from the slots
-       that a release discards, and for three cycles after a release no write is granted, so
-       none reaches a bank in the cycle of the discards.
+       that a release discards. With the strobe at the pins in cycle 0, no write is granted in
+       cycles 2 to 5, so none looks up its slot in cycles 4 to 7, and the discards clear their
+       slots in cycle 6.
    * - A read and a release's discard of one slot in one cycle
      - The read finds the slot empty. It sends zeros for that word and counts an ``UNDERRUN``.
    * - A strobe while a period is open
