@@ -1357,7 +1357,8 @@ What the models found
    * - M3
      - Without the cycles after a release in which no write is granted, a legal write of the
        new symbol reaches its bank in the cycle of the discard and is cleared.
-     - No write is granted for three cycles after a release. The model needs two.
+     - No write is granted in cycles 2 to 5 after the strobe at the pins (see `Timing of the
+       window`_). The model needs two such cycles.
    * - M4
      - A lane skips words 0 and 1 of a symbol and sends word 2, whose slot is word 0's. With only
        the valid bit checked, word 2 lands in the empty slot and would be sent as word 0.
