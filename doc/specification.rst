@@ -854,9 +854,10 @@ Releases and discards
 ~~~~~~~~~~~~~~~~~~~~~
 
 A release changes the windows as follows. A word is discarded by clearing its slot's valid bit
-without reading it. Each block discards from its own H_k. A block whose three slots of the cut
-round were all issued before the release (see `Timing of the window`_) has moved H_k, and every
-other block has the round's H. The words from H_k to the end of a discard lie in slots
+without reading it. Each block discards from its own H_k. A block whose last read of the cut
+round was issued in cycle 2 at the latest (see `Timing of the window`_) has moved H_k, and every
+other block has the round's H. A block whose last read is issued in cycle 3 clears the same
+slots either way, because that read clears its word before the discards. The words from H_k to the end of a discard lie in slots
 ``H_k mod 64`` onwards, and a discard of 64 words or more takes every slot of the window.
 
 At 30 kHz, with symbol s released:
@@ -973,9 +974,9 @@ A release goes through the window as follows, with the strobe at the pins in cyc
    * - 1 to 4
      - no grant follows these checks, and no head is dropped after them
    * - 2
-     - slot 0 of round 0 issued. The cut period's last slot was issued in cycle 1, and the
-       reads of its next two slots, already on their way, still look up and clear their slots
-       in cycles 4 and 5 but send nothing
+     - slot 0 of round 0 issued. The cut period's last slot on the stream was issued in
+       cycle 1. The reads of its next two slots (cycles 2 and 3), already on their way, still
+       look up and clear their slots in cycles 4 and 5 but send nothing
    * - 3
      - the read-out takes the release: every block's bounds and the discards are set, from
        H_k as it stands
