@@ -1157,11 +1157,12 @@ Best envelope
 
 At 2 us of lane-to-lane skew the windows take 1-PRB 30 kHz sections of all eight antennas of
 every lane when the 30 kHz part starts at a multiple of four bins, and 15 kHz sections of up to
-10 PRBs at 6 bits or 9 PRBs at 12 bits (9 and 8 when the 15 kHz part does not start at a multiple
-of four bins), in the sender order above. With a 30 kHz part that does
-not start at a multiple of four bins, eight antennas reach 1.98 us, limited by the realigned
-word's second read in the next round. 15 kHz groups share the link with such a 30 kHz part only
-in rounds in which it is not being sent, a limit of the link and not of the windows.
+10 PRBs at 6 bits or 9 PRBs at 12 bits (9 and 8 when the 15 kHz part does not start at a
+multiple of four bins), in the sender order above. With a 30 kHz part that does not start at a
+multiple of four bins, eight antennas reach 1.98 us, limited by the realigned word's second read
+in the next round. A part of 1-PRB 30 kHz sections of eight antennas takes 92% of the link while
+it is being sent, so 15 kHz groups go into the time in which it is not sent. That is a limit of
+the link and not of the windows.
 
 The acceptance run sends, on every lane under 2 us of skew, 1-PRB 30 kHz sections of all eight
 antennas of an 8-PRB part at bin 264 (read in rounds 33 to 44) and 8-PRB 15 kHz sections of
