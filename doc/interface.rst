@@ -191,6 +191,24 @@ Round 0 starts in cycle 6 after the strobe, with antenna 0's slot 0. The rounds 
 cycle follows from its round and slot. ``ifft_antenna``, ``ifft_numerology`` and ``ifft_first``
 are valid with ``ifft_valid``. Guard bins and REs of empty slots are 0.
 
+``ifft_first`` is 1 with 30 kHz grid word 0 of each antenna, and with 15 kHz grid word 0 of each
+antenna in the period that reads a 15 kHz first half. A second half starts at grid word N / 8
+without ``ifft_first``, so you count the grid words of a 15 kHz symbol across the two periods.
+
+A strobe that comes while a period still has slots to issue cuts it. With that strobe at the pins
+in cycle 0, the cut period's last word on the stream is that of the slot issued in cycle 1, in
+cycle 5, and slot 0 of the new period, with ``ifft_first``, follows in cycle 6. The words of the
+cut period's remaining slots are never sent, not even as zeros. If the cut falls in round r, the
+antennas whose blocks were issued in full have 30 kHz grid words 0 to 2r + 1, those not yet
+reached have grid words 0 to 2r - 1, and the antenna whose block was cut has one or two words of
+round r. The 15 kHz words of the period end the same way, at grid word h * N / 8 + r or the one
+before it. A cut 30 kHz symbol, or a cut 15 kHz second half, is therefore shorter than N / 4 grid
+words. A cut 15 kHz first half is followed by its second half from grid word N / 8 on, so that
+symbol lacks the grid words between the last one sent and N / 8, for some antennas one more than
+for others. The grid word of every word follows from its period and round: a period starts with
+the ``ifft_first`` of antenna 0's 30 kHz grid word 0, and the 15 kHz word of round r of a second
+half is grid word N / 8 + r. The front end fills the grid words that were not sent as it needs.
+
 Lane ports
 ----------
 
@@ -541,17 +559,20 @@ Where requests meet
      - The read goes first. The read-out tells the arbiters a cycle ahead, so no write is granted
        to that bank in that cycle and the writes wait. A read is never delayed.
    * - A write and a read of one slot
-     - A write of part word w is accepted only before its antenna's block that first reads w
-       starts, into a slot whose previous word has been used up. A write that reaches its bank within
-       three cycles of a change of the window is checked against either the old or the new
-       window, and the outcome is one of the two. An accepted word is always read.
+     - A write of part word w is accepted only when its check comes at least three cycles before
+       its antenna's block that first reads w issues its first slot, and only into a slot whose
+       previous word has been used up. An accepted word is always read. A write checked in the
+       two cycles before a block's new high bound applies is checked against either bound, and
+       the outcome is one of the two. The cycles are in the specification's section "Timing of
+       the window".
    * - Two writes of one part word (a repeated section)
      - The first one inside the window is stored. The later one finds the slot full and is
        dropped and counted as ``DROP_SLOT_FULL``.
    * - A write and a release's discard of one slot
      - They cannot meet. The window keeps a legal write of the next symbol away from the slots
-       that a release discards, and for three cycles after a release no write is granted, so
-       none reaches a bank in the cycle of the discards.
+       that a release discards. With the strobe at the pins in cycle 0, no write is granted in
+       cycles 2 to 5, so none looks up its slot in cycles 4 to 7, and the discards clear their
+       slots in cycle 6.
    * - A read and a release's discard of one slot in one cycle
      - The read finds the slot empty. It sends zeros for that word and counts an ``UNDERRUN``.
    * - A strobe while a period is open
