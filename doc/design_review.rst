@@ -184,8 +184,10 @@ report come from the layout flow. A row whose check fails or does not exist yet 
      - High
      - Each block discards from its own H_k, kept as the round's bounds before and after the
        blocks moved and a flag per block.
-     - ``make model`` (window slot model with halves, plant M10); test to be added: bench run
-       with an early even strobe in round 511 of a first half
+     - ``make model`` (window slot model with halves, plant M10); gc_readout_tb "cut half": at
+       an FFT size of 512 an even strobe cuts round 63, the last of a first half, after block 0
+       has taken word 126, which is then sent in the second half. It fails with discards from
+       the round's H. A bench run with a cut in round 511 is still to be added
    * - SR2-3
      - The acceptance traffic placed a 661-cycle 15 kHz group between 30 kHz groups that leave
        78-cycle gaps, so the following 30 kHz words missed their windows. Overlapping parts also
@@ -202,9 +204,9 @@ report come from the layout flow. A row whose check fails or does not exist yet 
      - Medium
      - Round 0 moves each block's bounds like any other round, from the values before round 0.
        Blocks 0 and 1 take their L at the release, inside the write freeze.
-     - test to be added in gc_readout_tb: in round 0 of a second half, block 0 accepts the word
-       64 places after the round's word from cycle 6 after the strobe, and block 31 only after
-       its own block
+     - gc_readout_tb "cut half": 10 cycles after the second half's strobe block 0 takes the
+       word 64 places after round 0's word, and block 31 still takes round 0's own word, which
+       it then sends. Both are dropped when round 0 moves the bounds together
    * - SR2-5
      - 30 kHz b0 = 9 with 15 kHz b0 = 64, round 35. Bank 4 + 2a is read in all 12 cycles of
        antenna number a, not two cycles in three, and the 100-cycle transit allowance rested on

@@ -862,6 +862,12 @@ other block has the round's H. A block whose last read is issued in cycle 3 clea
 slots either way, because that read clears its word before the discards. The words from H_k to the end of a discard lie in slots
 ``H_k mod 64`` onwards, and a discard of 64 words or more takes every slot of the window.
 
+Only the discards of a second half need H_k. In every other case a discard runs to P - 1 or
+takes the whole window, and a passed block's slots of the words from H to H_k - 1 hold nothing
+or a word of c 64 places later, which that discard clears as well. Starting at the round's H
+therefore clears exactly the same slots, and the read-out keeps a second set of discards, with
+a flag per block, for the 15 kHz windows only.
+
 At 30 kHz, with symbol s released:
 
 * If s = n, every block discards the part words of c from H_k to P - 1. They were not read

@@ -29,6 +29,8 @@ module gc_bank #(
   // Discards at a release, a cycle before they clear the slots
   input  logic [1:0]                          clear_apply,
   input  logic [1:0][63:0]                    clear_mask,
+  input  logic [63:0]                         clear_mask_moved,
+  input  logic [31:0]                         clear_block_moved,
 
   // Read data towards the gather buses
   output logic [127:0]                        gather_hi,
@@ -53,6 +55,8 @@ module gc_bank #(
   logic                    mask_clk;
   logic [1:0]              discard_apply;
   logic [1:0][BANK_SLOTS-1:0] discard_mask;
+  logic [BANK_SLOTS-1:0]   discard_mask_moved;
+  logic [31:0]             discard_block_moved;
 
   logic [LANES-1:0]        write_match;
   logic                    next_write;
@@ -243,6 +247,14 @@ module gc_bank #(
     end
   end
 
+  // Keep the 15 kHz discards of the blocks that the cut round has passed
+  always_ff @(posedge mask_clk) begin
+    for (int k = 0; k < BANK_SLOTS; k++) begin
+      discard_mask_moved[k] <= clear_mask_moved[{k[4:0], 1'((BANK_INDEX - 1) & 1)}];
+    end
+    discard_block_moved <= clear_block_moved;
+  end
+
   // Set on a write, clear on a last read or a discard
   // A write to a full slot sets nothing new, so the set does not wait for the lookup. A clear wins over a set in
   // the same cycle; the window keeps them on different slots.
@@ -250,15 +262,23 @@ module gc_bank #(
     for (int a = 0; a < WORDS; a++) begin
       logic       numerology;
       logic [4:0] slot;
+      logic [4:0] block;
+      logic       discard;
       logic       set;
       logic       clear;
 
       // Name the slot by its quarter and the upper bits of its bank offset
       numerology = 1'((a >> 2) & 1);
       slot = {2'(a & 3), 3'(((BANK_INDEX - (a >> 2)) & 15) >> 1)};
+      block = {3'((a >> 3) & 7), 2'((a >> 6) & 3)};
+      if (numerology && discard_block_moved[block]) begin
+        discard = discard_mask_moved[slot];
+      end else begin
+        discard = discard_mask[numerology][slot];
+      end
       set = write_set && command_write_row[a / 16] && command_write_column[a % 16];
       clear = (read_pending_clears && pending_read_row[a / 16] && pending_read_column[a % 16])
-        || (discard_apply[numerology] && discard_mask[numerology][slot]);
+        || (discard_apply[numerology] && discard);
 
       if (rst) begin
         slot_valid[a] <= 1'b0;

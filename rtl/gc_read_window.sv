@@ -46,6 +46,10 @@ module gc_read_window (
   output logic [1:0]           clear_apply,
   output logic [1:0][gc_pkg::WINDOW_WORDS-1:0] clear_mask,
 
+  // 15 kHz discards of the blocks that the cut round has passed, and which blocks those are
+  output logic [gc_pkg::WINDOW_WORDS-1:0] clear_mask_moved,
+  output logic [31:0]          clear_block_moved,
+
   // Slots of a release's own 15 kHz read that its discards clear, in the cycle of its lookup
   output logic                 discard_hit_hi,
   output logic                 discard_hit_lo
@@ -69,16 +73,21 @@ module gc_read_window (
   logic [1:0][10:0]  release_high;
   logic [1:0][10:0]  release_low;
   logic [1:0]        discard_all;
+  logic [1:0][10:0]  release_low_before;
+  logic [1:0][11:0]  discard_remaining_after;
   logic [1:0][1:0]   release_discard_below;
   logic [1:0][11:0]  discard_remaining;
 
   logic [11:0]       eighth;
   logic [10:0]       half_high;
   logic [10:0]       half_low;
+  logic [10:0]       half_low_before;
   logic [10:0]       half_used;
   logic [5:0]        half_slot;
   logic [1:0][11:0]  part_remaining;
   logic [11:0]       half_remaining;
+  logic [1:0][11:0]  part_remaining_after;
+  logic [11:0]       half_remaining_after;
   logic [5:0]        release_slot;
   logic [5:0]        hit_slot;
 
@@ -88,6 +97,10 @@ module gc_read_window (
   logic [1:0][6:0]   discard_length;
   logic [1:0][1:0]   discard_below;
   logic              discard_hit_pending;
+  logic              discard_every_moved;
+  logic [5:0]        discard_start_moved;
+  logic [6:0]        discard_length_moved;
+  logic [31:0]       discard_moved_next;
 
   logic              block_running;
   logic [1:0]        block_phase;
@@ -138,6 +151,7 @@ module gc_read_window (
     eighth <= 12'(12'd1 << (fft_log2 - 4'd3));
     half_high <= used_by(eighth, first_bin[1], part_words[1], 1'b1);
     half_low <= used_by(eighth + 12'd1, first_bin[1], part_words[1], 1'b0);
+    half_low_before <= used_by(eighth, first_bin[1], part_words[1], 1'b0);
     half_used <= used_by(eighth + 12'd1, first_bin[1], part_words[1], 1'b1);
     half_slot <= 6'(eighth) - first_bin[1][7:2];
   end
@@ -148,6 +162,14 @@ module gc_read_window (
       part_remaining[n] <= {1'b0, part_words[n]} - {1'b0, used[n]};
     end
     half_remaining <= {1'b0, half_high} - {1'b0, used[1]};
+  end
+
+  // Keep the same for the blocks that have moved their high bound
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 2; n++) begin
+      part_remaining_after[n] <= {1'b0, part_words[n]} - {1'b0, used_after[n]};
+    end
+    half_remaining_after <= {1'b0, half_high} - {1'b0, used_after[1]};
   end
 
   // Work out the window each release leaves
@@ -162,8 +184,10 @@ module gc_read_window (
     release_low[0] = first_words(2'd2, first_bin[0], new_words, 1'b0);
     release_high[0] = first_words(2'd2, first_bin[0], new_words, 1'b1);
     release_used[0] = release_high[0];
+    release_low_before[0] = release_low[0];
     release_discard_below[0] = release_low[0][1:0];
     discard_remaining[0] = part_remaining[0];
+    discard_remaining_after[0] = part_remaining_after[0];
     discard_all[0] = !same_symbol[0];
 
     // Move the 15 kHz window by the timer's case
@@ -177,7 +201,9 @@ module gc_read_window (
       release_high[1] = '0;
       release_low[1] = first_words(2'd1, first_bin[1], new_words, 1'b0);
       release_used[1] = first_words(2'd1, first_bin[1], new_words, 1'b1);
+      release_low_before[1] = '0;
       discard_remaining[1] = part_remaining[1];
+      discard_remaining_after[1] = part_remaining_after[1];
       discard_all[1] = !same_symbol[1];
     end else if (active_15k) begin
       same_symbol[1] = 1'b1;
@@ -186,7 +212,9 @@ module gc_read_window (
       release_high[1] = half_high;
       release_low[1] = half_low;
       release_used[1] = half_used;
+      release_low_before[1] = half_low_before;
       discard_remaining[1] = half_remaining;
+      discard_remaining_after[1] = half_remaining_after;
       discard_all[1] = 1'b0;
       release_slot = half_slot;
     end else begin
@@ -196,7 +224,9 @@ module gc_read_window (
       release_high[1] = part_words[1];
       release_low[1] = part_words[1];
       release_used[1] = part_words[1];
+      release_low_before[1] = part_words[1];
       discard_remaining[1] = part_remaining[1];
+      discard_remaining_after[1] = part_remaining_after[1];
       discard_all[1] = 1'b0;
     end
   end
@@ -235,7 +265,7 @@ module gc_read_window (
       end
       for (int n = 0; n < 2; n++) begin
         used[n] <= release_high[n];
-        window_low[n] <= release_low[n];
+        window_low[n] <= release_low_before[n];
         round_used[n] <= release_used[n];
         window_done[n] <= release_high[n] == release_words[n];
         part_words[n] <= release_words[n];
@@ -260,14 +290,19 @@ module gc_read_window (
     end
   end
 
-  // Step through the blocks of each round after round 0
+  // Step through the blocks of each round
   // Block k starts 3k cycles after the round's announcement, which is when its first slot is issued, and the banks
-  // take its last read five cycles after that.
+  // take its last read five cycles after that. Round 0 has no announcement, so the release starts the steps at
+  // block 1's last cycle, and block 2 moves its low bound first.
   always_ff @(posedge clk) begin
-    if (rst || release_start) begin
+    if (rst) begin
       block_running <= 1'b0;
       block_phase <= '0;
       block_index <= '0;
+    end else if (release_start) begin
+      block_running <= 1'b1;
+      block_phase <= 2'd2;
+      block_index <= 5'd1;
     end else if (round_ahead) begin
       block_running <= 1'b1;
       block_phase <= 2'd1;
@@ -292,7 +327,7 @@ module gc_read_window (
       window_low_moved <= '0;
     end else if (release_start) begin
       window_low_after <= release_low;
-      window_low_moved <= '0;
+      window_low_moved <= 32'd3;
     end else if (low_event) begin
       if (round_ahead) begin
         for (int n = 0; n < 2; n++) begin
@@ -326,8 +361,8 @@ module gc_read_window (
       used_after <= '0;
       high_moved <= '0;
     end else if (release_start) begin
-      used_after <= release_high;
-      high_moved <= '0;
+      used_after <= release_used;
+      high_moved <= 32'd1;
     end else if (read_last_slot) begin
       used_after <= ending_used;
       high_moved <= '0;
@@ -391,6 +426,26 @@ module gc_read_window (
     end
   end
 
+  // Describe the 15 kHz discards of the passed blocks, which start at their own high bound
+  // Only a second half keeps words beyond its discard, so the round's bound clears the same slots in every other
+  // case and at 30 kHz.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      discard_every_moved <= 1'b0;
+      discard_start_moved <= '0;
+      discard_length_moved <= '0;
+      discard_moved_next <= '0;
+    end else begin
+      logic done_after;
+      done_after = used_after[1] == part_words[1];
+      discard_every_moved <= discard_all[1] || (!done_after && !discard_remaining_after[1][11]
+        && discard_remaining_after[1][10:6] != '0);
+      discard_start_moved <= used_after[1][5:0];
+      discard_length_moved <= done_after || discard_remaining_after[1][11] ? '0 : discard_remaining_after[1][6:0];
+      discard_moved_next <= high_moved;
+    end
+  end
+
   // Expand the discards into slot masks
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -406,6 +461,21 @@ module gc_read_window (
             || 2'(k) < discard_below[n] && k < 4;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_mask_moved <= '0;
+      clear_block_moved <= '0;
+    end else begin
+      for (int k = 0; k < SLOTS; k++) begin
+        logic [5:0] distance;
+        distance = 6'(k) - discard_start_moved;
+        clear_mask_moved[k] <= discard_every_moved || {1'b0, distance} < discard_length_moved
+          || 2'(k) < discard_below[1] && k < 4;
+      end
+      clear_block_moved <= discard_moved_next;
     end
   end
 
@@ -427,10 +497,17 @@ module gc_read_window (
       discard_hit_hi <= 1'b0;
       discard_hit_lo <= 1'b0;
     end else begin
-      discard_hit_hi <= discard_hit_pending && (discard_every[1]
-        || {1'b0, hit_slot - discard_start[1]} < discard_length[1]);
-      discard_hit_lo <= discard_hit_pending && (discard_every[1]
-        || {1'b0, hit_slot - 6'd1 - discard_start[1]} < discard_length[1]);
+      if (discard_moved_next[0]) begin
+        discard_hit_hi <= discard_hit_pending && (discard_every_moved
+          || {1'b0, hit_slot - discard_start_moved} < discard_length_moved);
+        discard_hit_lo <= discard_hit_pending && (discard_every_moved
+          || {1'b0, hit_slot - 6'd1 - discard_start_moved} < discard_length_moved);
+      end else begin
+        discard_hit_hi <= discard_hit_pending && (discard_every[1]
+          || {1'b0, hit_slot - discard_start[1]} < discard_length[1]);
+        discard_hit_lo <= discard_hit_pending && (discard_every[1]
+          || {1'b0, hit_slot - 6'd1 - discard_start[1]} < discard_length[1]);
+      end
     end
   end
 

@@ -55,6 +55,8 @@ module gc_readout (
   output logic                                     read_hi_last,
   output logic [1:0]                               clear_apply,
   output logic [1:0][63:0]                         clear_mask,
+  output logic [63:0]                              clear_mask_moved,
+  output logic [31:0]                              clear_block_moved,
   output logic                                     discard_hit_hi,
   output logic                                     discard_hit_lo,
   input  logic [gc_pkg::BANKS-1:0][127:0]          gather_hi,
@@ -224,6 +226,8 @@ module gc_readout (
     .window_high_moved  (window_high_moved),
     .clear_apply        (clear_apply),
     .clear_mask         (clear_mask),
+    .clear_mask_moved   (clear_mask_moved),
+    .clear_block_moved  (clear_block_moved),
     .discard_hit_hi     (discard_hit_hi),
     .discard_hit_lo     (discard_hit_lo)
   );

@@ -155,6 +155,8 @@ module gc_top (
   logic                          read_hi_last;
   logic [1:0]                    clear_apply;
   logic [1:0][63:0]              clear_mask;
+  logic [63:0]                   clear_mask_moved;
+  logic [31:0]                   clear_block_moved;
   logic                          discard_hit_hi;
   logic                          discard_hit_lo;
   logic [BANKS-1:0][127:0]       gather_hi;
@@ -490,6 +492,8 @@ module gc_top (
       .write_data        (b < BANKS / 2 ? write_data_west : write_data_east),
       .clear_apply       (clear_apply),
       .clear_mask        (clear_mask),
+      .clear_mask_moved  (clear_mask_moved),
+      .clear_block_moved (clear_block_moved),
       .gather_hi         (gather_hi[b]),
       .gather_lo         (gather_lo[b]),
       .gather_hi_present (gather_hi_present[b]),
@@ -544,6 +548,8 @@ module gc_top (
     .read_hi_last        (read_hi_last),
     .clear_apply         (clear_apply),
     .clear_mask          (clear_mask),
+    .clear_mask_moved    (clear_mask_moved),
+    .clear_block_moved   (clear_block_moved),
     .discard_hit_hi      (discard_hit_hi),
     .discard_hit_lo      (discard_hit_lo),
     .gather_hi           (gather_hi),

@@ -48,6 +48,8 @@ module gc_bank_tb;
     .write_data        (write_data),
     .clear_apply       (clear_apply),
     .clear_mask        (clear_mask),
+    .clear_mask_moved  ('0),
+    .clear_block_moved ('0),
     .gather_hi         (gather_hi),
     .gather_lo         (gather_lo),
     .gather_hi_present (gather_hi_present),

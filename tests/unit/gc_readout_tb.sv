@@ -86,6 +86,8 @@ module gc_readout_tb;
   logic                          read_hi_last;
   logic [1:0]                    clear_apply;
   logic [1:0][63:0]              clear_mask;
+  logic [63:0]                   clear_mask_moved;
+  logic [31:0]                   clear_block_moved;
   logic                          discard_hit_hi;
   logic                          discard_hit_lo;
   logic [BANKS-1:0][127:0]       gather_hi;
@@ -195,6 +197,8 @@ module gc_readout_tb;
       .write_data        (b < BANKS / 2 ? write_data_west : write_data_east),
       .clear_apply       (clear_apply),
       .clear_mask        (clear_mask),
+      .clear_mask_moved  (clear_mask_moved),
+      .clear_block_moved (clear_block_moved),
       .gather_hi         (gather_hi[b]),
       .gather_lo         (gather_lo[b]),
       .gather_hi_present (gather_hi_present[b]),
@@ -248,6 +252,8 @@ module gc_readout_tb;
     .read_hi_last        (read_hi_last),
     .clear_apply         (clear_apply),
     .clear_mask          (clear_mask),
+    .clear_mask_moved    (clear_mask_moved),
+    .clear_block_moved   (clear_block_moved),
     .discard_hit_hi      (discard_hit_hi),
     .discard_hit_lo      (discard_hit_lo),
     .gather_hi           (gather_hi),
@@ -758,6 +764,81 @@ module gc_readout_tb;
     $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
   endtask
 
+  // Queue one part word of one antenna and note it as written
+  task automatic queue_own_word(int numerology, int antenna, int symbol, int word);
+    logic [127:0] data;
+    for (int k = 0; k < 4; k++) begin
+      data[32*k +: 32] = part_re(numerology, antenna, symbol, 4 * word + k);
+    end
+    queue_word(numerology, antenna, symbol, word, data);
+    written_word[word_key(numerology, antenna, symbol, word)] = 1'b1;
+  endtask
+
+  // Cut a 15 kHz first half in its last round, then take words in the second half's round 0 block by block
+  // The part of 44 PRBs at bin 4 reads part word 62 in round 63. Antenna 0 (block 0) has read it before the cut and
+  // takes word 126, which only the second half reads, so the second-half release must keep it. After that release
+  // block 0 moves its high bound at once and takes word 127, while block 31 still takes word 63 until its own read.
+  task automatic run_cut_half();
+    int start;
+    int count_before [4];
+    start_units(100, 4, 44, SPREAD_ROUND);
+    $display("cut half: 15 kHz first half cut in round 63, then round 0 of the second half block by block");
+    for (int w = 0; w < 64; w++) begin
+      for (int a = 0; a < ANTENNAS; a++) begin
+        if (!(w == 63 && a == ANTENNAS - 1)) begin
+          queue_own_word(1, a, 0, w);
+        end
+      end
+    end
+    drain_lanes();
+    expected_underruns = 0;
+    for (int c = 0; c < 4; c++) begin
+      count_before[c] = int'(counter_value[c]);
+    end
+    strobe(27);
+    start = cycle;
+
+    // Send word r + 63 once every antenna has read grid word r
+    for (int r = 1; r < 63; r++) begin
+      wait_last_antenna(r);
+      for (int a = 0; a < ANTENNAS; a++) begin
+        queue_own_word(1, a, 0, r + 63);
+      end
+    end
+
+    // Send word 126 of antenna 0 after its read of round 63, then cut the round well before antenna 31 reads
+    do begin
+      @(posedge clk);
+    end while (output_grid[1][0] <= 63);
+    queue_own_word(1, 0, 0, 126);
+    repeat (20) @(posedge clk);
+    if (output_grid[1][ANTENNAS - 1] > 63) begin
+      $display("FAIL: antenna 31 read round 63 before the cut");
+      errors++;
+    end
+    strobe(0);
+    start = cycle;
+
+    // Send word 127 of antenna 0 and word 63 of antenna 31 while round 0 of the second half is under way
+    queue_word(1, 0, 0, 127, {4{32'h0127_0127}});
+    queue_own_word(1, ANTENNAS - 1, 0, 63);
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    if (int'(counter_value[0]) != count_before[0] || int'(counter_value[1]) != count_before[1]
+        || int'(counter_value[2]) != count_before[2]) begin
+      $display("FAIL: drop counts moved by %0d %0d %0d, expected 0 0 0", int'(counter_value[0]) - count_before[0],
+        int'(counter_value[1]) - count_before[1], int'(counter_value[2]) - count_before[2]);
+      errors++;
+    end
+    if (int'(counter_value[3]) - count_before[3] != int'(expected_underruns)) begin
+      $display("FAIL: underrun count %0d, expected %0d", int'(counter_value[3]) - count_before[3], expected_underruns);
+      errors++;
+    end
+    written_word.delete();
+    $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
+  endtask
+
   // Send illegal writes and check that each is dropped and counted once
   task automatic run_drops();
     logic [127:0] data;
@@ -811,6 +892,8 @@ module gc_readout_tb;
     setup_index = 2;
     run_setup(102, 203, 1'b1, 96);
     run_drops();
+    setup_index = 0;
+    run_cut_half();
     if (words_checked == 0) begin
       $display("FAIL: no output word was checked");
       errors++;
