@@ -174,9 +174,9 @@ report come from the layout flow. A row whose check fails or does not exist yet 
      - L_k applies to every write checked from two cycles before the block's first slot is
        issued, with no tolerance. Only the H move keeps an either-outcome range, where both
        outcomes are safe.
-     - test to be added in gc_write_xbar_tb: the block's first word checked two cycles before
-       the block's first slot is dropped as outside the window, and checked four cycles before
-       it is stored and read
+     - gc_readout_tb "first word": in round 40 the block's first word checked two cycles
+       before the block's first slot is dropped as outside the window, and checked four cycles
+       before it is stored and read. It fails with the crossbar's flags one cycle late
    * - SR2-2
      - 15 kHz, b0 = 400, 200 PRBs. An even strobe 18 cycles early cuts round 511 of a first
        half. The second-half discards from the round's H clear word 475 in the blocks that the

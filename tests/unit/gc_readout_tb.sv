@@ -774,6 +774,84 @@ module gc_readout_tb;
     written_word[word_key(numerology, antenna, symbol, word)] = 1'b1;
   endtask
 
+  // Put a write on a lane's port so that it is sampled in a given cycle
+  task automatic send_at(int valid_cycle, int numerology, int antenna, int symbol, int word);
+    while (cycle < valid_cycle - 1) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    queue_own_word(numerology, antenna, symbol, word);
+  endtask
+
+  // Note the cycle in which each antenna sends 30 kHz grid word 80, and in which each lane's head is first checked
+  int first_word_cycle [32];
+  int head_check_cycle [LANES];
+
+  always @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!rst && u_write_xbar.head_valid[l] && !u_write_xbar.checked[l]) begin
+        head_check_cycle[l] = cycle;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && ifft_valid && ifft_numerology == 1'b0 && output_grid[0][int'(ifft_antenna)] == 80) begin
+      first_word_cycle[int'(ifft_antenna)] = cycle;
+    end
+  end
+
+  // Check the block's first word two and four cycles before the block's first slot is issued
+  // Round 40 of a 30 kHz part at bin 100 reads part word 55 first in the block's slot issued in X. A write that
+  // lands in an empty head is checked five cycles after the lane's port samples it, so antenna 9 (block 5) is checked
+  // in X - 2 and must be dropped, and antenna 17 (block 6) in X - 4 and must be stored and read.
+  task automatic run_first_word();
+    int start;
+    int round_start;
+    int count_before [4];
+    start_units(100, 201, NUM_PRB, SPREAD_ROUND);
+    $display("first word: block 5 checked two cycles before its first slot, block 6 four cycles before");
+    expected_underruns = 0;
+    for (int c = 0; c < 4; c++) begin
+      count_before[c] = int'(counter_value[c]);
+    end
+    for (int a = 0; a < ANTENNAS; a++) begin
+      first_word_cycle[a] = -1;
+    end
+    strobe(0);
+    start = cycle;
+    round_start = strobe_cycle + 2 + 40 * round_cycles;
+    send_at(round_start + 3 * 5 - 7, 0, 9, 0, 55);
+    written_word.delete(word_key(0, 9, 0, 55));
+    send_at(round_start + 3 * 6 - 9, 0, 17, 0, 55);
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    $display("  checks in X - %0d and X - %0d", round_start + 3 * 5 - head_check_cycle[1],
+      round_start + 3 * 6 - head_check_cycle[2]);
+    if (round_start + 3 * 5 - head_check_cycle[1] != 2 || round_start + 3 * 6 - head_check_cycle[2] != 4) begin
+      $display("FAIL: the writes were not checked in X - 2 and X - 4");
+      errors++;
+    end
+    if (first_word_cycle[9] != round_start + 3 * 5 + 4 || first_word_cycle[17] != round_start + 3 * 6 + 4) begin
+      $display("FAIL: grid word 80 sent in cycles %0d and %0d, expected %0d and %0d", first_word_cycle[9],
+        first_word_cycle[17], round_start + 3 * 5 + 4, round_start + 3 * 6 + 4);
+      errors++;
+    end
+    if (int'(counter_value[0]) != count_before[0] || int'(counter_value[1]) - count_before[1] != 1
+        || int'(counter_value[2]) != count_before[2]) begin
+      $display("FAIL: drop counts moved by %0d %0d %0d, expected 0 1 0", int'(counter_value[0]) - count_before[0],
+        int'(counter_value[1]) - count_before[1], int'(counter_value[2]) - count_before[2]);
+      errors++;
+    end
+    if (int'(counter_value[3]) - count_before[3] != int'(expected_underruns)) begin
+      $display("FAIL: underrun count %0d, expected %0d", int'(counter_value[3]) - count_before[3], expected_underruns);
+      errors++;
+    end
+    written_word.delete();
+    $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
+  endtask
+
   // Cut a 15 kHz first half in its last round, then take words in the second half's round 0 block by block
   // The part of 44 PRBs at bin 4 reads part word 62 in round 63. Antenna 0 (block 0) has read it before the cut and
   // takes word 126, which only the second half reads, so the second-half release must keep it. After that release
@@ -894,6 +972,7 @@ module gc_readout_tb;
     run_drops();
     setup_index = 0;
     run_cut_half();
+    run_first_word();
     if (words_checked == 0) begin
       $display("FAIL: no output word was checked");
       errors++;
