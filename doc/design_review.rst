@@ -223,9 +223,9 @@ report come from the layout flow. A row whose check fails or does not exist yet 
      - Every discard clears its slots in cycle 6 after the strobe, with or without a 15 kHz
        symbol. No write is looked up in cycles 4 to 7, and every write checked against the new
        window is looked up from cycle 8.
-     - ``make model`` (bank pipeline, plant M3); test to be added in gc_readout_tb: an early
-       strobe with s = n and the new symbol's word 10 written right after the freeze, stored
-       and read
+     - ``make model`` (bank pipeline, plant M3); gc_readout_tb "same symbol": an early strobe
+       with s = n in round 10, and the new symbol's word 10 for block 31 checked in cycle 5, is
+       stored and read. It fails with the discards 40 cycles late
    * - SR2-7
      - 30 kHz b0 = 6. Word 0 holds bins 6 to 9 and is discarded, so bins 8 and 9 were lost,
        though the text said only bins 0 to 7.
@@ -248,8 +248,9 @@ report come from the layout flow. A row whose check fails or does not exist yet 
      - Low
      - The L set re-bases when block 31 moves L and the H set when block 31 moves H, so rounds
        of 96 cycles are covered. The RTL re-bases them apart.
-     - gc_readout_tb setups at 96-cycle rounds (legal traffic); test to be added: a write of
-       block 0's next-round word and one of block 31's freed slot around the round boundary
+     - gc_readout_tb setups at 96-cycle rounds (legal traffic), and "first word" at 96-cycle
+       rounds for blocks 0 and 1 and for blocks 30 and 31 (L side). A write into block 31's freed
+       slot around the round boundary (H side) is still to be added
    * - SR2-10
      - An early strobe in round 511. Antennas end their symbols with different numbers of grid
        words, and the interface did not say what the stream shows.

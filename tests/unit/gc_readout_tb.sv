@@ -803,14 +803,20 @@ module gc_readout_tb;
 
   // Check the block's first word two and four cycles before the block's first slot is issued
   // Round 40 of a 30 kHz part at bin 100 reads part word 55 first in the block's slot issued in X. A write that
-  // lands in an empty head is checked five cycles after the lane's port samples it, so antenna 9 (block 5) is checked
-  // in X - 2 and must be dropped, and antenna 17 (block 6) in X - 4 and must be stored and read.
-  task automatic run_first_word();
+  // lands in an empty head is checked five cycles after the lane's port samples it. The early block's word is checked
+  // in X - 2 and must be dropped, and the late block's in X - 4 and must be stored and read. The blocks must be on
+  // different lanes.
+  task automatic run_first_word(int round_length, int early_block, int late_block);
     int start;
     int round_start;
+    int early_antenna;
+    int late_antenna;
     int count_before [4];
-    start_units(100, 201, NUM_PRB, SPREAD_ROUND);
-    $display("first word: block 5 checked two cycles before its first slot, block 6 four cycles before");
+    start_units(100, 201, NUM_PRB, round_length);
+    early_antenna = block_antenna(early_block);
+    late_antenna = block_antenna(late_block);
+    $display("first word: rounds of %0d cycles, block %0d checked two cycles before its first slot, block %0d four cycles before",
+      round_length, early_block, late_block);
     expected_underruns = 0;
     for (int c = 0; c < 4; c++) begin
       count_before[c] = int'(counter_value[c]);
@@ -821,26 +827,83 @@ module gc_readout_tb;
     strobe(0);
     start = cycle;
     round_start = strobe_cycle + 2 + 40 * round_cycles;
-    send_at(round_start + 3 * 5 - 7, 0, 9, 0, 55);
-    written_word.delete(word_key(0, 9, 0, 55));
-    send_at(round_start + 3 * 6 - 9, 0, 17, 0, 55);
+    if (early_block < late_block) begin
+      send_at(round_start + 3 * early_block - 7, 0, early_antenna, 0, 55);
+      send_at(round_start + 3 * late_block - 9, 0, late_antenna, 0, 55);
+    end else begin
+      send_at(round_start + 3 * late_block - 9, 0, late_antenna, 0, 55);
+      send_at(round_start + 3 * early_block - 7, 0, early_antenna, 0, 55);
+    end
+    written_word.delete(word_key(0, early_antenna, 0, 55));
     while (cycle < start + period_cycles) begin
       @(posedge clk);
     end
-    $display("  checks in X - %0d and X - %0d", round_start + 3 * 5 - head_check_cycle[1],
-      round_start + 3 * 6 - head_check_cycle[2]);
-    if (round_start + 3 * 5 - head_check_cycle[1] != 2 || round_start + 3 * 6 - head_check_cycle[2] != 4) begin
+    $display("  checks in X - %0d and X - %0d", round_start + 3 * early_block - head_check_cycle[early_antenna / 8],
+      round_start + 3 * late_block - head_check_cycle[late_antenna / 8]);
+    if (round_start + 3 * early_block - head_check_cycle[early_antenna / 8] != 2
+        || round_start + 3 * late_block - head_check_cycle[late_antenna / 8] != 4) begin
       $display("FAIL: the writes were not checked in X - 2 and X - 4");
       errors++;
     end
-    if (first_word_cycle[9] != round_start + 3 * 5 + 4 || first_word_cycle[17] != round_start + 3 * 6 + 4) begin
-      $display("FAIL: grid word 80 sent in cycles %0d and %0d, expected %0d and %0d", first_word_cycle[9],
-        first_word_cycle[17], round_start + 3 * 5 + 4, round_start + 3 * 6 + 4);
+    if (first_word_cycle[early_antenna] != round_start + 3 * early_block + 4
+        || first_word_cycle[late_antenna] != round_start + 3 * late_block + 4) begin
+      $display("FAIL: grid word 80 sent in cycles %0d and %0d, expected %0d and %0d", first_word_cycle[early_antenna],
+        first_word_cycle[late_antenna], round_start + 3 * early_block + 4, round_start + 3 * late_block + 4);
       errors++;
     end
     if (int'(counter_value[0]) != count_before[0] || int'(counter_value[1]) - count_before[1] != 1
         || int'(counter_value[2]) != count_before[2]) begin
       $display("FAIL: drop counts moved by %0d %0d %0d, expected 0 1 0", int'(counter_value[0]) - count_before[0],
+        int'(counter_value[1]) - count_before[1], int'(counter_value[2]) - count_before[2]);
+      errors++;
+    end
+    if (int'(counter_value[3]) - count_before[3] != int'(expected_underruns)) begin
+      $display("FAIL: underrun count %0d, expected %0d", int'(counter_value[3]) - count_before[3], expected_underruns);
+      errors++;
+    end
+    written_word.delete();
+    $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
+  endtask
+
+  // Cut a 30 kHz period early with the next symbol, and write the new symbol's word 10 at once
+  // Symbol 0's word 10 of antenna 31 (block 31) is still unread when the early strobe releases symbol 1. Symbol 1's
+  // word 10 is sampled at the port in the strobe's cycle and checked in cycle 5, the first check against the new
+  // window. The discards of cycle 6 must clear the old word first, so the new one is stored and read.
+  task automatic run_same_symbol_cut();
+    int start;
+    int count_before [4];
+    start_units(100, 201, NUM_PRB, SPREAD_ROUND);
+    $display("same symbol: early strobe with the next symbol in round 10, its word 10 written right after the freeze");
+    queue_symbol(0, 0);
+    drain_lanes();
+    expected_underruns = 0;
+    for (int c = 0; c < 4; c++) begin
+      count_before[c] = int'(counter_value[c]);
+    end
+    strobe(0);
+    start = cycle;
+    while (cycle < start + 10 * round_cycles) begin
+      @(posedge clk);
+    end
+    fork
+      strobe(1);
+      send_at(cycle + 1, 0, ANTENNAS - 1, 1, 10);
+    join
+    if (head_check_cycle[3] != strobe_cycle + 5) begin
+      $display("FAIL: word 10 checked %0d cycles after the strobe, expected 5", head_check_cycle[3] - strobe_cycle);
+      errors++;
+    end
+    start = cycle;
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    if (int'(timer_counter[0]) != 1) begin
+      $display("FAIL: %0d early strobes counted, expected 1", timer_counter[0]);
+      errors++;
+    end
+    if (int'(counter_value[0]) != count_before[0] || int'(counter_value[1]) != count_before[1]
+        || int'(counter_value[2]) != count_before[2]) begin
+      $display("FAIL: drop counts moved by %0d %0d %0d, expected 0 0 0", int'(counter_value[0]) - count_before[0],
         int'(counter_value[1]) - count_before[1], int'(counter_value[2]) - count_before[2]);
       errors++;
     end
@@ -972,7 +1035,10 @@ module gc_readout_tb;
     run_drops();
     setup_index = 0;
     run_cut_half();
-    run_first_word();
+    run_first_word(SPREAD_ROUND, 5, 6);
+    run_first_word(96, 0, 1);
+    run_first_word(96, 30, 31);
+    run_same_symbol_cut();
     if (words_checked == 0) begin
       $display("FAIL: no output word was checked");
       errors++;
