@@ -196,8 +196,9 @@ report come from the layout flow. A row whose check fails or does not exist yet 
      - 15 kHz groups go into the sender order only where they delay no 30 kHz group past its
        latest start. The acceptance parts are placed so that the 15 kHz group is sent first,
        about 580 cycles ahead of the first 30 kHz group's latest start.
-     - test to be added: ``+test=acceptance`` with the parts and order of the specification's
-       section "Best envelope", and ``+test=envelope_break`` on the same traffic
+     - ``+test=acceptance`` with the parts and order of the specification's section "Best
+       envelope", which includes the envelope-break traffic from a fresh reset (case SR2b). The
+       break loses lane 3's late words, each counted as a drop and read as zeros
    * - SR2-4
      - 15 kHz second half, b0 = 400. Round 0 moved H for every block together after block 31,
        so block 0's next word was accepted 93 cycles late, and table rows 1 and 2 did not fit.
@@ -232,7 +233,9 @@ report come from the layout flow. A row whose check fails or does not exist yet 
      - Low
      - The part must start at bin 8 or above. Below it, the text states the loss: bins b0 to
        7 + m, and one UNDERRUN per antenna for grid word 2.
-     - test to be added: ``+test=part_offsets`` case with the 30 kHz part at bin 6
+     - ``+test=part_offsets`` case bin8: a 30 kHz part from bin 7 loses bins 7 to 10, grid
+       words 0 and 1 are zero and part word 0 is discarded, bit-exact against the model. A
+       case at bin 6 is still to be added
    * - SR2-8
      - 30 kHz part moved at symbol 0 from b0 = 820 with 273 PRBs to b0 = 8. The first words of
        the new part are accepted for about 2,670 cycles, not 3,281, and the stated reason for
@@ -257,8 +260,10 @@ report come from the layout flow. A row whose check fails or does not exist yet 
      - Low
      - The interface states the last word of a cut period (cycle 5), the words of each antenna,
        that missing words are not sent, and how the next period and a second half are marked.
-     - gc_readout_tb (cut period in its setups); test to be added: the words per antenna of a
-       period cut in round 511
+     - gc_readout_tb (cut period in its setups), and "cut half", which checks the words per
+       antenna of a period cut in its last round (round 63 at an FFT size of 512): whole symbols
+       for the issued blocks, at most one block cut between its slots, one round short for the
+       rest. It was not seen to fail on a faulty schedule
    * - SR2-11
      - Figures that did not follow from their formulas: the 2-PRB span, three 15 kHz
        serialization figures and row 2's sum.

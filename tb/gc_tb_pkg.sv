@@ -460,14 +460,13 @@ package gc_tb_pkg;
     endfunction
 
     // Start of an antenna's block that reads a grid word of a symbol; the window closes on a word when that block
-    // starts. A release sets every antenna's window at once, so in round 0 all blocks count from the round's start.
-    // Antenna 0 reads first, so it gives the round's start.
+    // starts, in round 0 as in every other round.
     function longint round_start_cycle(tb_symbol symbol, int grid_word, int antenna = 0);
       int half;
       int round;
       int slot;
       grid_word_slot(fft_size(), antenna, symbol.numerology, grid_word, half, round, slot);
-      return read_cycle(symbol, antenna, grid_word) - (round == 0 ? slot : slot % 3);
+      return read_cycle(symbol, antenna, grid_word) - slot % 3;
     endfunction
 
     // First cycle in which a symbol is the current one and its window takes writes
@@ -496,8 +495,8 @@ package gc_tb_pkg;
     endfunction
 
     // Cycle after which at least need part words of a symbol are used up by an antenna's completed blocks
-    // Round 0's blocks move the bounds together at the round's end, and antenna 31's block ends the round, so it gives
-    // the round's bound, which the next symbol's window uses.
+    // Round 0's blocks move their bounds one by one like any other round's. Antenna 31's block ends the round, so it
+    // gives the round's bound, which the next symbol's window uses.
     function longint used_up_cycle(tb_symbol symbol, int need, int antenna = 31);
       int grid_words;
       int rounds;
@@ -527,7 +526,7 @@ package gc_tb_pkg;
         result = strobe_cycle[strobe_cycle.size() - 1] + FAR_CYCLES;
       end else begin
         result = strobe_cycle[strobe] + 2 + round_offset(round, round_period)
-                 + (round == 0 ? SLOTS_PER_ROUND : 3 * antenna_block(antenna) + 3);
+                 + 3 * antenna_block(antenna) + 3;
         if (result > cut_cycle[strobe]) begin
           result = strobe_cycle[strobe] + FAR_CYCLES;
         end

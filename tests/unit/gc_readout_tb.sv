@@ -431,6 +431,7 @@ module gc_readout_tb;
   int   output_symbol [2];
   bit   output_active [2];
   int   output_grid [2][32];
+  int   ended_grid [2][32];
   bit   pending_period;
   int   pending_symbol [2];
   bit   pending_active_15k;
@@ -466,6 +467,8 @@ module gc_readout_tb;
         output_symbol[1] = pending_symbol[1];
         output_active[1] = pending_active_15k;
         for (int i = 0; i < ANTENNAS; i++) begin
+          ended_grid[0][i] = output_grid[0][i];
+          ended_grid[1][i] = output_grid[1][i];
           output_grid[0][i] = 0;
           output_grid[1][i] = pending_half_15k ? GRID_WORDS / 2 : 0;
         end
@@ -915,6 +918,40 @@ module gc_readout_tb;
     $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
   endtask
 
+  // Check the words per antenna of a period cut in its last round
+  // The blocks that the cut round had issued end with the whole symbol, at most one block is cut between its slots,
+  // and the others end one round short. A block's 15 kHz slot follows its 30 kHz slots.
+  task automatic check_cut_words(int grid_30k, int grid_15k);
+    int  passed;
+    bit  short_seen;
+    passed = 0;
+    short_seen = 1'b0;
+    for (int k = 0; k < 32; k++) begin
+      int a;
+      int words_30k;
+      int words_15k;
+      a = block_antenna(k);
+      words_30k = ended_grid[0][a];
+      words_15k = ended_grid[1][a];
+      if (!short_seen && words_30k == grid_30k && words_15k == grid_15k) begin
+        passed++;
+      end else if (words_30k < grid_30k - 2 || words_30k > grid_30k || words_15k != grid_15k - 1
+          || short_seen && words_30k != grid_30k - 2) begin
+        $display("FAIL: block %0d ended the cut period with %0d 30 kHz and %0d 15 kHz grid words", k, words_30k,
+          words_15k);
+        errors++;
+      end else begin
+        short_seen = 1'b1;
+      end
+    end
+    if (passed == 0 || passed == 32) begin
+      $display("FAIL: %0d blocks ended the cut period with the whole symbol", passed);
+      errors++;
+    end
+    $display("  cut period: blocks 0 to %0d sent all %0d 30 kHz and %0d 15 kHz grid words", passed - 1, grid_30k,
+      grid_15k);
+  endtask
+
   // Cut a 15 kHz first half in its last round, then take words in the second half's round 0 block by block
   // The part of 44 PRBs at bin 4 reads part word 62 in round 63. Antenna 0 (block 0) has read it before the cut and
   // takes word 126, which only the second half reads, so the second-half release must keep it. After that release
@@ -963,6 +1000,7 @@ module gc_readout_tb;
     // Send word 127 of antenna 0 and word 63 of antenna 31 while round 0 of the second half is under way
     queue_word(1, 0, 0, 127, {4{32'h0127_0127}});
     queue_own_word(1, ANTENNAS - 1, 0, 63);
+    check_cut_words(GRID_WORDS, GRID_WORDS / 2);
     while (cycle < start + period_cycles) begin
       @(posedge clk);
     end
