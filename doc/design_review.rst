@@ -251,9 +251,11 @@ report come from the layout flow. A row whose check fails or does not exist yet 
      - Low
      - The L set re-bases when block 31 moves L and the H set when block 31 moves H, so rounds
        of 96 cycles are covered. The RTL re-bases them apart.
-     - gc_readout_tb setups at 96-cycle rounds (legal traffic), and "first word" at 96-cycle
-       rounds for blocks 0 and 1 and for blocks 30 and 31 (L side). A write into block 31's freed
-       slot around the round boundary (H side) is still to be added
+     - gc_readout_tb setups at 96-cycle rounds (legal traffic), "first word" at 96-cycle rounds
+       for blocks 0 and 1 and for blocks 30 and 31 (L side), and "freed slot" (H side): word 103
+       for block 31 checked one cycle after its block starts is dropped, and for block 30
+       checked five cycles after its block starts, in the next round, is stored and read. It
+       fails with the per-block H flags ignored
    * - SR2-10
      - An early strobe in round 511. Antennas end their symbols with different numbers of grid
        words, and the interface did not say what the stream shows.

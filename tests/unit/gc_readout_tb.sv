@@ -868,6 +868,55 @@ module gc_readout_tb;
     $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
   endtask
 
+  // Write into slots that blocks 30 and 31 free at the end of a 96-cycle round
+  // Round 40 of a 15 kHz first half at bin 4 uses up part word 39, so word 103 may take its slot. Block 31's last read
+  // is issued in X + 2 and the next round starts in X + 3, so a write checked in X + 1 still sees the old bound and is
+  // dropped, while block 30's write checked in X + 5, after block 30's move and inside the next round, is stored and
+  // then read in the second half.
+  task automatic run_freed_slot();
+    int start;
+    int round_start;
+    int count_before [4];
+    start_units(100, 4, 44, 96);
+    $display("freed slot: rounds of 96 cycles, word 103 for block 31 checked in X + 1 and for block 30 in X + 5");
+    expected_underruns = 0;
+    for (int c = 0; c < 4; c++) begin
+      count_before[c] = int'(counter_value[c]);
+    end
+    strobe(27);
+    start = cycle;
+    round_start = strobe_cycle + 2 + 40 * round_cycles;
+    send_at(round_start + 3 * 31 + 1 - 5, 1, block_antenna(31), 0, 103);
+    written_word.delete(word_key(1, block_antenna(31), 0, 103));
+    send_at(round_start + 3 * 30 + 5 - 5, 1, block_antenna(30), 0, 103);
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    $display("  checks in X + %0d and X + %0d", head_check_cycle[3] - (round_start + 3 * 31),
+      head_check_cycle[2] - (round_start + 3 * 30));
+    if (head_check_cycle[3] - (round_start + 3 * 31) != 1 || head_check_cycle[2] - (round_start + 3 * 30) != 5) begin
+      $display("FAIL: the writes were not checked in X + 1 and X + 5");
+      errors++;
+    end
+    strobe(0);
+    start = cycle;
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    if (int'(counter_value[0]) != count_before[0] || int'(counter_value[1]) - count_before[1] != 1
+        || int'(counter_value[2]) != count_before[2]) begin
+      $display("FAIL: drop counts moved by %0d %0d %0d, expected 0 1 0", int'(counter_value[0]) - count_before[0],
+        int'(counter_value[1]) - count_before[1], int'(counter_value[2]) - count_before[2]);
+      errors++;
+    end
+    if (int'(counter_value[3]) - count_before[3] != int'(expected_underruns)) begin
+      $display("FAIL: underrun count %0d, expected %0d", int'(counter_value[3]) - count_before[3], expected_underruns);
+      errors++;
+    end
+    written_word.delete();
+    $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
+  endtask
+
   // Cut a 30 kHz period early with the next symbol, and write the new symbol's word 10 at once
   // Symbol 0's word 10 of antenna 31 (block 31) is still unread when the early strobe releases symbol 1. Symbol 1's
   // word 10 is sampled at the port in the strobe's cycle and checked in cycle 5, the first check against the new
@@ -1077,6 +1126,7 @@ module gc_readout_tb;
     run_first_word(96, 0, 1);
     run_first_word(96, 30, 31);
     run_same_symbol_cut();
+    run_freed_slot();
     if (words_checked == 0) begin
       $display("FAIL: no output word was checked");
       errors++;
