@@ -186,8 +186,9 @@ report come from the layout flow. A row whose check fails or does not exist yet 
        blocks moved and a flag per block.
      - ``make model`` (window slot model with halves, plant M10); gc_readout_tb "cut half": at
        an FFT size of 512 an even strobe cuts round 63, the last of a first half, after block 0
-       has taken word 126, which is then sent in the second half. It fails with discards from
-       the round's H. A bench run with a cut in round 511 is still to be added
+       has taken word 126, which is then sent in the second half. ``+test=envelope_overflow``
+       case cut1 does the same at an FFT size of 1,024 (round 127, word 182). Both fail with
+       discards from the round's H. A cut in round 511 at an FFT size of 4,096 was not run
    * - SR2-3
      - The acceptance traffic placed a 661-cycle 15 kHz group between 30 kHz groups that leave
        78-cycle gaps, so the following 30 kHz words missed their windows. Overlapping parts also

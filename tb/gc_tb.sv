@@ -1721,6 +1721,33 @@ module gc_tb;
     check_underrun(p);
   endtask
 
+  // A cut in the last round of a 15 kHz first half keeps the words that passed blocks took for the second half
+  // The 15 kHz part at bin 36 reads part word 119 in round 127, the last of the first half at FFT 1,024. Lane 0
+  // antenna 0 (block 0) has read it early in the round and takes word 182 in its slot before symbol 0's strobe cuts
+  // the round. The second-half release discards word 119 of the blocks that the round had not passed, and must keep
+  // word 182, which grid word 191 reads.
+  task automatic test_cut_first_half();
+    tb_plan p;
+    tb_symbol symbol;
+    p = light_plan(4'b0001, 8'h01);
+    p.strobe_count = 2;
+    p.fft_log2 = 10;
+    p.first_bin = '{32, 36};
+    p.num_prb = '{8, 61};
+    p.traffic_symbols = '{0, 0};
+    p.gap_override[0] = int'(round_offset(127, p.round_period)) + 2 + 70;
+    prepare_plan(p);
+    symbol = p.symbols[1][0];
+    void'(p.add_section(0, 0, symbol, 60, 1, p.lane_width(0, 1), core_period_ns));
+    p.watch_word("cut1", symbol, 0, 191, WATCH_DATA);
+    launch_plan(p, 0);
+    settle_traffic(p);
+    check_drops(p, 1, 1);
+    finish_plan(p);
+    check_underrun(p);
+    report_case("cut1", "early strobe 70 cycles into round 127 of a 15 kHz first half: word 182, taken by block 0 before the cut, is read in the second half", 1);
+  endtask
+
   // A section sent before its envelope opens and one sent after, both dropped and counted; a first half cut at FFT 1024
   task automatic test_envelope_overflow();
     tb_plan p;
@@ -1773,6 +1800,10 @@ module gc_tb;
     report_case("T1", "realigned word arriving between its two reads is dropped outside the window, zeros in both grid words",
                 read_outside == 32'(p.drop_outside));
     report_case("T2b", "early strobe cuts a 15 kHz first half at FFT 1024 with word 56 unread: the second half's grid word 128 reads zeros", 1);
+
+    // Cut the last round of a 15 kHz first half, from a fresh reset
+    reset_all();
+    test_cut_first_half();
   endtask
 
   // Slot reuse: every slot of symbol 0 written again for symbol 1 with complementary data, across early strobes
