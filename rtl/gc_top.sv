@@ -133,6 +133,11 @@ module gc_top (
   logic [1:0][6:0]               window_next_limit;
   logic [1:0][10:0]              part_words_current;
   logic [1:0][10:0]              part_words_next;
+  logic [1:0][10:0]              window_low_after;
+  logic [1:0][11:0]              window_high_after;
+  logic [1:0]                    window_done_after;
+  logic [31:0]                   window_low_moved;
+  logic [31:0]                   window_high_moved;
   logic [BANKS-1:0]              read_busy;
   logic [2:0]                    drop_out_of_part;
   logic [2:0]                    drop_outside_window;
@@ -150,6 +155,8 @@ module gc_top (
   logic                          read_hi_last;
   logic [1:0]                    clear_apply;
   logic [1:0][63:0]              clear_mask;
+  logic [63:0]                   clear_mask_moved;
+  logic [31:0]                   clear_block_moved;
   logic                          discard_hit_hi;
   logic                          discard_hit_lo;
   logic [BANKS-1:0][127:0]       gather_hi;
@@ -447,6 +454,11 @@ module gc_top (
     .window_next_limit   (window_next_limit),
     .part_words_current  (part_words_current),
     .part_words_next     (part_words_next),
+    .window_low_after    (window_low_after),
+    .window_high_after   (window_high_after),
+    .window_done_after   (window_done_after),
+    .window_low_moved    (window_low_moved),
+    .window_high_moved   (window_high_moved),
     .read_busy           (read_busy),
     .strobe_captured     (strobe_captured),
     .write_valid         (write_valid),
@@ -480,6 +492,8 @@ module gc_top (
       .write_data        (b < BANKS / 2 ? write_data_west : write_data_east),
       .clear_apply       (clear_apply),
       .clear_mask        (clear_mask),
+      .clear_mask_moved  (clear_mask_moved),
+      .clear_block_moved (clear_block_moved),
       .gather_hi         (gather_hi[b]),
       .gather_lo         (gather_lo[b]),
       .gather_hi_present (gather_hi_present[b]),
@@ -519,6 +533,11 @@ module gc_top (
     .window_next_limit   (window_next_limit),
     .part_words_current  (part_words_current),
     .part_words_next     (part_words_next),
+    .window_low_after    (window_low_after),
+    .window_high_after   (window_high_after),
+    .window_done_after   (window_done_after),
+    .window_low_moved    (window_low_moved),
+    .window_high_moved   (window_high_moved),
     .read_busy           (read_busy),
     .drop_out_of_part    (drop_out_of_part),
     .drop_outside_window (drop_outside_window),
@@ -529,6 +548,8 @@ module gc_top (
     .read_hi_last        (read_hi_last),
     .clear_apply         (clear_apply),
     .clear_mask          (clear_mask),
+    .clear_mask_moved    (clear_mask_moved),
+    .clear_block_moved   (clear_block_moved),
     .discard_hit_hi      (discard_hit_hi),
     .discard_hit_lo      (discard_hit_lo),
     .gather_hi           (gather_hi),

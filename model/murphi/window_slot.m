@@ -9,6 +9,7 @@ const
   PART: 3;
   SYMBOLS: 3;
   DEPTH: 1;
+  HALF: 1;
 
 type
   lane_t: 0..LANES-1;
@@ -47,12 +48,14 @@ var
   realign: boolean;
   read_symbol: symbol_t;
   active: boolean;
+  second: boolean;
   grid: grid_t;
   read_lane: lane_t;
   phase: 0..1;
-  round_open: boolean;
+  block_open: boolean;
   high: pointer_t;
-  low: pointer_t;
+  lane_high: array [lane_t] of pointer_t;
+  lane_low: array [lane_t] of pointer_t;
   first_use: array [lane_t] of first_t;
 
 -- Count symbols ahead of the read-out
@@ -97,11 +100,12 @@ begin
   return grid - 1;
 end;
 
--- Test whether a word the release discards uses a slot
-function Discarded(slot: slot_t): boolean;
+-- Test whether a word the release discards uses a slot of a lane
+-- Each lane's discards start at its own high bound.
+function Discarded(a: lane_t; slot: slot_t; last: 0..PART): boolean;
 begin
   for w: 0..PART-1 do
-    if w >= high & w % SLOTS = slot then
+    if w >= lane_high[a] & w < last & w % SLOTS = slot then
       return true;
     end;
   end;
@@ -138,7 +142,7 @@ begin
 end;
 
 -- Count the part words that the first grid words have used
--- The write check uses these round bounds, while the ownership invariant
+-- The write check uses these block bounds, while the ownership invariant
 -- uses the exact reads.
 function Used(words: 0..PART+1): pointer_t;
 begin
@@ -154,18 +158,20 @@ begin
   return ((PART + SLOTS - 1) / SLOTS) * SLOTS;
 end;
 
--- Decide a write at the bank from the round bounds
+-- Decide a write at the bank from its lane's block bounds and the round's
 function Verdict(a: lane_t; data: word_r): verdict_t;
 var
   ahead: symbol_t;
   done: boolean;
+  lane_done: boolean;
 begin
   ahead := Ahead(data.symbol);
   done := high = PART;
+  lane_done := lane_high[a] = PART;
   if data.word >= PART then
     return OUT_OF_PART;
   end;
-  if ahead = 0 & (done | data.word < low | data.word >= high + SLOTS) then
+  if ahead = 0 & (lane_done | data.word < lane_low[a] | data.word >= lane_high[a] + SLOTS) then
     return OUTSIDE_WINDOW;
   end;
   if ahead = 1 & done & data.word >= SLOTS then
@@ -233,12 +239,16 @@ begin
     if bank[a][slot].data.symbol != read_symbol | bank[a][slot].data.word != word then
       error "read-out sent another word's data";
     end;
-    if last & realign & first_use[a] = FIRST_EMPTY then
-      error "word arrived between its two reads";
+    if last & realign & !isundefined(first_use[a]) then
+      if first_use[a] = FIRST_EMPTY then
+        error "word arrived between its two reads";
+      end;
     end;
   else
-    if last & realign & first_use[a] = FIRST_DATA then
-      error "word lost between its two reads";
+    if last & realign & !isundefined(first_use[a]) then
+      if first_use[a] = FIRST_DATA then
+        error "word lost between its two reads";
+      end;
     end;
   end;
   if !last then
@@ -262,13 +272,14 @@ begin
     return;
   end;
   phase := 0;
+  block_open := false;
+  lane_high[read_lane] := Used(grid + 1 - (realign ? 1 : 0));
   if read_lane < LANES - 1 then
     read_lane := read_lane + 1;
     return;
   end;
   read_lane := 0;
   high := Used(grid + 1 - (realign ? 1 : 0));
-  round_open := false;
   if (realign & grid = PART) | (!realign & grid = PART - 1) then
     active := false;
     undefine grid;
@@ -284,12 +295,16 @@ begin
   realign := false;
   read_symbol := SYMBOLS - 1;
   active := false;
+  second := false;
   undefine grid;
   undefine read_lane;
   undefine phase;
-  round_open := false;
+  block_open := false;
   high := PART;
-  low := PART;
+  for a: lane_t do
+    lane_high[a] := PART;
+    lane_low[a] := PART;
+  end;
   for a: lane_t do
     lane[a].symbol := 0;
     lane[a].word := 0;
@@ -310,12 +325,16 @@ begin
   realign := true;
   read_symbol := SYMBOLS - 1;
   active := false;
+  second := false;
   undefine grid;
   undefine read_lane;
   undefine phase;
-  round_open := false;
+  block_open := false;
   high := PART;
-  low := PART;
+  for a: lane_t do
+    lane_high[a] := PART;
+    lane_low[a] := PART;
+  end;
   for a: lane_t do
     lane[a].symbol := 0;
     lane[a].word := 0;
@@ -405,18 +424,18 @@ ruleset a: lane_t do
 
 end;
 
--- Start a round, moving the low bound past the words it reads first
-rule "start round"
-  active & !round_open
+-- Start a lane's block, moving its low bound past the words it reads first
+rule "start block"
+  active & !block_open & (second | grid < HALF)
 ==>
 begin
-  round_open := true;
-  low := Used(grid + 1);
+  block_open := true;
+  lane_low[read_lane] := Used(grid + 1);
 end;
 
 -- Read the next slot of the schedule
 rule "read"
-  active & round_open
+  active & block_open & (second | grid < HALF)
 ==>
 begin
   if realign then
@@ -444,7 +463,7 @@ rule "strobe"
 begin
   for a: lane_t do
     for k: slot_t do
-      if Discarded(k) then
+      if Discarded(a, k, PART) then
         if bank[a][k].valid & bank[a][k].data.symbol != read_symbol then
           error "early strobe cleared a word of the next symbol";
         end;
@@ -456,12 +475,59 @@ begin
   end;
   read_symbol := (read_symbol + 1) % SYMBOLS;
   active := true;
+  second := false;
   grid := 0;
   read_lane := 0;
   phase := 0;
-  round_open := false;
+  block_open := false;
   high := 0;
-  low := 0;
+  for a: lane_t do
+    lane_high[a] := 0;
+    lane_low[a] := 0;
+  end;
+end;
+
+-- Release the second half of the symbol, cutting the first half short if it is unfinished
+-- Each lane discards the words of the first half that its block has not used, from its own high bound, and every
+-- block then moves its own bounds in the first round of the second half.
+rule "half strobe"
+  active & !second &
+  forall a: lane_t do
+    Ahead(lane[a].symbol) != SYMBOLS - 1 &
+    forall e: entry_t do
+      e >= lane[a].fill | Ahead(lane[a].fifo[e].symbol) != SYMBOLS - 1
+    end
+  end
+==>
+begin
+  for a: lane_t do
+    for k: slot_t do
+      if Discarded(a, k, Used(HALF - (realign ? 1 : 0))) then
+        if bank[a][k].valid & bank[a][k].data.symbol = read_symbol
+           & bank[a][k].data.word >= Used(HALF - (realign ? 1 : 0)) then
+          error "half strobe cleared a word that the second half reads";
+        end;
+        if bank[a][k].valid & bank[a][k].data.symbol != read_symbol then
+          error "half strobe cleared a word of the next symbol";
+        end;
+        bank[a][k].valid := false;
+        undefine bank[a][k].data;
+      end;
+    end;
+    if !(grid = HALF | (grid + 1 = HALF & a < read_lane)) then
+      undefine first_use[a];
+    end;
+  end;
+  second := true;
+  grid := HALF;
+  read_lane := 0;
+  phase := 0;
+  block_open := false;
+  high := Used(HALF - (realign ? 1 : 0));
+  for a: lane_t do
+    lane_high[a] := Used(HALF - (realign ? 1 : 0));
+    lane_low[a] := Used(HALF);
+  end;
 end;
 
 -- Keep every stored word in the slot it owns

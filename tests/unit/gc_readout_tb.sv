@@ -65,6 +65,11 @@ module gc_readout_tb;
   logic [1:0][6:0]               window_next_limit;
   logic [1:0][10:0]              part_words_current;
   logic [1:0][10:0]              part_words_next;
+  logic [1:0][10:0]              window_low_after;
+  logic [1:0][11:0]              window_high_after;
+  logic [1:0]                    window_done_after;
+  logic [31:0]                   window_low_moved;
+  logic [31:0]                   window_high_moved;
   logic [BANKS-1:0]              read_busy;
   logic [2:0]                    drop_out_of_part;
   logic [2:0]                    drop_outside_window;
@@ -81,6 +86,8 @@ module gc_readout_tb;
   logic                          read_hi_last;
   logic [1:0]                    clear_apply;
   logic [1:0][63:0]              clear_mask;
+  logic [63:0]                   clear_mask_moved;
+  logic [31:0]                   clear_block_moved;
   logic                          discard_hit_hi;
   logic                          discard_hit_lo;
   logic [BANKS-1:0][127:0]       gather_hi;
@@ -154,6 +161,11 @@ module gc_readout_tb;
     .window_next_limit   (window_next_limit),
     .part_words_current  (part_words_current),
     .part_words_next     (part_words_next),
+    .window_low_after    (window_low_after),
+    .window_high_after   (window_high_after),
+    .window_done_after   (window_done_after),
+    .window_low_moved    (window_low_moved),
+    .window_high_moved   (window_high_moved),
     .read_busy           (read_busy),
     .strobe_captured     (strobe_captured),
     .write_valid         (write_valid),
@@ -185,6 +197,8 @@ module gc_readout_tb;
       .write_data        (b < BANKS / 2 ? write_data_west : write_data_east),
       .clear_apply       (clear_apply),
       .clear_mask        (clear_mask),
+      .clear_mask_moved  (clear_mask_moved),
+      .clear_block_moved (clear_block_moved),
       .gather_hi         (gather_hi[b]),
       .gather_lo         (gather_lo[b]),
       .gather_hi_present (gather_hi_present[b]),
@@ -223,6 +237,11 @@ module gc_readout_tb;
     .window_next_limit   (window_next_limit),
     .part_words_current  (part_words_current),
     .part_words_next     (part_words_next),
+    .window_low_after    (window_low_after),
+    .window_high_after   (window_high_after),
+    .window_done_after   (window_done_after),
+    .window_low_moved    (window_low_moved),
+    .window_high_moved   (window_high_moved),
     .read_busy           (read_busy),
     .drop_out_of_part    (drop_out_of_part),
     .drop_outside_window (drop_outside_window),
@@ -233,6 +252,8 @@ module gc_readout_tb;
     .read_hi_last        (read_hi_last),
     .clear_apply         (clear_apply),
     .clear_mask          (clear_mask),
+    .clear_mask_moved    (clear_mask_moved),
+    .clear_block_moved   (clear_block_moved),
     .discard_hit_hi      (discard_hit_hi),
     .discard_hit_lo      (discard_hit_lo),
     .gather_hi           (gather_hi),
@@ -258,6 +279,7 @@ module gc_readout_tb;
   int first_bin [2];
   int num_prb [2];
   bit written [2][32];
+  bit written_word [longint];
   int errors;
   int words_checked;
   longint expected_underruns;
@@ -270,6 +292,25 @@ module gc_readout_tb;
   // Make a recognisable RE of a part
   function automatic logic [31:0] part_re(int numerology, int antenna, int symbol, int index);
     return {1'b1, 2'(setup_index), 1'(numerology), 5'(antenna), 5'(symbol), 6'b0, 12'(index)};
+  endfunction
+
+  // Name one part word of one antenna's symbol
+  function automatic longint word_key(int numerology, int antenna, int symbol, int word);
+    return ((longint'(numerology) * 32 + antenna) * 32 + symbol) * 1024 + word;
+  endfunction
+
+  // Tell whether a part word was written, with its whole symbol or alone
+  function automatic bit word_written(int numerology, int antenna, int symbol, int word);
+    return written[numerology][symbol] || written_word.exists(word_key(numerology, antenna, symbol, word));
+  endfunction
+
+  // Block that reads an antenna in a round, and the antenna of a block
+  function automatic int antenna_block(int antenna);
+    return 4 * (antenna % 8) + antenna / 8;
+  endfunction
+
+  function automatic int block_antenna(int block);
+    return 8 * (block % 4) + block / 4;
   endfunction
 
   // Build the grid word the read-out must send, and count its empty reads
@@ -289,17 +330,17 @@ module gc_readout_tb;
     for (int k = 0; k < 4; k++) begin
       int bin;
       bin = 4 * grid + k;
-      if (bin >= start && bin < start + 12 * num_prb[numerology] && written[numerology][symbol]) begin
+      if (bin >= start && bin < start + 12 * num_prb[numerology]
+          && word_written(numerology, antenna, symbol, (bin - start) / 4)) begin
         word[32*k +: 32] = part_re(numerology, antenna, symbol, bin - start);
       end
     end
-    if (!written[numerology][symbol]) begin
-      if (upper >= 0 && upper < part_words(numerology)) begin
-        empty_reads++;
-      end
-      if (shift != 0 && upper - 1 >= 0 && upper - 1 < part_words(numerology)) begin
-        empty_reads++;
-      end
+    if (upper >= 0 && upper < part_words(numerology) && !word_written(numerology, antenna, symbol, upper)) begin
+      empty_reads++;
+    end
+    if (shift != 0 && upper - 1 >= 0 && upper - 1 < part_words(numerology)
+        && !word_written(numerology, antenna, symbol, upper - 1)) begin
+      empty_reads++;
     end
     return word;
   endfunction
@@ -390,6 +431,7 @@ module gc_readout_tb;
   int   output_symbol [2];
   bit   output_active [2];
   int   output_grid [2][32];
+  int   ended_grid [2][32];
   bit   pending_period;
   int   pending_symbol [2];
   bit   pending_active_15k;
@@ -398,6 +440,10 @@ module gc_readout_tb;
   int   cycle;
   int   release_cycles;
   int   period_words;
+  int   previous_valid_cycle;
+  int   previous_antenna;
+  int   previous_numerology;
+  int   order_errors;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -421,11 +467,28 @@ module gc_readout_tb;
         output_symbol[1] = pending_symbol[1];
         output_active[1] = pending_active_15k;
         for (int i = 0; i < ANTENNAS; i++) begin
+          ended_grid[0][i] = output_grid[0][i];
+          ended_grid[1][i] = output_grid[1][i];
           output_grid[0][i] = 0;
           output_grid[1][i] = pending_half_15k ? GRID_WORDS / 2 : 0;
         end
         period_words = 0;
       end
+      // Follow the antenna-major order: a block's words come back to back, then the next block's antenna
+      // A period's first word may follow the last word of a cut period.
+      if (previous_valid_cycle == cycle - 1 && !(n == 0 && a == 0 && ifft_first)) begin
+        if (a != (previous_numerology == 1 ? block_antenna((antenna_block(previous_antenna) + 1) % 32)
+                                           : previous_antenna)) begin
+          if (order_errors < 5) begin
+            $display("FAIL: antenna %0d follows antenna %0d numerology %0d", a, previous_antenna, previous_numerology);
+          end
+          order_errors++;
+          errors++;
+        end
+      end
+      previous_valid_cycle = cycle;
+      previous_antenna = a;
+      previous_numerology = n;
       if (n == 1 && !output_active[1]) begin
         $display("FAIL: 15 kHz word without a released symbol, antenna %0d", a);
         errors++;
@@ -654,6 +717,356 @@ module gc_readout_tb;
     $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
   endtask
 
+  // Take a word for the round's last antenna after the round's first antenna has read it
+  // Lane L antenna a is read in block 4a + L, so lane 3 antenna 7 (antenna 31) reads a round's grid words 93 slots
+  // after lane 0 antenna 0. A word that comes in between is too late for antenna 0 and in time for antenna 31.
+  task automatic run_block_window();
+    int           start;
+    int           word;
+    int           count_before [4];
+    logic [127:0] data;
+    start_units(100, 201, NUM_PRB, SPREAD_ROUND);
+    $display("block bounds: a word after antenna 0's read of its round and before antenna 31's");
+    expected_underruns = 0;
+    for (int c = 0; c < 4; c++) begin
+      count_before[c] = int'(counter_value[c]);
+    end
+    strobe(0);
+    start = cycle;
+    do begin
+      @(posedge clk);
+    end while (output_grid[0][0] <= 40);
+    word = 40 - first_bin[0] / 4;
+    for (int k = 0; k < 4; k++) begin
+      data[32*k +: 32] = part_re(0, 0, 0, 4 * word + k);
+    end
+    queue_word(0, 0, 0, word, data);
+    for (int k = 0; k < 4; k++) begin
+      data[32*k +: 32] = part_re(0, 31, 0, 4 * word + k);
+    end
+    queue_word(0, 31, 0, word, data);
+    written_word[word_key(0, 31, 0, word)] = 1'b1;
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    if (output_grid[0][31] != GRID_WORDS) begin
+      $display("FAIL: antenna 31 sent %0d grid words", output_grid[0][31]);
+      errors++;
+    end
+    if (int'(counter_value[0]) != count_before[0] || int'(counter_value[1]) - count_before[1] != 1
+        || int'(counter_value[2]) != count_before[2]) begin
+      $display("FAIL: drop counts moved by %0d %0d %0d, expected 0 1 0", int'(counter_value[0]) - count_before[0],
+        int'(counter_value[1]) - count_before[1], int'(counter_value[2]) - count_before[2]);
+      errors++;
+    end
+    if (int'(counter_value[3]) - count_before[3] != int'(expected_underruns)) begin
+      $display("FAIL: underrun count %0d, expected %0d", int'(counter_value[3]) - count_before[3], expected_underruns);
+      errors++;
+    end
+    written_word.delete();
+    $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
+  endtask
+
+  // Queue one part word of one antenna and note it as written
+  task automatic queue_own_word(int numerology, int antenna, int symbol, int word);
+    logic [127:0] data;
+    for (int k = 0; k < 4; k++) begin
+      data[32*k +: 32] = part_re(numerology, antenna, symbol, 4 * word + k);
+    end
+    queue_word(numerology, antenna, symbol, word, data);
+    written_word[word_key(numerology, antenna, symbol, word)] = 1'b1;
+  endtask
+
+  // Put a write on a lane's port so that it is sampled in a given cycle
+  task automatic send_at(int valid_cycle, int numerology, int antenna, int symbol, int word);
+    while (cycle < valid_cycle - 1) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    queue_own_word(numerology, antenna, symbol, word);
+  endtask
+
+  // Note the cycle in which each antenna sends 30 kHz grid word 80, and in which each lane's head is first checked
+  int first_word_cycle [32];
+  int head_check_cycle [LANES];
+
+  always @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!rst && u_write_xbar.head_valid[l] && !u_write_xbar.checked[l]) begin
+        head_check_cycle[l] = cycle;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && ifft_valid && ifft_numerology == 1'b0 && output_grid[0][int'(ifft_antenna)] == 80) begin
+      first_word_cycle[int'(ifft_antenna)] = cycle;
+    end
+  end
+
+  // Check the block's first word two and four cycles before the block's first slot is issued
+  // Round 40 of a 30 kHz part at bin 100 reads part word 55 first in the block's slot issued in X. A write that
+  // lands in an empty head is checked five cycles after the lane's port samples it. The early block's word is checked
+  // in X - 2 and must be dropped, and the late block's in X - 4 and must be stored and read. The blocks must be on
+  // different lanes.
+  task automatic run_first_word(int round_length, int early_block, int late_block);
+    int start;
+    int round_start;
+    int early_antenna;
+    int late_antenna;
+    int count_before [4];
+    start_units(100, 201, NUM_PRB, round_length);
+    early_antenna = block_antenna(early_block);
+    late_antenna = block_antenna(late_block);
+    $display("first word: rounds of %0d cycles, block %0d checked two cycles before its first slot, block %0d four cycles before",
+      round_length, early_block, late_block);
+    expected_underruns = 0;
+    for (int c = 0; c < 4; c++) begin
+      count_before[c] = int'(counter_value[c]);
+    end
+    for (int a = 0; a < ANTENNAS; a++) begin
+      first_word_cycle[a] = -1;
+    end
+    strobe(0);
+    start = cycle;
+    round_start = strobe_cycle + 2 + 40 * round_cycles;
+    if (early_block < late_block) begin
+      send_at(round_start + 3 * early_block - 7, 0, early_antenna, 0, 55);
+      send_at(round_start + 3 * late_block - 9, 0, late_antenna, 0, 55);
+    end else begin
+      send_at(round_start + 3 * late_block - 9, 0, late_antenna, 0, 55);
+      send_at(round_start + 3 * early_block - 7, 0, early_antenna, 0, 55);
+    end
+    written_word.delete(word_key(0, early_antenna, 0, 55));
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    $display("  checks in X - %0d and X - %0d", round_start + 3 * early_block - head_check_cycle[early_antenna / 8],
+      round_start + 3 * late_block - head_check_cycle[late_antenna / 8]);
+    if (round_start + 3 * early_block - head_check_cycle[early_antenna / 8] != 2
+        || round_start + 3 * late_block - head_check_cycle[late_antenna / 8] != 4) begin
+      $display("FAIL: the writes were not checked in X - 2 and X - 4");
+      errors++;
+    end
+    if (first_word_cycle[early_antenna] != round_start + 3 * early_block + 4
+        || first_word_cycle[late_antenna] != round_start + 3 * late_block + 4) begin
+      $display("FAIL: grid word 80 sent in cycles %0d and %0d, expected %0d and %0d", first_word_cycle[early_antenna],
+        first_word_cycle[late_antenna], round_start + 3 * early_block + 4, round_start + 3 * late_block + 4);
+      errors++;
+    end
+    if (int'(counter_value[0]) != count_before[0] || int'(counter_value[1]) - count_before[1] != 1
+        || int'(counter_value[2]) != count_before[2]) begin
+      $display("FAIL: drop counts moved by %0d %0d %0d, expected 0 1 0", int'(counter_value[0]) - count_before[0],
+        int'(counter_value[1]) - count_before[1], int'(counter_value[2]) - count_before[2]);
+      errors++;
+    end
+    if (int'(counter_value[3]) - count_before[3] != int'(expected_underruns)) begin
+      $display("FAIL: underrun count %0d, expected %0d", int'(counter_value[3]) - count_before[3], expected_underruns);
+      errors++;
+    end
+    written_word.delete();
+    $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
+  endtask
+
+  // Write into slots that blocks 30 and 31 free at the end of a 96-cycle round
+  // Round 40 of a 15 kHz first half at bin 4 uses up part word 39, so word 103 may take its slot. Block 31's last read
+  // is issued in X + 2 and the next round starts in X + 3, so a write checked in X + 1 still sees the old bound and is
+  // dropped, while block 30's write checked in X + 5, after block 30's move and inside the next round, is stored and
+  // then read in the second half.
+  task automatic run_freed_slot();
+    int start;
+    int round_start;
+    int count_before [4];
+    start_units(100, 4, 44, 96);
+    $display("freed slot: rounds of 96 cycles, word 103 for block 31 checked in X + 1 and for block 30 in X + 5");
+    expected_underruns = 0;
+    for (int c = 0; c < 4; c++) begin
+      count_before[c] = int'(counter_value[c]);
+    end
+    strobe(27);
+    start = cycle;
+    round_start = strobe_cycle + 2 + 40 * round_cycles;
+    send_at(round_start + 3 * 31 + 1 - 5, 1, block_antenna(31), 0, 103);
+    written_word.delete(word_key(1, block_antenna(31), 0, 103));
+    send_at(round_start + 3 * 30 + 5 - 5, 1, block_antenna(30), 0, 103);
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    $display("  checks in X + %0d and X + %0d", head_check_cycle[3] - (round_start + 3 * 31),
+      head_check_cycle[2] - (round_start + 3 * 30));
+    if (head_check_cycle[3] - (round_start + 3 * 31) != 1 || head_check_cycle[2] - (round_start + 3 * 30) != 5) begin
+      $display("FAIL: the writes were not checked in X + 1 and X + 5");
+      errors++;
+    end
+    strobe(0);
+    start = cycle;
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    if (int'(counter_value[0]) != count_before[0] || int'(counter_value[1]) - count_before[1] != 1
+        || int'(counter_value[2]) != count_before[2]) begin
+      $display("FAIL: drop counts moved by %0d %0d %0d, expected 0 1 0", int'(counter_value[0]) - count_before[0],
+        int'(counter_value[1]) - count_before[1], int'(counter_value[2]) - count_before[2]);
+      errors++;
+    end
+    if (int'(counter_value[3]) - count_before[3] != int'(expected_underruns)) begin
+      $display("FAIL: underrun count %0d, expected %0d", int'(counter_value[3]) - count_before[3], expected_underruns);
+      errors++;
+    end
+    written_word.delete();
+    $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
+  endtask
+
+  // Cut a 30 kHz period early with the next symbol, and write the new symbol's word 10 at once
+  // Symbol 0's word 10 of antenna 31 (block 31) is still unread when the early strobe releases symbol 1. Symbol 1's
+  // word 10 is sampled at the port in the strobe's cycle and checked in cycle 5, the first check against the new
+  // window. The discards of cycle 6 must clear the old word first, so the new one is stored and read.
+  task automatic run_same_symbol_cut();
+    int start;
+    int count_before [4];
+    start_units(100, 201, NUM_PRB, SPREAD_ROUND);
+    $display("same symbol: early strobe with the next symbol in round 10, its word 10 written right after the freeze");
+    queue_symbol(0, 0);
+    drain_lanes();
+    expected_underruns = 0;
+    for (int c = 0; c < 4; c++) begin
+      count_before[c] = int'(counter_value[c]);
+    end
+    strobe(0);
+    start = cycle;
+    while (cycle < start + 10 * round_cycles) begin
+      @(posedge clk);
+    end
+    fork
+      strobe(1);
+      send_at(cycle + 1, 0, ANTENNAS - 1, 1, 10);
+    join
+    if (head_check_cycle[3] != strobe_cycle + 5) begin
+      $display("FAIL: word 10 checked %0d cycles after the strobe, expected 5", head_check_cycle[3] - strobe_cycle);
+      errors++;
+    end
+    start = cycle;
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    if (int'(timer_counter[0]) != 1) begin
+      $display("FAIL: %0d early strobes counted, expected 1", timer_counter[0]);
+      errors++;
+    end
+    if (int'(counter_value[0]) != count_before[0] || int'(counter_value[1]) != count_before[1]
+        || int'(counter_value[2]) != count_before[2]) begin
+      $display("FAIL: drop counts moved by %0d %0d %0d, expected 0 0 0", int'(counter_value[0]) - count_before[0],
+        int'(counter_value[1]) - count_before[1], int'(counter_value[2]) - count_before[2]);
+      errors++;
+    end
+    if (int'(counter_value[3]) - count_before[3] != int'(expected_underruns)) begin
+      $display("FAIL: underrun count %0d, expected %0d", int'(counter_value[3]) - count_before[3], expected_underruns);
+      errors++;
+    end
+    written_word.delete();
+    $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
+  endtask
+
+  // Check the words per antenna of a period cut in its last round
+  // The blocks that the cut round had issued end with the whole symbol, at most one block is cut between its slots,
+  // and the others end one round short. A block's 15 kHz slot follows its 30 kHz slots.
+  task automatic check_cut_words(int grid_30k, int grid_15k);
+    int  passed;
+    bit  short_seen;
+    passed = 0;
+    short_seen = 1'b0;
+    for (int k = 0; k < 32; k++) begin
+      int a;
+      int words_30k;
+      int words_15k;
+      a = block_antenna(k);
+      words_30k = ended_grid[0][a];
+      words_15k = ended_grid[1][a];
+      if (!short_seen && words_30k == grid_30k && words_15k == grid_15k) begin
+        passed++;
+      end else if (words_30k < grid_30k - 2 || words_30k > grid_30k || words_15k != grid_15k - 1
+          || short_seen && words_30k != grid_30k - 2) begin
+        $display("FAIL: block %0d ended the cut period with %0d 30 kHz and %0d 15 kHz grid words", k, words_30k,
+          words_15k);
+        errors++;
+      end else begin
+        short_seen = 1'b1;
+      end
+    end
+    if (passed == 0 || passed == 32) begin
+      $display("FAIL: %0d blocks ended the cut period with the whole symbol", passed);
+      errors++;
+    end
+    $display("  cut period: blocks 0 to %0d sent all %0d 30 kHz and %0d 15 kHz grid words", passed - 1, grid_30k,
+      grid_15k);
+  endtask
+
+  // Cut a 15 kHz first half in its last round, then take words in the second half's round 0 block by block
+  // The part of 44 PRBs at bin 4 reads part word 62 in round 63. Antenna 0 (block 0) has read it before the cut and
+  // takes word 126, which only the second half reads, so the second-half release must keep it. After that release
+  // block 0 moves its high bound at once and takes word 127, while block 31 still takes word 63 until its own read.
+  task automatic run_cut_half();
+    int start;
+    int count_before [4];
+    start_units(100, 4, 44, SPREAD_ROUND);
+    $display("cut half: 15 kHz first half cut in round 63, then round 0 of the second half block by block");
+    for (int w = 0; w < 64; w++) begin
+      for (int a = 0; a < ANTENNAS; a++) begin
+        if (!(w == 63 && a == ANTENNAS - 1)) begin
+          queue_own_word(1, a, 0, w);
+        end
+      end
+    end
+    drain_lanes();
+    expected_underruns = 0;
+    for (int c = 0; c < 4; c++) begin
+      count_before[c] = int'(counter_value[c]);
+    end
+    strobe(27);
+    start = cycle;
+
+    // Send word r + 63 once every antenna has read grid word r
+    for (int r = 1; r < 63; r++) begin
+      wait_last_antenna(r);
+      for (int a = 0; a < ANTENNAS; a++) begin
+        queue_own_word(1, a, 0, r + 63);
+      end
+    end
+
+    // Send word 126 of antenna 0 after its read of round 63, then cut the round well before antenna 31 reads
+    do begin
+      @(posedge clk);
+    end while (output_grid[1][0] <= 63);
+    queue_own_word(1, 0, 0, 126);
+    repeat (20) @(posedge clk);
+    if (output_grid[1][ANTENNAS - 1] > 63) begin
+      $display("FAIL: antenna 31 read round 63 before the cut");
+      errors++;
+    end
+    strobe(0);
+    start = cycle;
+
+    // Send word 127 of antenna 0 and word 63 of antenna 31 while round 0 of the second half is under way
+    queue_word(1, 0, 0, 127, {4{32'h0127_0127}});
+    queue_own_word(1, ANTENNAS - 1, 0, 63);
+    check_cut_words(GRID_WORDS, GRID_WORDS / 2);
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    if (int'(counter_value[0]) != count_before[0] || int'(counter_value[1]) != count_before[1]
+        || int'(counter_value[2]) != count_before[2]) begin
+      $display("FAIL: drop counts moved by %0d %0d %0d, expected 0 0 0", int'(counter_value[0]) - count_before[0],
+        int'(counter_value[1]) - count_before[1], int'(counter_value[2]) - count_before[2]);
+      errors++;
+    end
+    if (int'(counter_value[3]) - count_before[3] != int'(expected_underruns)) begin
+      $display("FAIL: underrun count %0d, expected %0d", int'(counter_value[3]) - count_before[3], expected_underruns);
+      errors++;
+    end
+    written_word.delete();
+    $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
+  endtask
+
   // Send illegal writes and check that each is dropped and counted once
   task automatic run_drops();
     logic [127:0] data;
@@ -688,6 +1101,8 @@ module gc_readout_tb;
     words_checked = 0;
     cycle = 0;
     pending_period = 1'b0;
+    previous_valid_cycle = -10;
+    order_errors = 0;
     wr_valid = '0;
     setup_index = 0;
     run_setup(100, 201, 1'b0, SPREAD_ROUND);
@@ -701,9 +1116,17 @@ module gc_readout_tb;
     run_setup(100, 201, 1'b0, 96);
     setup_index = 0;
     run_half_window();
+    run_block_window();
     setup_index = 2;
     run_setup(102, 203, 1'b1, 96);
     run_drops();
+    setup_index = 0;
+    run_cut_half();
+    run_first_word(SPREAD_ROUND, 5, 6);
+    run_first_word(96, 0, 1);
+    run_first_word(96, 30, 31);
+    run_same_symbol_cut();
+    run_freed_slot();
     if (words_checked == 0) begin
       $display("FAIL: no output word was checked");
       errors++;

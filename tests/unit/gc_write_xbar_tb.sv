@@ -26,6 +26,11 @@ module gc_write_xbar_tb;
   logic [1:0][6:0]               window_next_limit;
   logic [1:0][10:0]              part_words_current;
   logic [1:0][10:0]              part_words_next;
+  logic [1:0][10:0]              window_low_after;
+  logic [1:0][11:0]              window_high_after;
+  logic [1:0]                    window_done_after;
+  logic [31:0]                   window_low_moved;
+  logic [31:0]                   window_high_moved;
   logic [BANKS-1:0]              read_busy;
   logic                          strobe_captured;
   logic [LANES-1:0]              write_valid;
@@ -55,6 +60,11 @@ module gc_write_xbar_tb;
     .window_next_limit   (window_next_limit),
     .part_words_current  (part_words_current),
     .part_words_next     (part_words_next),
+    .window_low_after    (window_low_after),
+    .window_high_after   (window_high_after),
+    .window_done_after   (window_done_after),
+    .window_low_moved    (window_low_moved),
+    .window_high_moved   (window_high_moved),
     .read_busy           (read_busy),
     .strobe_captured     (strobe_captured),
     .write_valid         (write_valid),
@@ -74,6 +84,7 @@ module gc_write_xbar_tb;
     int           symbol;
     int           word;
     logic [127:0] data;
+    bit           dropped;
   } lane_write_t;
 
   lane_write_t lane_queue [LANES][$];
@@ -144,6 +155,9 @@ module gc_write_xbar_tb;
         if (write_valid[l]) begin
           lane_write_t entry;
           int          window;
+          while (sent[l].size() > 1 && sent[l][0].dropped) begin
+            void'(sent[l].pop_front());
+          end
           entry = sent[l].pop_front();
           window = 16 * l + 2 * entry.antenna + entry.numerology;
           data_expected[l] <= entry.data;
@@ -172,8 +186,9 @@ module gc_write_xbar_tb;
   // ------------------------------------------------------------------ stimulus
 
   // Queue one write
-  task automatic queue_word(int lane, int antenna, int numerology, int symbol, int word);
+  task automatic queue_word(int lane, int antenna, int numerology, int symbol, int word, bit dropped = 1'b0);
     lane_write_t entry;
+    entry.dropped = dropped;
     entry.antenna = antenna;
     entry.numerology = numerology;
     entry.symbol = symbol;
@@ -210,6 +225,11 @@ module gc_write_xbar_tb;
     window_next_limit = {7'd0, 7'd0};
     part_words_current = {11'd200, 11'd200};
     part_words_next = {11'd200, 11'd200};
+    window_low_after = window_low;
+    window_high_after = window_high;
+    window_done_after = window_done;
+    window_low_moved = '0;
+    window_high_moved = '0;
     read_busy = '0;
     strobe_captured = 1'b0;
     repeat (5) @(posedge clk);
@@ -295,6 +315,50 @@ module gc_write_xbar_tb;
       $display("FAIL the blocked write did not pass after the block");
       errors++;
     end
+
+    // Pick each block's bounds by its lane and antenna, also for entries checked as the follower
+    // Block 4a + L is lane L antenna a. The banks are held busy, so the writes queue up behind each other and
+    // antennas with moved and unmoved bounds alternate between the head and its follower.
+    $display("bounds of the blocks that the round has passed");
+    count_before = granted_count;
+    drops = '{0, 0};
+    window_low_after = {11'd0, 11'd10};
+    window_high_after = {12'd64, 12'd74};
+    window_low_moved = 32'd1 << 9;
+    window_high_moved = 32'd1 << 22;
+    read_busy <= '1;
+    for (int w = 66; w < 69; w++) begin
+      queue_word(2, 5, 0, 10, w);
+      queue_word(2, 4, 0, 10, w, 1'b1);
+    end
+    for (int w = 5; w < 8; w++) begin
+      queue_word(1, 2, 0, 10, w, 1'b1);
+      queue_word(1, 3, 0, 10, w);
+    end
+    queue_word(0, 2, 0, 10, 5);
+    queue_word(3, 5, 0, 10, 66, 1'b1);
+    repeat (40) @(posedge clk);
+    read_busy <= '0;
+    settle();
+    for (int l = 0; l < LANES; l++) begin
+      while (sent[l].size() > 0 && sent[l][0].dropped) begin
+        void'(sent[l].pop_front());
+      end
+      if (sent[l].size() != 0) begin
+        $display("FAIL lane %0d has %0d writes neither granted nor dropped", l, sent[l].size());
+        errors++;
+      end
+    end
+    if (drops[1] != 7 || granted_count != count_before + 7) begin
+      $display("FAIL %0d drops outside the window and %0d grants, expected 7 and 7", drops[1],
+        granted_count - count_before);
+      errors++;
+    end
+    window_low_after = window_low;
+    window_high_after = window_high;
+    window_low_moved = '0;
+    window_high_moved = '0;
+
     if (bank_busy_violations != 0) begin
       $display("FAIL %0d grants to a bank the read-out had taken", bank_busy_violations);
       errors++;
