@@ -172,13 +172,14 @@ ci-implementation:
 	$(MAKE) ci-equiv
 
 # Full sign-off of every level, lane first
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv, and --release applies the release bars.
 signoff: signoff-lane signoff-top checks
 
 signoff-lane: gc_lane-layout
-	signoff run signoff/gc_lane.toml
+	signoff run signoff/gc_lane.toml $(SIGNOFF_ARGS)
 
 signoff-top: gc_top-layout
-	signoff run signoff/gc_top.toml
+	signoff run signoff/gc_top.toml $(SIGNOFF_ARGS)
 
 FORCE:
 

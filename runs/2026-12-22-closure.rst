@@ -84,7 +84,34 @@ top's do, since nothing launched at a scan input reaches a register while ``scan
 Read schedule that follows the frames
 -------------------------------------
 
-The antenna-major read schedule with per-antenna windows (second review, case 2; branch of 02:30, RTL
-of commit 4a73603 on it) was laid out once on this flow (P10): -90.3 ps after the tree, -31.4 ps after the
-repair on global routes, -4.0 ps r after routing, and -8.1 ps o at a bank's ``present_lo``, whose
-capture clock was 51 ps early. The ECO stage on sign-off's extraction took it to -3.3 ps only.
+The antenna-major read schedule with per-antenna windows (second review, case 2) was laid out twice on
+this flow. Its first RTL (P10, commit 4a73603 of its branch) read -90.3 ps after the tree, -31.4 ps after
+the repair on global routes, -4.0 ps r after routing, and -8.1 ps o at a bank's ``present_lo``, whose
+capture clock was 51 ps early, and the ECO stage then still timed on the router's extraction. With the
+second review's fixes (P11, the RTL of commit 6a1571e) the top read -79.6 ps after the tree, -31.6 ps after
+the repair on global routes and +11.3 ps r after routing. The ECO stage, now on sign-off's extraction,
+found +3.7 ps, resized six cells and rerouted eleven nets in two rounds, and handed on +10.5 ps, which
+OpenROAD's timer read as +10.6 ps o (lane 3's first write stage).
+
+.. list-table:: Size and timing of the read schedule at the top
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Staged-map RTL (P9)
+     - Read schedule (P11)
+   * - synthesized cells, of them registers
+     - 76,493, 25,916
+     - 81,964, 27,313
+   * - routed cell area
+     - 105,384 um2
+     - 105,440 um2
+   * - setup after routing and ECO
+     - +14.4 ps r, +10.0 ps o
+     - +10.5 ps (ECO), +10.6 ps o
+   * - worst class
+     - landing FIFO read pointers
+     - lane 3's first write stage, then the gather registers
+
+The additions are the per-antenna window flags and bounds in the read window and write crossbar and
+a second 15 kHz discard mask with a flag per block in every bank (1,024 flops over the sixteen banks).
