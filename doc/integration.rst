@@ -46,26 +46,29 @@ clock at the chip level.
 In scan shift mode every clock port carries the 100 MHz test clock, including the four rx clock
 ports, which the PHYs must pass through their recovered-clock outputs, and ``scan_en`` is 1.
 
-The first routed lane, at W = 3, gives the clock figures below. They are taken at the slow
-corner with extracted parasitics. The lane holds no SRAM, so they do not rest on the macro's
-typical-only model. The top's balance against the lane's insertion is made from the lane's
-timing view.
+The routed levels of release 1.0 give the clock figures below, at the slow corner with extracted
+parasitics. The lane holds no SRAM, so its figures do not rest on the macro's typical-only model. The
+top's balance against the lane's insertion is made from the lane's timing view.
 
-.. list-table:: Clock trees of the first routed lane
+.. list-table:: Clock trees of release 1.0
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 24 18 18 40
 
    * - Clock
      - Insertion
      - Skew
      - Limit
-   * - core_clk
-     - 253.8 ps
-     - 41.8 ps
-     - skew 60 ps inside a lane, insertion 650 ps for the whole block
-   * - rx_clk
-     - 248.7 ps
-     - 45.1 ps
+   * - core_clk, lane alone
+     - 278.2 ps
+     - 43.8 ps
+     - skew 60 ps inside a lane
+   * - core_clk, whole block
+     - 502.5 ps
+     - 63.0 ps
+     - insertion 650 ps, skew 120 ps
+   * - rx_clk, each lane in the block
+     - 284.0 ps
+     - 46.9 ps
      - insertion 380 ps, skew 60 ps
 
 Resets

@@ -115,3 +115,31 @@ OpenROAD's timer read as +10.6 ps o (lane 3's first write stage).
 
 The additions are the per-antenna window flags and bounds in the read window and write crossbar and
 a second 15 kHz discard mask with a flag per block in every bank (1,024 flops over the sixteen banks).
+
+Sign-off of the release candidate
+---------------------------------
+
+Commit 19a2ca0 was cloned into an empty build folder, both levels synthesized and laid out (lane from
+02:56, top from 03:38), and ``make signoff SIGNOFF_ARGS=--record`` run. The lane's layout came out the same
+as in the working build, byte for byte in its final DEF, and the top's ECO report the same as run P11's.
+A first top run, from 04:14, was killed for memory when a lane run with the release bars was started beside
+it; ``make signoff-top checks SIGNOFF_ARGS=--record`` ran it again alone from 04:35::
+
+    SIGNOFF PASS gc_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ===========================  ===========================
+Figure                                 gc_lane                      gc_top
+=====================================  ===========================  ===========================
+Setup, func, SS                        +16.0 ps                     +10.6 ps
+Hold, worst corner                     +8.9 ps (FF)                 +9.7 ps (FF)
+Mutants, all and control               28 of 30, 19 of 20           27 of 30, 17 of 20
+Coverage, lines and branches           98.7%, 97.5%                 99.2%, 98.3%
+Static IR drop                         0.39% VDD, 0.32% VSS         1.08% VDD, 1.15% VSS
+Power at TT, workload                  25.9 mW                      276.5 mW
+Bench, simulation time                 34.6 s                       32.6 s
+=====================================  ===========================  ===========================
+
+Both aims, +10 ps of setup and +5 ps of hold at sign-off, are met at both levels, the top's setup by
+0.6 ps. The top's worst setup ends are lane 0's ``wr_data`` bits into their first crossbar stage, a hop of
+up to 458 um.

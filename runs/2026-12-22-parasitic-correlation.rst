@@ -135,3 +135,16 @@ capacitance and clock nets 12 to 21% high, because global routes are longer than
 placement estimate reads nets under 10 um 12 to 20% high and nets over 50 um 5 to 15% low in capacitance.
 The lane's timing views are still written from the router's extractor on the platform's rules, so the top
 sees the lane's internal paths through that extraction.
+
+On the release candidate
+------------------------
+
+The clean build of commit 19a2ca0 (top laid out from 03:38) was timed by the flow, the router's timer on
+the extract stage's SPEF as the timing ECO stage reads it, and by sign-off's run of 04:35. The flow read
+the top's worst setup slack at +10.5 ps and sign-off at +10.6 ps, and both read no negative slack, so TNS
+is 0 in both. Over sign-off's hundred worst setup endpoints the flow's slack lies between 5.5 ps below
+and 0.2 ps above sign-off's, with a median of -0.1 ps. Three endpoints, lane 3's landing FIFO
+``follow`` bits, lie 5.5 ps below, just outside the 5 ps aim, and on the pessimistic side. The routed
+repair, which still extracts inside the router on the scaled rules, read one bank presence path 21 ps
+better than sign-off in run P10, which is why the ECO stage now times on the extract stage's SPEF (see
+the closure record).

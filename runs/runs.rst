@@ -590,6 +590,161 @@ figure.
      - 0
      - 55%
 
+Runs of 2026-12-22
+------------------
+
+Figures marked o are OpenROAD's timer on the extract stage's SPEF, which equals sign-off's extraction,
+and r the router's extraction on the repair's scaled rules. `Closure with margin
+<2026-12-22-closure.rst>`__ describes these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 7 26 6 8 7 8 6 6 4 12
+
+   * - Run
+     - Time
+     - Inputs
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - GRT overflow
+     - DRC
+     - Area or utilization
+   * - Write stages on one row (P1)
+     - 00:36
+     - commit 35ba773 with the spread in the working tree, platform wire values, no setup margin
+     - gc_top
+     - route
+     - -17.3 r
+     - -77 r
+     - +10.0
+     - n/a
+     - 0
+     - 55%
+   * - Write stages as blocks (P2)
+     - 00:53
+     - as P1, each stage one compact block (not committed)
+     - gc_top
+     - cts
+     - -89.1 c
+     - -7,327 c
+     - n/a
+     - n/a
+     - n/a
+     - 54%
+   * - Write stages over ten rows (P3)
+     - 00:59
+     - as P1, bits stacked over ten rows (not committed)
+     - gc_top
+     - cts
+     - -94.0 c
+     - -13,325 c
+     - n/a
+     - n/a
+     - n/a
+     - 54%
+   * - Lane, new values and spares
+     - 01:15
+     - commit 44d0545: sign-off's extraction, fitted wire values, 10 ps setup margin, spares, ECO stage
+     - gc_lane
+     - extract, views
+     - +14.4 r
+     - 0
+     - +10.0
+     - n/a
+     - 0
+     - 86%
+   * - Free placement (P4)
+     - 01:17
+     - commit 44d0545 with the spread switched off in the working tree
+     - gc_top
+     - extract
+     - +0.1 o
+     - 0
+     - +6.9
+     - n/a
+     - 0
+     - 55%
+   * - Write stages on one row (P5)
+     - 01:17
+     - commit 44d0545
+     - gc_top
+     - global route
+     - -52.0 g
+     - -4,867 g
+     - +3.5
+     - n/a
+     - n/a
+     - 55%
+   * - Probe and 300 um bound (P6)
+     - 01:23
+     - commit 44d0545 with the probe placement in the working tree
+     - gc_top
+     - route
+     - -64.2 r
+     - -3,704 r
+     - +4.8
+     - n/a
+     - 0
+     - 55%
+   * - Hop bound 500 um (P7)
+     - 01:33
+     - commit f5dfc93, skew bound 60 ps
+     - gc_top
+     - extract
+     - +13.1 o
+     - 0
+     - +9.8
+     - n/a
+     - 0
+     - 55%
+   * - Skew bound 30 ps (P8)
+     - 01:38
+     - as P4 with the skew bound at 30 ps in the working tree
+     - gc_top
+     - extract
+     - +19.4 o
+     - 0
+     - +12.9
+     - n/a
+     - 0
+     - 55%
+   * - Hop bound, skew 30 ps (P9)
+     - 01:52
+     - commit 092bf8f, lane of 01:47
+     - gc_top
+     - extract, GDS
+     - +10.0 o
+     - 0
+     - +9.6 s
+     - n/a
+     - 0
+     - 55%
+   * - Read schedule, first RTL (P10)
+     - 02:35
+     - commit fd9ca77 with the read schedule's first RTL merged in the working tree
+     - gc_top
+     - extract
+     - -8.1 o
+     - -8.1 o
+     - +10.1
+     - n/a
+     - 0
+     - 55%
+   * - Read schedule with the review's fixes (P11)
+     - 03:23
+     - commit 89e5155 with the fixed read schedule merged in the working tree, equal to 6a1571e
+     - gc_top
+     - extract
+     - +10.6 o
+     - 0
+     - +9.7
+     - n/a
+     - 0
+     - 55%
+
 Records
 -------
 
@@ -619,3 +774,6 @@ The top of run e13 was stopped before detailed routing, so it has no row.
 * `Top sign-off on the final layout <2026-12-21-top-signoff-final.rst>`__ covers the top's whole sign-off runs of 16:25 (stopped) and 17:16.
 * `Top sign-off pass <2026-12-21-top-signoff-pass.rst>`__ covers the top's mutant run of 18:57 and its whole run of 19:08, which passed.
 * `Staged eAxC map: layout and sign-off <2026-12-21-staged-map-layout.rst>`__ covers runs A to X1 and the staged-map lane.
+* `Parasitic correlation with sign-off <2026-12-22-parasitic-correlation.rst>`__ covers the comparison of the flow's extraction and estimates with sign-off's.
+* `Spare cells and the timing ECO stage <2026-12-22-eco-stage.rst>`__ covers the spares and the ECO stage's trials.
+* `Closure with margin <2026-12-22-closure.rst>`__ covers runs P1 to P11, the write hops, the clock skew bound and the read schedule's layout.

@@ -13,68 +13,91 @@ four times.
 Status
 ------
 
-Both levels are signed off: each gives SIGNOFF PASS in a whole sign-off run on the RTL with the
-staged eAxC map (second review, case 5), the lane on commit ee1d5e9 and the top on commit 7db0365.
-Both meet timing after routing at every corner and in both modes, route with no violation, and pass
-DRC, LVS, IR drop, the clock and electrical checks, coverage and the mutant bars. The staggered read
-schedule for eight antennas (second review, case 2) stays open, and `signoff/pending` lists it. The
-top closes with little margin: sign-off reads its worst setup path at +8.3 ps, and any change of
-placement moves the top's worst paths by tens of ps (see `runs/2026-12-21-staged-map-layout.rst`).
+Both levels are signed off with margin on the release candidate, commit 19a2ca0: a clean checkout with
+an empty build folder gives SIGNOFF PASS at gc_lane (setup +16.0 ps, hold +8.9 ps) and at gc_top (setup
++10.6 ps, hold +9.7 ps), and every one of the project's own checks passes on that layout. The RTL now
+includes the read schedule that follows the frames (second review, case 2): 1-PRB 30 kHz sections of all
+eight antennas of every lane fit under 2 us of lane-to-lane skew, and both acceptance reports meet their
+bounds (`runs/2026-12-22-acceptance.rst`). This is release 1.0 (`doc/release-1.0.rst`). One item stays
+open in `signoff/pending`, and the section Open below lists what else is not met.
 
 **RTL freeze.** The RTL was frozen at commit 48fb606. From there on an RTL change needs a reason from a
-report, a review finding or a failing test. The one change since is the staged eAxC map (second review,
-case 5, commit 40bc440), which grew the lane by 3.3% and its die by 1.7 um in x and 1.08 um in y at the
-same start utilization. The measured outline, for the limits:
+report, a review finding or a failing test. Two changes followed, both from the second review: the staged
+eAxC map (case 5, commit 40bc440), which grew the lane by 3.3%, and the read schedule that follows the
+frames (case 2, merged at commit 6a1571e), which reads the antennas antenna-major and moves each
+antenna's window with its own block, so that 1-PRB 30 kHz sections of all eight antennas of every lane
+fit under 2 us of lane-to-lane skew. It added 5,471 synthesized cells to the top and 0.05% to its routed
+cell area. The outline is fixed at the figures below, which the locked limits and the floorplan check
+hold.
 
 | Outline | Width | Height |
 |---|---|---|
 | Top die (strip, 5.02:1) | 986.688 um | 196.560 um |
 | Lane die, sized from 68% start utilization | 236.736 um | 63.720 um |
 
-Lane figures come from the lane laid out at about 20:20 on commit eb929aa and its whole sign-off run of
-21:51 on commit ee1d5e9, whose lane layout inputs give the same layout as the later commits. Top figures
-come from the top laid out at 22:06 on commit 92efc86 (run X1), on that lane, and its whole sign-off run
-of 22:47 on commit 7db0365, slow corner unless marked. The project's own checks ran on these layouts
-at 22:27. `runs/runs.rst` has every run, and `runs/signoff.csv` the figures that sign-off recorded.
+Every figure below comes from one clean checkout of commit 19a2ca0 with an empty build folder, laid out
+on 2026-12-22 (lane from 02:56, top from 03:38) and signed off by `make signoff SIGNOFF_ARGS=--record`
+(lane run from 03:56, top run from 04:35), slow corner unless marked; `runs/signoff.csv` holds the
+figures that sign-off recorded. `runs/runs.rst` lists every run.
 
 | Target | Limit | gc_lane | gc_top |
 |---|---|---|---|
-| Setup at SS, 678 ps, 5% OCV | WNS >= 0 | +14.9 ps (sign-off), +16.7 ps (layout) | +8.3 ps (sign-off), +2.0 ps (layout) |
-| Hold at SS and FF | >= 0 | +4.2 ps (sign-off) | +9.2 ps (sign-off), +10.0 ps (layout) |
-| Setup after the clock tree | within 5% of the period (-34 ps) | +6.2 ps | -28.6 ps |
-| Flat timing across the hierarchy | no negative slack | - | func setup +2.0 ps, hold +4.2 ps FF; shift setup +43.8 ps, hold +4.2 ps FF |
-| core_clk insertion | <= 650 ps | 285.4 ps | 503.0 ps flat |
-| core_clk skew | <= 60 ps in a lane, <= 120 ps over the block | 34.3 ps | 71.6 ps flat, 34.3 ps in each lane |
-| rx_clk insertion and skew | <= 380 ps, <= 60 ps | 266.9 ps, 44.6 ps | 286.9 ps, 44.6 ps (worst lane, flat) |
-| rx_data from the rx_clk pin (second review, case 1) | no negative slack | hold +45.0 ps FF, setup +74.1 ps | hold +42.3 ps FF, setup +41.5 ps, all lanes |
-| Gray pointer delay and bit spread | <= 500 ps, <= 120 ps | 162.3 ps, 59.2 ps | 162.3 ps, 59.2 ps (all 8 buses, flat) |
-| SLVT share | <= 25% of cells | 8.20% | 1.71% of the top's own cells, 5.89% of the whole block |
-| Static IR drop | lane 1.0%, top 2.0% of the 3% | 0.35% on VDD, 0.25% on VSS | 1.58% on VDD, 1.52% on VSS |
-| Utilization at start | 68% | 68% (86% routed) | - |
+| Setup at SS, 678 ps, 5% OCV, SRAM derate 10% | WNS >= 0, aim +10 ps | +16.0 ps | +10.6 ps (lane 0's first write stage) |
+| Hold at SS, TT and FF | >= 0, aim +5 ps | +8.9 ps (FF) | +9.7 ps (FF) |
+| Flow against sign-off on the top's worst 100 setup ends | within 5 ps | - | 97 within 5 ps, 3 at -5.5 ps (flow pessimistic); WNS +10.5 against +10.6 ps, TNS 0 in both |
+| Flat timing across the hierarchy | no negative slack | - | func setup +11.5 ps, hold +8.6 ps FF; shift setup +55.6 ps, hold +8.6 ps FF |
+| core_clk insertion | <= 650 ps | 278.2 ps | 502.5 ps flat |
+| core_clk skew | <= 60 ps in a lane, <= 120 ps over the block | 43.8 ps | 63.0 ps flat, 43.2 ps in each lane |
+| rx_clk insertion and skew | <= 380 ps, <= 60 ps | 265.7 ps, 49.2 ps | 284.0 ps, 46.9 ps (each lane, flat) |
+| rx_data from the rx_clk pin (second review, case 1) | no negative slack | hold +37.1 ps FF, setup +80.9 ps | hold +34.0 ps FF, setup +49.3 ps, all lanes |
+| Gray pointer delay and bit spread | <= 500 ps, <= 120 ps | 150.3 ps, 49.7 ps | 150.4 ps, 49.8 ps (all 8 buses, flat) |
+| Write pipeline hops | <= 500 um, what one cycle covers | - | longest 452.7 um over 11,452 hops |
+| SLVT share | <= 25% of cells | 7.59% | 2.11% of the top's own cells, 5.65% of the whole block |
+| Static IR drop | lane 1.0%, top 2.0% of the 3% | 0.39% on VDD, 0.32% on VSS | 1.08% on VDD, 1.15% on VSS |
+| Utilization | 68% at start | 68% at start, 87% routed | 55% of the free core routed |
+| Spare cells | about 0.5% of the cells | 289 in 35 clusters | 545 in 66 clusters |
 | Router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | Release strobe to first output RE | <= 6 cycles | - | 6 cycles in every bench run |
 | Burst throughput, 6-bit mantissas | >= 2.2 RE per cycle | - | 2.26 in the workload run |
-| Testbench | bit-exact | 12 of 12 runs (the top's bench, through each lane) and the lane's own bench | 12 of 12 runs pass, 22.9 s of simulation by sign-off's figure |
-| Coverage | 90% of lines and branches | 98.7% of lines, 97.3% of branches | 99.1% of lines, 98.2% of branches |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control | 27 of 30, 17 of 20 | 26 of 30, 16 of 20 in control |
-| Cells | lane about 57,000, top about 35,000 | 53,643 synthesized, 66,784 routed | 76,500 synthesized, 147,748 routed (own logic) |
-| Equivalence of the routed netlist | proved | proved | proved |
-| Scan shift through every chain, four-state reset | pass | pass (4 chains, 18,932 registers) | pass (21 chains, 101,632 registers); reset check passes |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit ee1d5e9) | SIGNOFF PASS (commit 7db0365) |
+| Acceptance run, -100 to +100 ppm, 2 us of skew | bit-exact, no overflow or drop | through each lane of the top's bench | bit-exact on the RTL and the routed netlists, eight antennas per lane, no drop, no overflow |
+| Testbench | bit-exact | 12 of 12 runs and the lane's own bench | 12 of 12 runs, 32.6 s of simulation by sign-off's figure |
+| Coverage | 90% of lines and branches | 98.7% of lines, 97.5% of branches | 99.2% of lines, 98.3% of branches |
+| Mutants caught | 85% of 30 drawn, 70% of 20 in control | 28 of 30, 19 of 20 | 27 of 30, 17 of 20 |
+| Power at TT, workload run | - | 25.9 mW | 276.5 mW |
+| Cells | lane about 57,000, top about 35,000 | 53,643 synthesized, 69,047 placed | 81,944 synthesized, 151,386 placed (own logic) |
+| Equivalence, scan shift, four-state reset | proved, pass, pass | proved, pass (4 chains) | proved, pass (21 chains, 103,029 registers), reset check passes |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit 19a2ca0) | SIGNOFF PASS (commit 19a2ca0) |
+
+Open
+----
+
+- `signoff/pending` keeps `sr2-envelope-realigned-part`: a part whose first bin is not a multiple of
+  four costs the realignment's second read a round, so eight antennas fit only under 1.98 us of skew
+  (two at 2 us). The specification's Arrival envelope section derives it.
+- Mutant survivors: at the top a lane counter's upper half (killed only in the register unit bench), the
+  decompressor's partial count, two rotator and FCS cases of the control draw; the landing FIFO's head
+  valid bit is equivalent. The design review's section "Surviving mutants" gives each its test, reason or
+  open case.
+- The router's own extraction, used by its routed repair, reads some nets up to 21 ps away from
+  sign-off's; the timing ECO stage and the final extraction use sign-off's extraction.
+- RELEASEOPEN
 
 Using the repository
 --------------------
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench, source-only sign-off groups with mutants and coverage at both levels, synthesis, layout of both levels through detailed routing, early sign-off, floorplan check, routed-layout gate and equivalence |
+| `make ci` | The test command: testbench, source-only sign-off groups with mutants and coverage at both levels, synthesis, layout of both levels through the timing ECO stage, early sign-off, floorplan and pin order checks, routed-layout gate and equivalence |
 | `make bench` | The twelve runs of the top-level testbench in the simulator |
 | `make bench-w1` | The workload run of the testbench built at W = 1, from a copy of the package (outside CI) |
 | `make unit` | The unit benches of every module |
 | `make model` | The Murphi models of the window slot protocol and the bank pipeline (outside CI) |
-| `make views` | Both levels to GDS with the hand-off views in `build/views/` |
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
-| `make checks` | The project's own checks: pointer report, clock report, lane data from the PHY's clock pin, SLVT share, flat timing, scan shift, reset check |
+| `make views` | Both levels to GDS with every hand-off view in `build/views/` (see `doc/integration.rst`) |
+| `make signoff` | Both levels to GDS, `signoff run` on each level and the project's own checks; `SIGNOFF_ARGS=--record` records the figures, `--release` applies the release bars |
+| `make checks` | The project's own checks: pointer report, clock report, lane data from the PHY's clock pin, SLVT share, flat timing, scan shift, reset check, write hop report |
+| `make gate-acceptance` | The acceptance run on the routed netlists of both levels beside the RTL (about 25 minutes) |
+| `make eco-NAME` | A functional ECO on the frozen layout (see `doc/eco.rst`) |
+| `make parasitic-compare` | The flow's extraction against sign-off's, net by net |
 
 `build/` holds every generated file; make it a link to a scratch disk if you like.
 
@@ -83,8 +106,9 @@ Tools
 
 You need the `signoff` command, which is the project's sign-off, and the tools that `tools/README.rst`
 names for synthesis, layout, four-state simulation and equivalence, with their versions. The testbench
-runs in Verilator, the layout pictures come from OpenROAD and the GDS merge from KLayout. The ASAP7
-platform is read from `$FLOW_HOME/platforms/asap7`. The Murphi models need the `rumur` package.
+runs in Verilator, the extraction, the layout pictures and the project's timing checks use OpenROAD, and
+the GDS merge KLayout. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. The Murphi models
+need the `rumur` package.
 
 Where to read
 -------------
@@ -94,6 +118,8 @@ Where to read
 | `doc/specification.rst` | The design, its floorplan and clocking, formats, arithmetic and rules |
 | `doc/interface.rst` | Ports and registers, and the outcome where requests meet |
 | `doc/integration.rst` | Clocks, resets, port budgets, pin orders, power and the hand-off views |
-| `doc/design_review.rst` | The review findings and the test or run that covers each |
+| `doc/eco.rst` | The timing ECO stage and how to make a functional ECO after release |
+| `doc/release-1.0.rst` | The release note |
+| `doc/design_review.rst` | The review findings, the surviving mutants, and the test or run that covers each |
 | `runs/runs.rst` | The table of layout and sign-off runs and a record of each run that decided something |
 | `tools/README.rst` | Tool versions and which tool runs each step |
