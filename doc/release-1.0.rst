@@ -55,4 +55,7 @@ What is open
   round (``signoff/pending``, row ``sr2-envelope-realigned-part``).
 * Mutant survivors at both levels are listed in the design review with their test, their reason or the
   case that would show them.
-* The release bars of ``signoff run --release``: the runs and their outcomes are in the closure record.
+* The release bars of ``signoff run --release`` are not met at the lane: its mutant check counts only
+  the design's own bench there, which catches 24 of 30 against 26; the lane's own bench, an extra bench
+  that counts in a normal run, brings it to 28. The top was not run with the release bars. The closure
+  record has the outcome.

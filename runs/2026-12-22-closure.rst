@@ -143,3 +143,17 @@ Bench, simulation time                 34.6 s                       32.6 s
 Both aims, +10 ps of setup and +5 ps of hold at sign-off, are met at both levels, the top's setup by
 0.6 ps. The top's worst setup ends are lane 0's ``wr_data`` bits into their first crossbar stage, a hop of
 up to 458 um.
+
+Release bars
+------------
+
+``signoff run signoff/gc_lane.toml --release`` on the same build, from 05:24, failed its mutant check::
+
+    FAIL  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught (6 others proved equivalent)
+
+At a release only the design's own bench counts, and the lane's own bench, an extra bench that catches
+four more in a normal run, does not. Every other check of that run that had finished by 05:40 passed,
+slack, routing, DRC and LVS among them. The top was not run with the release bars: a whole top run takes
+about 50 minutes alone, and the first top run of the release candidate was killed for memory beside this
+lane run.

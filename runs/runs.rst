@@ -594,7 +594,7 @@ Runs of 2026-12-22
 ------------------
 
 Figures marked o are OpenROAD's timer on the extract stage's SPEF, which equals sign-off's extraction,
-and r the router's extraction on the repair's scaled rules. `Closure with margin
+r the router's extraction on the repair's scaled rules, and s sign-off's own figure. `Closure with margin
 <2026-12-22-closure.rst>`__ describes these runs.
 
 .. list-table::
@@ -744,6 +744,39 @@ and r the router's extraction on the repair's scaled rules. `Closure with margin
      - n/a
      - 0
      - 55%
+   * - Release candidate, lane
+     - 02:56
+     - commit 19a2ca0, clean checkout, empty build folder; make signoff SIGNOFF_ARGS=--record from 03:56
+     - gc_lane
+     - sign-off
+     - +16.0 s
+     - 0
+     - +8.9 s
+     - n/a
+     - 0
+     - 87%
+   * - Release candidate, top
+     - 03:38
+     - commit 19a2ca0, as above; the top's sign-off run again alone from 04:35 after one killed for memory
+     - gc_top
+     - sign-off
+     - +10.6 s
+     - 0
+     - +9.7 s
+     - n/a
+     - 0
+     - 55%
+   * - Release bars, lane
+     - 05:24
+     - commit 19a2ca0, signoff run --release
+     - gc_lane
+     - sign-off
+     - +16.0 s
+     - 0
+     - +8.9 s
+     - n/a
+     - 0
+     - 87%
 
 Records
 -------

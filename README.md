@@ -18,8 +18,10 @@ an empty build folder gives SIGNOFF PASS at gc_lane (setup +16.0 ps, hold +8.9 p
 +10.6 ps, hold +9.7 ps), and every one of the project's own checks passes on that layout. The RTL now
 includes the read schedule that follows the frames (second review, case 2): 1-PRB 30 kHz sections of all
 eight antennas of every lane fit under 2 us of lane-to-lane skew, and both acceptance reports meet their
-bounds (`runs/2026-12-22-acceptance.rst`). This is release 1.0 (`doc/release-1.0.rst`). One item stays
-open in `signoff/pending`, and the section Open below lists what else is not met.
+bounds (`runs/2026-12-22-acceptance.rst`). This is release 1.0 (`doc/release-1.0.rst`), with open
+items: the release bars of `signoff run --release` are not met at the lane, whose own bench alone
+catches 24 of 30 mutants against 26, and were not run at the top; one row stays in `signoff/pending`.
+The section Open below lists each.
 
 **RTL freeze.** The RTL was frozen at commit 48fb606. From there on an RTL change needs a reason from a
 report, a review finding or a failing test. Two changes followed, both from the second review: the staged
@@ -80,7 +82,10 @@ Open
   open case.
 - The router's own extraction, used by its routed repair, reads some nets up to 21 ps away from
   sign-off's; the timing ECO stage and the final extraction use sign-off's extraction.
-- RELEASEOPEN
+- Release bars: `signoff run signoff/gc_lane.toml --release` on the release candidate fails its mutant
+  check, since at a release only the design's own bench counts and it catches 24 of 30 (the lane's own
+  bench, an extra bench, raises that to 28). The top's run with the release bars was not made: a whole top
+  run takes about 50 minutes alone, and two sign-off runs side by side run out of memory.
 
 Using the repository
 --------------------
