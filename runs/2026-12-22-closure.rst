@@ -157,3 +157,14 @@ four more in a normal run, does not. Every other check of that run passed (27 of
 slack, routing, DRC and LVS among them. The top was not run with the release bars: a whole top run takes
 about 50 minutes alone, and the first top run of the release candidate was killed for memory beside this
 lane run.
+
+Repeatability of the layout
+---------------------------
+
+Two builds of commit a8b3e20, each from an empty build folder in its own checkout, were laid out at the
+same time on one machine at 8 threads, both levels through fill. Their routed DEFs are identical at
+both levels (gc_top ``a5c1137c0fad9e74580f96efe5f8ad9e``, gc_lane ``aa381e3e0519856b58f5efd4ae47b0eb``),
+although the machine's load differed between them. The top's timing ECO stage in both read setup +3.7 ps
+before and +10.5 ps after two rounds, hold +9.7 ps at FF. The 10 to 15 ps between P7 and P9 above
+therefore came from an input that differed between those runs, not from the thread count or the order of
+runs; which input was not found in this record.
