@@ -1501,6 +1501,8 @@ module gc_tb;
     int later;
     bit sides_good;
     p = light_plan(4'b1111, 8'h04);
+    // Lane 0 also carries 15 kHz antenna 1, so map entry 3 is in use when the staged map goes active
+    p.add_stream(0, 1, 1);
     p.num_prb = '{4, 4};
     p.first_bin = '{32, 8};
     p.new_first_bin = '{61, 8};
@@ -1559,6 +1561,10 @@ module gc_tb;
       void'(p.add_section(lane, 2, p.symbols[1][4], 0, p.num_prb[1], p.iq_width[1], core_period_ns));
       p.watch_range("table", p.symbols[1][4], 8 * lane + 2, 0, p.fft_size() / 4 - 1, WATCH_DATA);
     end
+
+    // 15 kHz antenna 1 of lane 0 in the same symbol, looked up in map entry 3 after the staged map went active
+    void'(p.add_section(0, 1, p.symbols[1][4], 0, 1, p.iq_width[1], core_period_ns));
+    p.watch_part_words("SR5", p.symbols[1][4], 1, 0, 2, WATCH_DATA);
 
     // 15 kHz symbol 0 of subframe 1 arrives once the table is ready, and 30 kHz symbol 27 of subframe 0 after it
     p.rebuild_after_changes();
@@ -1653,7 +1659,7 @@ module gc_tb;
     check_underrun(p);
     report_case("SR3", "new phasor table while 30 kHz symbol 27 of subframe 0 arrives after 15 kHz symbol 0 of subframe 1: each RE on its own numerology's table", 1);
     report_case("table", "15 kHz symbol 2 after early strobes 2 and 3, rotated with the new table", 1);
-    report_case("SR5", "eAxCs in use remapped on every lane, staged at strobe 14 and active from strobe 0: 30 kHz symbols 14 and 27 and 15 kHz symbol 13 on the old map, also where the staged map moves the eAxC to the other numerology, 15 kHz and 30 kHz symbol 0 on the new one, each looked up on both sides of its strobes", sides_good);
+    report_case("SR5", "eAxCs in use remapped on every lane, staged at strobe 14 and active from strobe 0: 30 kHz symbols 14 and 27 and 15 kHz symbol 13 on the old map, also where the staged map moves the eAxC to the other numerology, 15 kHz and 30 kHz symbol 0 on the new one, each looked up on both sides of its strobes, and lane 0's 15 kHz antenna 1, whose entry the change keeps, on the activated map", sides_good);
   endtask
 
   // First bins 1, 2 and 3 mod 4, a 30 kHz part below bin 8, and part settings written between strobes 27 and 0
