@@ -290,10 +290,14 @@ Surviving mutants
 Sign-off draws mutants at each level and runs the benches on each. Every mutant that survived the
 last whole runs of both levels either has a test that kills it, or a reason why no port shows it,
 or stays open with the case that would show it. The draw is ``all`` or ``control`` at each level.
-Each kill was seen on the sign-off's mutated design, and the lane_regs_tb one on a copy of the RTL
-with the fault put in by hand. With these tests the mutants group catches 28 of 30 and 19 of 20
-in control at the lane (before 27 and 17), and 27 of 30 and 17 of 20 in control at the top
-(before 26 and 16).
+Each kill was seen on the sign-off's mutated design, and also on a copy of the RTL with the fault put
+in by hand where the row says so. At a release only the design's own bench counts. The lane's design
+bench stays the top's testbench (``gc_tb``), which drives the lane through the top's ports and checks
+it against the reference model: ``gc_lane_tb`` was tried as the lane's design bench instead, and alone
+it meets the coverage bars but catches 25 of 30 and 17 of 20 in control, and misses three of the
+draw and two of the control draw that ``gc_tb`` catches (run record of release 1.0.1), so the tests of the lane's release-draw survivors went into ``gc_tb``, through the top's
+ports. The figures of each level's mutant check stand in the README and the release note, with the
+run that made them.
 
 .. list-table::
    :header-rows: 1
@@ -322,17 +326,51 @@ in control at the lane (before 27 and 17), and 27 of 30 and 17 of 20 in control 
    * - top, all and control; lane, all
      - decompressor's count of whole REs in a cut section's last group (the width used, the width
        latched, and the bits held)
-     - Open. At W = 4 a cut group holds at most three whole REs and never completes a bank word,
-       which the word packer drops, so no write changes. The count only decides whether the cut
-       group reaches the rotator, where its first RE of a new subframe can take a pending phasor
-       table a frame earlier and so clear ``phs_pending`` (``PHASOR_STATUS``) earlier. The
-       reference model switches tables at written words only, so no bench checks this yet.
+     - At W = 4 a cut group holds at most three whole REs and never completes a bank word, which
+       the word packer drops, so no write changes. The count decides whether the cut group reaches
+       the rotator, where its first RE of a new subframe takes a pending phasor table. The
+       specification's "Phasor table switch" now says that each whole RE of a cut word counts and a
+       cut word without one does not, and the reference model follows it. ``+test=reset_apb`` (case
+       cutRE) cuts lane 1's 30 kHz switching section after the exponent and two bytes of 8-bit
+       mantissas (one whole RE, which takes the table) and lane 0's after one byte (none, so lane 0's
+       30 kHz stays on the old table and the fill stays pending), both after the commit. The top's
+       width with its low bit inverted in lane 1 (top draw) fails the run on a copy of the RTL with
+       the fault put in by hand. The lane's bits held stuck at 256 (lane draw) stays open: it
+       changes the count only when the cut word's last bytes come after its section's start, and
+       at the link's rate the decompressor takes the section's start together with the bytes of
+       the word that follows the header (a probe of this run read 16 bits at the start for lane
+       0's cut word), while a cut word with no whole RE fits in that word. A link at a tenth of the
+       rate, which hands the start on alone, would show it. The width latched at every cycle (top,
+       control) is not shown by this case either: it differs only when the next section's header
+       waits behind a cut section.
    * - lane, all
-     - staged eAxC hit taken in every parser state instead of at the lookup
-     - Killed by gc_lane_tb. At the link's rate the O-RAN header is taken in the cycle after the
-       lookup, where both agree, so the bench runs one frame at a tenth of the rate and stages a
-       changed entry at each cycle from 64 to 104 after its first block. The hit must be kept
-       with the changed antenna for at least two of them (eight without the fault, one with it).
+     - staged eAxC hit (or match flag) taken in every parser state instead of at the lookup
+     - Killed by gc_lane_tb, open at a release. At the link's rate the O-RAN header is taken in the
+       cycle after the lookup, where both agree, so the bench runs one frame at a tenth of the rate
+       and stages a changed entry at each cycle from 64 to 104 after its first block. The hit must
+       be kept with the changed antenna for at least two of them (eight without the fault, one
+       with it). ``gc_tb`` has no such case: the mutant differs only when a second stage, with no
+       activate between, falls between a frame's lookup and its O-RAN header, and there the
+       design keeps the lookup's hit but reads the entry's antenna at the header, while the
+       specification's "eAxC map changes" takes the copies at the lookup. The reference model
+       follows the specification and the plan keeps map changes away from lookups, so this window
+       is a listed weakness, not a test.
+   * - lane, all
+     - staged map bit 80 (entry 3's antenna bit 1) stuck at 1 in the activate's copy of the staged
+       map
+     - Killed by ``+test=reprogram``. The run now carries lane 0's 15 kHz antenna 1, whose entry 3
+       the remap leaves as it is, and sends a 1-PRB section of it after strobe 0 activates the
+       staged map; with the fault its words land on antenna 3. Seen on a copy of the RTL with the
+       fault put in by hand.
+   * - lane, all
+     - word packer: entry 4's clock gate with its test enable inverted, and entry 12 written at
+       every push
+     - Killed by ``+test=workload``. Both show only while a word waits in the lane's write queue,
+       that is while the landing FIFO's credits are spent, which 6-bit mantissas at the link's
+       rate never do (see the specification's "Timing of the window"). Lane 0 now sends its
+       15 kHz sections with 4-bit mantissas, which its decompressor takes at nearly four REs a
+       cycle, so its queue backs up while a bank is read; each fault then puts a stale word into a
+       slot (``DROP_SLOT_FULL``) on copies of the RTL with the fault put in by hand.
    * - lane, control
      - decompressor's input slots not shifted on a drop of two
      - Killed by gc_lane_tb, whose credits are held for 150 cycles in a burst of 16-bit
@@ -348,8 +386,10 @@ in control at the lane (before 27 and 17), and 27 of 30 and 17 of 20 in control 
        starts at place 0 and overwrites all four places. Held REs matter only at other widths.
    * - lane, all
      - FCS byte 0 also captured from a frame's first word
-     - Open. The capture at the FCS's own word overwrites it whenever the FCS is checked, so it
-       is probably equivalent, but no proof or test shows it.
+     - Open. The capture at the FCS's own word overwrites it whenever the FCS is checked, and the
+       check takes its FCS bytes a cycle after the frame's last word, before the next frame's
+       first word can be captured, so no port shows it as far as this reasoning goes; no proof or
+       test shows it.
    * - top, control
      - entry 11 of lane 2's first phasor table copy written by every write to that copy
      - Open. It shows after a second table fill, into the first copy, followed by lane 2 traffic

@@ -694,7 +694,11 @@ Phasor table switch
 
 Each lane keeps two copies of the table. A fill writes the copy that neither numerology uses and
 marks it pending. While a copy is pending, each numerology switches to it separately, at its own
-first RE whose subframeId differs from that of its previous RE. A new table is accepted only
+first RE whose subframeId differs from that of its previous RE. An RE counts here when it reaches
+the lane's rotator: every RE of a bank word, and each whole RE of a section's cut last word (both
+mantissas arrived), although that word is not written (see `Cut-through errors`_). A cut word
+with no whole RE counts for nothing, so it neither switches a numerology nor clears the pending
+switch. A new table is accepted only
 after both numerologies have switched (``PHASOR_STATUS`` shows the fill or the pending switch).
 After reset both numerologies use copy 0, which holds the identity (c = 32767, s = 0). After
 reset a numerology's first RE counts as the first of a new subframe, so a table committed before
@@ -1279,7 +1283,7 @@ block, is 156 cycles, 56 above the transit allowance. The envelope-break run the
 traffic from a fresh reset with lane 3 400 cycles later, which leaves that lane's least margin at
 -244 cycles. A word is lost when its margin is below about 34 cycles, the lane's transit to the
 window check, and the model predicts which. The workload, with aligned lanes, sends line-rate
-bursts of 16-PRB sections.
+bursts of 16-PRB sections, lane 0's 15 kHz sections with 4-bit mantissas and all others with 6-bit.
 
 Line-rate bursts
 ~~~~~~~~~~~~~~~~
@@ -1310,7 +1314,9 @@ Cut-through errors
 A lane is cut-through, because neither the elastic buffer nor the window can hold a frame. REs
 are written as they arrive, before the frame's FCS is known. A block error, an abort word, a
 payload that ends inside a section, or a format error ends the frame at that point. REs already
-written stand, and a partial bank word (fewer than 4 REs) is dropped. A frame that ends inside a
+written stand, and a partial bank word (fewer than 4 REs) is dropped. Its whole REs still pass the
+rotator, where the first of a new subframe takes a pending phasor table (see `Phasor table switch`_).
+A frame that ends inside a
 section or before its FCS counts one format error, and its FCS is not checked. An FCS mismatch
 is only counted (``FCS_ERRORS``). Bytes between the end of the FCS and the terminate are counted
 as a format error and otherwise ignored. The reference model applies the same rules, so a run with

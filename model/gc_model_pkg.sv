@@ -546,6 +546,19 @@ package gc_model_pkg;
   function automatic void parse_frame_staged(input byte_q_t bytes, input bit aborted, input logic [31:0] active [16],
                                              input logic [31:0] staged [16], input bit second_half,
                                              inout lane_counts_t counts, output lane_write_q_t writes);
+    lane_write_t cut;
+    int cut_res;
+    parse_frame_cut(bytes, aborted, active, staged, second_half, counts, writes, cut, cut_res);
+  endfunction
+
+  // Parse as above, and also give the whole REs of a section's cut last word, which no bank word carries
+  // A cut word's whole REs reach the rotator, so the first of them can take a pending phasor table (see the
+  // specification's "Phasor table switch"). cut_res is 0 when the frame ends on a word or holds no whole RE
+  // in its cut word, and cut then holds that word's place with zero data.
+  function automatic void parse_frame_cut(input byte_q_t bytes, input bit aborted, input logic [31:0] active [16],
+                                          input logic [31:0] staged [16], input bit second_half,
+                                          inout lane_counts_t counts, output lane_write_q_t writes,
+                                          output lane_write_t cut, output int cut_res);
     int position;
     int ether_type;
     int payload_size;
@@ -573,8 +586,11 @@ package gc_model_pkg;
     byte_q_t covered;
     logic [31:0] fcs;
     bit ended;
+    int section_bits;
 
     writes = {};
+    cut = '0;
+    cut_res = 0;
     counts.frames++;
     if (aborted) begin
       counts.aborted_frames++;
@@ -682,6 +698,15 @@ package gc_model_pkg;
         exponent = int'(bytes[position][3:0]);
         for (int k = 0; k < 3; k++) begin
           if (position + 1 + (k + 1) * iq_width > payload_end || position + 1 + (k + 1) * iq_width > bytes.size()) begin
+            // Count the whole REs of the cut word, I and Q of iq_width bits each, after the word's first bit
+            section_bits = 8 * ((payload_end < bytes.size() ? payload_end : bytes.size()) - position - 1) - 8 * k * iq_width;
+            cut_res = section_bits / (2 * iq_width);
+            cut_res = cut_res > 3 ? 3 : cut_res;
+            cut.antenna = antenna;
+            cut.numerology = numerology;
+            cut.symbol = 5'(symbol);
+            cut.word = 10'((start_prb + prb) * 3 + k);
+            cut.subframe = subframe;
             ended = 1;
             break;
           end

@@ -782,6 +782,13 @@ module gc_tb;
     p.compress = 1;
     p.preroll = 800;
 
+    // Where the lane keeps up with the link, lane 0 sends its 15 kHz sections with 4-bit mantissas, so its decompressor
+    // runs near W REs a cycle in their bursts and its write queue backs up behind the landing FIFO's credits while a
+    // bank is read; the other lanes' 6-bit mantissas set the throughput figure, the lowest lane's
+    if (LANE_WAIT == 0) begin
+      p.lane_width_override[1] = 4;
+    end
+
     // A lane slower than the line rate takes sections of 8 PRBs, which fit their windows behind
     // the other antennas' sections, and the 15 kHz part is sent ahead for longer
     if (LANE_WAIT > 0) begin
@@ -1167,6 +1174,7 @@ module gc_tb;
     tb_symbol old_symbol;
     tb_frame extra;
     logic [31:0] data;
+    logic status_pending;
     bit slave_error;
     p = light_plan(4'b1111, 8'h10);
     p.strobe_count = 1;
@@ -1182,16 +1190,30 @@ module gc_tb;
 
     // Both numerologies see REs before the commit: 15 kHz symbol 0 ahead of the strobe, and a dropped 30 kHz RE of subframe 0
     for (int lane = 0; lane < 4; lane++) begin
+      // Lanes 0 and 1 send theirs at the plan's start, well before the fill ends, so their 30 kHz waits for a later RE
       old_symbol = new(0, 13, 0, p.first_bin[0], p.num_prb[0], p.first_subframe);
-      extra = p.add_timed_section(lane, 4, old_symbol, 0, 1, p.iq_width[0], p.strobe_cycle[0] + 10, core_period_ns);
+      extra = p.add_timed_section(lane, 4, old_symbol, 0, 1, p.iq_width[0], lane < 2 ? p.origin + 50 : p.strobe_cycle[0] + 10,
+                                  core_period_ns);
       extra.outside = 1;
+      // A fill of 42 entries at 52 cycles each commits 2,184 cycles after the write at the earliest, and the section's
+      // REs reach the rotator within 60 cycles of its end
+      if (lane < 2 && extra.start_cycle + extra.duration + 60 > step.cycle + 42 * 52) begin
+        fail($sformatf("lane %0d's early 30 kHz section ends %0d cycles after the carrier step write, too close to the commit",
+                       lane, extra.start_cycle + extra.duration - step.cycle));
+      end
 
       // After the commit dropped REs of subframe 2 switch 15 kHz and then 30 kHz, so no RE that is read falls between the switches
+      // On lanes 0 and 1 the 30 kHz section of 8-bit mantissas is cut in its first word, after the exponent and one or two
+      // bytes: lane 1's cut word holds one whole RE, which takes the table, and lane 0's none, so its 30 kHz stays on the
+      // old table and the fill stays pending
       for (int n = 1; n >= 0; n--) begin
         old_symbol = new(n, 13, 0, p.first_bin[n], p.num_prb[n], (p.first_subframe + 2) % 10);
-        extra = p.add_timed_section(lane, 4, old_symbol, 0, 1, p.iq_width[n], step.cycle + STEP_SETTLE + 50 + 40 * (1 - n),
-                                    core_period_ns);
+        extra = p.add_timed_section(lane, 4, old_symbol, 0, 1, n == 0 && lane < 2 ? 8 : p.iq_width[n],
+                                    step.cycle + STEP_SETTLE + 50 + 40 * (1 - n), core_period_ns);
         extra.outside = 1;
+        if (n == 0 && lane < 2) begin
+          p.set_bytes(extra, extra.bytes[0 : (p.vlan ? 36 : 32) + lane + 1]);
+        end
       end
 
       // 30 kHz symbol 27 arrives after both switches and is rotated with the new table
@@ -1200,7 +1222,10 @@ module gc_tb;
           p.frames[lane][f].release_cycle = step.cycle + STEP_SETTLE + 150;
         end
       end
-      p.watch_range("phasor", p.symbols[0][0], 8 * lane + 4, 0, p.fft_size() / 4 - 1, WATCH_DATA);
+      p.watch_range(lane == 0 ? "cutRE" : "phasor", p.symbols[0][0], 8 * lane + 4, 0, p.fft_size() / 4 - 1, WATCH_DATA);
+      if (lane == 1) begin
+        p.watch_range("cutRE", p.symbols[0][0], 8 * lane + 4, 0, p.fft_size() / 4 - 1, WATCH_DATA);
+      end
     end
     launch_plan(p, 0);
 
@@ -1239,6 +1264,7 @@ module gc_tb;
     apb_expect("CARRIER_STEP", ADDRESS_CARRIER_STEP, step.step);
     apb_read(ADDRESS_PHASOR_STATUS, data);
     $display("[%0d] PHASOR_STATUS = %0d", cycle, data);
+    status_pending = data[0];
     if (data[0] !== (p.lane_pending[0] | p.lane_pending[1] | p.lane_pending[2] | p.lane_pending[3])) begin
       fail("PHASOR_STATUS differs from the model's pending tables");
     end
@@ -1265,7 +1291,9 @@ module gc_tb;
     check_lane_counter(1, LANE_FRAMES, "FRAMES after a clear", 0);
     finish_plan(p);
     check_underrun(p);
-    report_case("phasor", "table filled across an APB reset, taken by both numerologies through dropped REs, then used on 30 kHz symbol 27", 1);
+    report_case("phasor", "table filled across an APB reset, taken by both numerologies through dropped REs, then used on 30 kHz symbol 27 (lanes 1 to 3)", 1);
+    report_case("cutRE", "30 kHz section cut in its first word: one whole RE takes the new table on lane 1, none leaves lane 0 on the old one and the fill pending",
+                status_pending === 1'b1 && p.lane_pending[0] && !p.lane_pending[1]);
   endtask
 
   // Error cases, each on its own lane, antenna or symbol, an early strobe, and a section past a 273-PRB part

@@ -199,6 +199,7 @@ package gc_tb_pkg;
     int section_prbs [2];
     int iq_width [2];
     int width_step [2];
+    int lane_width_override [int];
     int exponent_low;
     int exponent_high;
     int antenna_offset [4];
@@ -782,6 +783,9 @@ package gc_tb_pkg;
 
     // Mantissa width of a lane's sections, stepped from lane to lane
     function int lane_width(int lane, int numerology);
+      if (lane_width_override.exists(2 * lane + numerology)) begin
+        return lane_width_override[2 * lane + numerology];
+      end
       return (iq_width[numerology] - 1 + lane * width_step[numerology]) % 16 + 1;
     endfunction
 
@@ -1132,7 +1136,8 @@ package gc_tb_pkg;
 
     // Parse a frame with the lane's maps at its lookup, and fail the plan where the maps change close to it
     function void parse_at_lookup(tb_frame frame, decoded_frame_t decoded, real core_period_ns,
-                                  inout lane_counts_t counts, output lane_write_q_t writes);
+                                  inout lane_counts_t counts, output lane_write_q_t writes,
+                                  output lane_write_t cut, output int cut_res);
       logic [31:0] active [16];
       logic [31:0] staged [16];
       bit second_half;
@@ -1144,7 +1149,7 @@ package gc_tb_pkg;
       maps_at(frame.lane, lookup - LOOKUP_SPREAD, active, staged, second_half);
       parse_frame_staged(decoded.bytes, decoded.aborted, active, staged, second_half, other_counts, other_writes);
       maps_at(frame.lane, lookup + LOOKUP_SPREAD, active, staged, second_half);
-      parse_frame_staged(decoded.bytes, decoded.aborted, active, staged, second_half, counts, writes);
+      parse_frame_cut(decoded.bytes, decoded.aborted, active, staged, second_half, counts, writes, cut, cut_res);
       scratch_flag = other_counts != counts || other_writes.size() != writes.size();
       foreach (writes[w]) begin
         if (!scratch_flag && other_writes[w] != writes[w]) begin
@@ -1161,6 +1166,8 @@ package gc_tb_pkg;
     function void run_model(real core_period_ns);
       decoded_frame_q_t decoded;
       lane_write_q_t writes;
+      lane_write_t cut;
+      int cut_res;
       int block_errors;
       int key;
       int antenna;
@@ -1210,7 +1217,12 @@ package gc_tb_pkg;
           decode_blocks(frame.blocks, decoded, block_errors);
           counts[lane].block_errors += block_errors;
           foreach (decoded[d]) begin
-            parse_at_lookup(frame, decoded[d], core_period_ns, counts[lane], writes);
+            parse_at_lookup(frame, decoded[d], core_period_ns, counts[lane], writes, cut, cut_res);
+
+            // The whole REs of a cut last word reach the rotator after the frame's words, and write nothing
+            if (cut_res > 0) begin
+              writes.push_back(cut);
+            end
             foreach (writes[w]) begin
               antenna = 8 * lane + int'(writes[w].antenna);
               numerology = int'(writes[w].numerology);
@@ -1224,6 +1236,9 @@ package gc_tb_pkg;
                 end
               end
               model_previous[numerology] = int'(writes[w].subframe);
+              if (cut_res > 0 && w == writes.size() - 1) begin
+                continue;
+              end
               data = rotate_word(writes[w].data, model_tables[model_active[numerology]][phasor_index(numerology, writes[w].symbol)]);
 
               // Store into the symbol, or count the drop in the order of the bank's checks
