@@ -332,14 +332,16 @@ run that made them.
        specification's "Phasor table switch" now says that each whole RE of a cut word counts and a
        cut word without one does not, and the reference model follows it. ``+test=reset_apb`` (case
        cutRE) cuts lane 1's 30 kHz switching section after the exponent and two bytes of 8-bit
-       mantissas (one whole RE, which takes the table) and lane 0's after one byte (none, so lane 0's
-       30 kHz stays on the old table and the fill stays pending), both after the commit. The top's
+       mantissas (one whole RE, which takes the table for symbol 27) and lane 2's after one byte
+       (none, so lane 2's symbol 27 stays on the old table until a later RE of a new subframe),
+       both after the commit, with both lanes' earlier 30 kHz REs before it. The top's
        width with its low bit inverted in lane 1 (top draw) fails the run on a copy of the RTL with
        the fault put in by hand. The lane's bits held stuck at 256 (lane draw) stays open: it
        changes the count only when the cut word's last bytes come after its section's start, and
        at the link's rate the decompressor takes the section's start together with the bytes of
        the word that follows the header (a probe of this run read 16 bits at the start for lane
-       0's cut word), while a cut word with no whole RE fits in that word. A link at a tenth of the
+       0's cut word in an earlier form of the case), while a cut word with no whole RE fits in that
+       word. A link at a tenth of the
        rate, which hands the start on alone, would show it. The width latched at every cycle (top,
        control) is not shown by this case either: it differs only when the next section's header
        waits behind a cut section.

@@ -1173,6 +1173,8 @@ module gc_tb;
     tb_step_change step;
     tb_symbol old_symbol;
     tb_frame extra;
+    tb_frame last_switch;
+    bit cut_lane;
     logic [31:0] data;
     logic status_pending;
     bit slave_error;
@@ -1190,30 +1192,36 @@ module gc_tb;
 
     // Both numerologies see REs before the commit: 15 kHz symbol 0 ahead of the strobe, and a dropped 30 kHz RE of subframe 0
     for (int lane = 0; lane < 4; lane++) begin
-      // Lanes 0 and 1 send theirs at the plan's start, well before the fill ends, so their 30 kHz waits for a later RE
+      cut_lane = lane == 1 || lane == 2;
+      // Lanes 1 and 2 send theirs at the plan's start, well before the fill ends, so their 30 kHz waits for a later RE
       old_symbol = new(0, 13, 0, p.first_bin[0], p.num_prb[0], p.first_subframe);
-      extra = p.add_timed_section(lane, 4, old_symbol, 0, 1, p.iq_width[0], lane < 2 ? p.origin + 50 : p.strobe_cycle[0] + 10,
+      extra = p.add_timed_section(lane, 4, old_symbol, 0, 1, p.iq_width[0], cut_lane ? p.origin + 50 : p.strobe_cycle[0] + 10,
                                   core_period_ns);
       extra.outside = 1;
       // A fill of 42 entries at 52 cycles each commits 2,184 cycles after the write at the earliest, and the section's
       // REs reach the rotator within 60 cycles of its end
-      if (lane < 2 && extra.start_cycle + extra.duration + 60 > step.cycle + 42 * 52) begin
+      if (cut_lane && extra.start_cycle + extra.duration + 60 > step.cycle + 42 * 52) begin
         fail($sformatf("lane %0d's early 30 kHz section ends %0d cycles after the carrier step write, too close to the commit",
                        lane, extra.start_cycle + extra.duration - step.cycle));
       end
 
       // After the commit dropped REs of subframe 2 switch 15 kHz and then 30 kHz, so no RE that is read falls between the switches
-      // On lanes 0 and 1 the 30 kHz section of 8-bit mantissas is cut in its first word, after the exponent and one or two
-      // bytes: lane 1's cut word holds one whole RE, which takes the table, and lane 0's none, so its 30 kHz stays on the
-      // old table and the fill stays pending
+      // On lanes 1 and 2 the 30 kHz section of 8-bit mantissas is cut in its first word, after the exponent and two bytes
+      // or one: lane 1's cut word holds one whole RE, which takes the table, and lane 2's none, so its 30 kHz stays on the
+      // old table until a dropped RE of subframe 3 after symbol 27
       for (int n = 1; n >= 0; n--) begin
         old_symbol = new(n, 13, 0, p.first_bin[n], p.num_prb[n], (p.first_subframe + 2) % 10);
-        extra = p.add_timed_section(lane, 4, old_symbol, 0, 1, n == 0 && lane < 2 ? 8 : p.iq_width[n],
+        extra = p.add_timed_section(lane, 4, old_symbol, 0, 1, n == 0 && cut_lane ? 8 : p.iq_width[n],
                                     step.cycle + STEP_SETTLE + 50 + 40 * (1 - n), core_period_ns);
         extra.outside = 1;
-        if (n == 0 && lane < 2) begin
-          p.set_bytes(extra, extra.bytes[0 : (p.vlan ? 36 : 32) + lane + 1]);
+        if (n == 0 && cut_lane) begin
+          p.set_bytes(extra, extra.bytes[0 : (p.vlan ? 36 : 32) + (lane == 1 ? 2 : 1)]);
         end
+      end
+      if (lane == 2) begin
+        old_symbol = new(0, 13, 0, p.first_bin[0], p.num_prb[0], (p.first_subframe + 3) % 10);
+        last_switch = p.add_timed_section(lane, 4, old_symbol, 0, 1, p.iq_width[0], step.cycle + STEP_SETTLE + 700, core_period_ns);
+        last_switch.outside = 1;
       end
 
       // 30 kHz symbol 27 arrives after both switches and is rotated with the new table
@@ -1222,12 +1230,20 @@ module gc_tb;
           p.frames[lane][f].release_cycle = step.cycle + STEP_SETTLE + 150;
         end
       end
-      p.watch_range(lane == 0 ? "cutRE" : "phasor", p.symbols[0][0], 8 * lane + 4, 0, p.fft_size() / 4 - 1, WATCH_DATA);
+      p.watch_range(lane == 2 ? "cutRE" : "phasor", p.symbols[0][0], 8 * lane + 4, 0, p.fft_size() / 4 - 1, WATCH_DATA);
       if (lane == 1) begin
         p.watch_range("cutRE", p.symbols[0][0], 8 * lane + 4, 0, p.fft_size() / 4 - 1, WATCH_DATA);
       end
     end
     launch_plan(p, 0);
+
+    // Lane 2's symbol 27 must be sent before its last switch
+    foreach (p.frames[2][f]) begin
+      if (!p.frames[2][f].timed && p.frames[2][f].target == p.symbols[0][0]
+          && p.frames[2][f].start_cycle + p.frames[2][f].duration > last_switch.start_cycle) begin
+        fail("lane 2 sends 30 kHz symbol 27 after the section that switches its table");
+      end
+    end
 
     // Reset the register port in the middle of a read, while the read-out streams and the fill runs
     wait_cycle(p.strobe_cycle[0] + 300);
@@ -1291,9 +1307,9 @@ module gc_tb;
     check_lane_counter(1, LANE_FRAMES, "FRAMES after a clear", 0);
     finish_plan(p);
     check_underrun(p);
-    report_case("phasor", "table filled across an APB reset, taken by both numerologies through dropped REs, then used on 30 kHz symbol 27 (lanes 1 to 3)", 1);
-    report_case("cutRE", "30 kHz section cut in its first word: one whole RE takes the new table on lane 1, none leaves lane 0 on the old one and the fill pending",
-                status_pending === 1'b1 && p.lane_pending[0] && !p.lane_pending[1]);
+    report_case("phasor", "table filled across an APB reset, taken by both numerologies through dropped REs, then used on 30 kHz symbol 27 (lanes 0 and 3)", 1);
+    report_case("cutRE", "30 kHz section cut in its first word after the commit: one whole RE takes the new table for symbol 27 on lane 1, none leaves symbol 27 on the old one on lane 2",
+                status_pending === 1'b0);
   endtask
 
   // Error cases, each on its own lane, antenna or symbol, an early strobe, and a section past a 273-PRB part
