@@ -777,6 +777,50 @@ r the router's extraction on the repair's scaled rules, and s sign-off's own fig
      - n/a
      - 0
      - 87%
+   * - Release 1.0.1, lane
+     - 18:47
+     - commit 6c3f232, fresh clone with an empty build folder, make signoff SIGNOFF_ARGS=--record
+     - gc_lane
+     - sign-off
+     - +16.0 s
+     - 0
+     - +8.9 s
+     - n/a
+     - 0
+     - 87%
+   * - Release 1.0.1, top
+     - 19:08
+     - commit 6c3f232, as above, after the lane's sign-off run
+     - gc_top
+     - sign-off
+     - +10.6 s
+     - 0
+     - +9.7 s
+     - n/a
+     - 0
+     - 55%
+   * - Release bars 1.0.1, lane
+     - 20:20
+     - commit 6c3f232, the same build, signoff run --release alone
+     - gc_lane
+     - sign-off
+     - +16.0 s
+     - 0
+     - +8.9 s
+     - n/a
+     - 0
+     - 87%
+   * - Release bars 1.0.1, top
+     - 20:38
+     - commit 6c3f232, the same build, signoff run --release alone
+     - gc_top
+     - sign-off
+     - +10.6 s
+     - 0
+     - +9.7 s
+     - n/a
+     - 0
+     - 55%
 
 Records
 -------
@@ -810,3 +854,4 @@ The top of run e13 was stopped before detailed routing, so it has no row.
 * `Parasitic correlation with sign-off <2026-12-22-parasitic-correlation.rst>`__ covers the comparison of the flow's extraction and estimates with sign-off's.
 * `Spare cells and the timing ECO stage <2026-12-22-eco-stage.rst>`__ covers the spares and the ECO stage's trials.
 * `Closure with margin <2026-12-22-closure.rst>`__ covers runs P1 to P11, the write hops, the clock skew bound and the read schedule's layout.
+* `Release 1.0.1 <2026-12-22-release-1.0.1.rst>`__ covers the bench tests of release 1.0.1, the lane bench probe and the release runs.

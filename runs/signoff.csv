@@ -9,7 +9,7 @@ gc_lane,exceptions,10
 gc_lane,hold_slack_ns,0.008919
 gc_lane,max_delays_ns,0.5
 gc_lane,period_ns,0.678
-gc_lane,power_mw,25.9139
+gc_lane,power_mw,25.5639
 gc_lane,setup_slack_ns,0.015992
 gc_lane,synth_cells,53643
 gc_lane,timed_endpoints,75550
@@ -24,7 +24,7 @@ gc_top,exceptions,10
 gc_top,hold_slack_ns,0.00969
 gc_top,max_delays_ns,0.5
 gc_top,period_ns,0.678
-gc_top,power_mw,276.488
+gc_top,power_mw,274.91
 gc_top,setup_slack_ns,0.010611
 gc_top,synth_cells,81944
 gc_top,timed_endpoints,115322

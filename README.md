@@ -13,15 +13,16 @@ four times.
 Status
 ------
 
-Both levels are signed off with margin on the release candidate, commit 19a2ca0: a clean checkout with
-an empty build folder gives SIGNOFF PASS at gc_lane (setup +16.0 ps, hold +8.9 ps) and at gc_top (setup
-+10.6 ps, hold +9.7 ps), and every one of the project's own checks passes on that layout. The RTL now
-includes the read schedule that follows the frames (second review, case 2): 1-PRB 30 kHz sections of all
-eight antennas of every lane fit under 2 us of lane-to-lane skew, and both acceptance reports meet their
-bounds (`runs/2026-12-22-acceptance.rst`). This is release 1.0 (`doc/release-1.0.rst`), with open
-items: the release bars of `signoff run --release` are not met at the lane, whose own bench alone
-catches 24 of 30 mutants against 26, and were not run at the top; one row stays in `signoff/pending`.
-The section Open below lists each.
+Release 1.0.1 (`doc/release-1.0.1.rst`) is commit 6c3f232. A fresh clone of it with an empty build folder
+gives SIGNOFF PASS at gc_lane (setup +16.0 ps, hold +8.9 ps) and at gc_top (setup +10.6 ps, hold
++9.7 ps), every one of the project's own checks passes on that layout, and with the release bars
+`signoff run --release` gives SIGNOFF PASS at both levels too. Release 1.0.1 changes only the testbench, the reference model and the
+specification's rule for a cut word's REs at a phasor table switch, so that the lane's mutant check
+meets its bar with the design's own bench (27 of 30 against 26); the RTL and both routed layouts are
+those of release 1.0 (commit 19a2ca0), byte for byte. 1-PRB 30 kHz sections of all eight antennas of
+every lane fit under 2 us of lane-to-lane skew when the part starts at a multiple of four bins, and both
+acceptance reports meet their bounds (`runs/2026-12-22-acceptance.rst`, made on release 1.0's
+layout). One row stays in `signoff/pending`; the section Open below lists what is open.
 
 **RTL freeze.** The RTL was frozen at commit 48fb606. From there on an RTL change needs a reason from a
 report, a review finding or a failing test. Two changes followed, both from the second review: the staged
@@ -37,10 +38,11 @@ hold.
 | Top die (strip, 5.02:1) | 986.688 um | 196.560 um |
 | Lane die, sized from 68% start utilization | 236.736 um | 63.720 um |
 
-Every figure below comes from one clean checkout of commit 19a2ca0 with an empty build folder, laid out
-on 2026-12-22 (lane from 02:56, top from 03:38) and signed off by `make signoff SIGNOFF_ARGS=--record`
-(lane run from 03:56, top run from 04:35), slow corner unless marked; `runs/signoff.csv` holds the
-figures that sign-off recorded. `runs/runs.rst` lists every run.
+Every figure below comes from one fresh clone of commit 6c3f232 with an empty build folder, laid out and
+signed off on 2026-12-22 by `make signoff SIGNOFF_ARGS=--record` (lane from 18:47, its sign-off run from
+18:51; top from 19:08, its sign-off run from 19:20; the project's checks after it), slow corner unless
+marked; `runs/signoff.csv` holds the figures that sign-off recorded, and
+`runs/2026-12-22-release-1.0.1.rst` the run record. `runs/runs.rst` lists every run.
 
 | Target | Limit | gc_lane | gc_top |
 |---|---|---|---|
@@ -62,30 +64,43 @@ figures that sign-off recorded. `runs/runs.rst` lists every run.
 | Release strobe to first output RE | <= 6 cycles | - | 6 cycles in every bench run |
 | Burst throughput, 6-bit mantissas | >= 2.2 RE per cycle | - | 2.26 in the workload run |
 | Acceptance run, -100 to +100 ppm, 2 us of skew | bit-exact, no overflow or drop | through each lane of the top's bench | bit-exact on the RTL and the routed netlists, eight antennas per lane, no drop, no overflow |
-| Testbench | bit-exact | 12 of 12 runs and the lane's own bench | 12 of 12 runs, 32.6 s of simulation by sign-off's figure |
-| Coverage | 90% of lines and branches | 98.7% of lines, 97.5% of branches | 99.2% of lines, 98.3% of branches |
-| Mutants caught | 85% of 30 drawn, 70% of 20 in control | 28 of 30, 19 of 20 | 27 of 30, 17 of 20 |
-| Power at TT, workload run | - | 25.9 mW | 276.5 mW |
+| Testbench | bit-exact | 12 of 12 runs and the lane's own bench | 12 of 12 runs, 29.0 s of simulation by sign-off's figure |
+| Coverage | 90% of lines and branches | 98.7% of lines, 97.5% of branches (98.5%, 97.1% by the design's bench alone) | 99.2% of lines, 98.3% of branches |
+| Mutants caught | 85% of 30 drawn, 70% of 20 in control, the design's bench alone at a release | 28 of 30, 19 of 20 (27 of 30, 17 of 20 by the design's bench alone) | 28 of 30, 17 of 20 |
+| Power at TT, workload run | - | 25.6 mW | 274.9 mW |
 | Cells | lane about 57,000, top about 35,000 | 53,643 synthesized, 69,047 placed | 81,944 synthesized, 151,386 placed (own logic) |
 | Equivalence, scan shift, four-state reset | proved, pass, pass | proved, pass (4 chains) | proved, pass (21 chains, 103,029 registers), reset check passes |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit 19a2ca0) | SIGNOFF PASS (commit 19a2ca0) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit 6c3f232) | SIGNOFF PASS (commit 6c3f232) |
+| Release bars, `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (27 of 30 and 17 of 20 mutants by the design's bench) | SIGNOFF PASS (28 of 30, 17 of 20) |
 
 Open
 ----
 
 - `signoff/pending` keeps `sr2-envelope-realigned-part`: a part whose first bin is not a multiple of
   four costs the realignment's second read a round, so eight antennas fit only under 1.98 us of skew
-  (two at 2 us). The specification's Arrival envelope section derives it.
-- Mutant survivors: at the top a lane counter's upper half (killed only in the register unit bench), the
-  decompressor's partial count, two rotator and FCS cases of the control draw; the landing FIFO's head
-  valid bit is equivalent. The design review's section "Surviving mutants" gives each its test, reason or
-  open case.
+  (two at 2 us). Two attempts found the cause in the read schedule (`runs/2026-12-22-realigned-read.rst`);
+  reading each antenna's grid words half a round apart would reach about 2.01 us but is not built. The
+  specification's Arrival envelope section derives the limit.
+- Mutant survivors: at the lane the decompressor's bits held at a cut word (it needs a link at a tenth of
+  the rate) and an FCS byte capture that no port is known to show, and in control a word packer case
+  that is equivalent at W = 4; at the top a lane counter's upper half (killed only in the register unit
+  bench), the landing FIFO's head valid bit (equivalent by reasoning), and three control cases (a rotator
+  entry after a second table fill, the FCS check's tail count, the decompressor's width latched at every
+  cycle). The parser's staged match flag is killed only by the lane's own bench, which does not count at
+  a release. The design review's section "Surviving mutants" gives each its test, reason or open case.
+- The parser reads a matched map entry's antenna when the O-RAN header arrives, not at the lookup as the
+  specification's "eAxC map changes" says; the two differ only if a copy changes between a frame's
+  lookup and its header, one or two cycles at the link's rate, which the bench's plan keeps away from
+  (design review, Surviving mutants). Found by reasoning about a mutant; no test shows it.
+- `make model-selftest` (outside CI) fails 1 of 56 checks, a window timing expectation of the model's
+  second-half rounds, on release 1.0 and 1.0.1 alike; it is not fixed.
+- The acceptance run on the routed netlists (`make gate-acceptance`) was made on release 1.0's layout,
+  which release 1.0.1 keeps byte for byte, and not repeated; the RTL acceptance run passes in every
+  sign-off run.
 - The router's own extraction, used by its routed repair, reads some nets up to 21 ps away from
   sign-off's; the timing ECO stage and the final extraction use sign-off's extraction.
-- Release bars: `signoff run signoff/gc_lane.toml --release` on the release candidate fails its mutant
-  check, since at a release only the design's own bench counts and it catches 24 of 30 (the lane's own
-  bench, an extra bench, raises that to 28). The top's run with the release bars was not made: a whole top
-  run takes about 50 minutes alone, and two sign-off runs side by side run out of memory.
+- The top's setup aim of +10 ps is met by 0.6 ps, and only after the timing ECO stage (+3.7 ps before it
+  in the flow's own figure).
 
 Using the repository
 --------------------
@@ -124,7 +139,7 @@ Where to read
 | `doc/interface.rst` | Ports and registers, and the outcome where requests meet |
 | `doc/integration.rst` | Clocks, resets, port budgets, pin orders, power and the hand-off views |
 | `doc/eco.rst` | The timing ECO stage and how to make a functional ECO after release |
-| `doc/release-1.0.rst` | The release note |
+| `doc/release-1.0.1.rst` | The release note of release 1.0.1; `doc/release-1.0.rst` is release 1.0's |
 | `doc/design_review.rst` | The review findings, the surviving mutants, and the test or run that covers each |
 | `runs/runs.rst` | The table of layout and sign-off runs and a record of each run that decided something |
 | `tools/README.rst` | Tool versions and which tool runs each step |
