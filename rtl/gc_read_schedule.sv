@@ -35,6 +35,8 @@ module gc_read_schedule (
   output logic                       read_expect_lo,
   output logic [1:0]                 read_shift,
   output logic                       read_last_slot,
+  output logic                       read_carry_keep,
+  output logic                       read_carry_use,
 
   // Banks that the read-out takes three cycles later
   output logic [gc_pkg::BANKS-1:0]   read_busy
@@ -62,6 +64,8 @@ module gc_read_schedule (
     logic        hi_last;
     logic [1:0]  shift;
     logic        last_slot;
+    logic        carry_keep;
+    logic        carry_use;
   } slot_read_t;
 
   logic [1:0][9:0]               start_word;
@@ -86,7 +90,7 @@ module gc_read_schedule (
   logic [15:0]                   release_bank;
   logic [11:0]                   half_offset;
   logic [1:0][11:0]              next_low_offset;
-  logic [1:0][11:0]              next_used_offset;
+  logic [11:0]                   next_used_offset;
 
   logic                          sequence_active;
   logic [4:0]                    sequence_block;
@@ -107,6 +111,8 @@ module gc_read_schedule (
   logic                          command_lo;
   logic [1:0]                    command_shift;
   logic                          command_last_slot;
+  logic                          command_carry_keep;
+  logic                          command_carry_use;
 
   // Make a one-hot bank from a part word
   function automatic logic [15:0] bank_of(input logic [3:0] bank);
@@ -150,7 +156,9 @@ module gc_read_schedule (
   endfunction
 
   // Decode the read of one slot
-  // Block k reads lane k mod 4, antenna k div 4, whose windows start at address 4 * (8 * lane + antenna).
+  // Block k reads lane k mod 4, antenna k div 4, whose windows start at address 4 * (8 * lane + antenna). The lower
+  // word of an even 30 kHz grid word is the upper word of the antenna's odd grid word a round before, which the
+  // read-out keeps, so that slot reads no lower bank, and the odd grid word's upper read is its word's last.
   function automatic slot_read_t read_of(
     input logic           active,
     input logic [4:0]     block,
@@ -161,15 +169,19 @@ module gc_read_schedule (
     slot_read_t result;
     logic       numerology;
     logic [4:0] antenna;
+    logic       lower_read;
     numerology = slot_type == 2'd2;
     antenna = {block[1:0], block[4:2]};
+    lower_read = slot_type != 2'd0;
     result.hi_select = active && slot_template.hi_valid ? bank : '0;
-    result.lo_select = active && slot_template.lo_valid ? {bank[0], bank[15:1]} : '0;
+    result.lo_select = active && slot_template.lo_valid && lower_read ? {bank[0], bank[15:1]} : '0;
     result.hi_address = {antenna, numerology, slot_template.hi_quarter};
     result.lo_address = {antenna, numerology, slot_template.lo_quarter};
-    result.hi_last = slot_template.hi_last;
+    result.hi_last = slot_template.hi_last || slot_type == 2'd1;
     result.shift = slot_template.shift;
     result.last_slot = active && block == LAST_BLOCK && slot_type == 2'd2;
+    result.carry_keep = active && slot_type == 2'd1;
+    result.carry_use = active && slot_template.lo_valid && !lower_read;
     return result;
   endfunction
 
@@ -232,13 +244,13 @@ module gc_read_schedule (
     end
     next_low_offset[0] <= {1'b0, next_grid_word[1]} + 12'd1 - {2'b0, start_word[0]};
     next_low_offset[1] <= {1'b0, next_grid_word[2]} + 12'd1 - {2'b0, start_word[1]};
-    next_used_offset[0] <= {1'b0, next_grid_word[1]} + 12'd1 - {2'b0, start_word[0]} - 12'(shift_nonzero[0]);
-    next_used_offset[1] <= {1'b0, next_grid_word[2]} + 12'd1 - {2'b0, start_word[1]} - 12'(shift_nonzero[1]);
+    next_used_offset <= {1'b0, next_grid_word[2]} + 12'd1 - {2'b0, start_word[1]} - 12'(shift_nonzero[1]);
   end
 
   // Build the next round's templates and window bounds
   // The low bound counts the part words read at least once, so a word that arrives after its first read is
-  // refused; the used count, which frees slots, counts last reads.
+  // refused; the used count, which frees slots, counts last reads. A 30 kHz block reads every word for the last
+  // time by its end, so its two counts are the same.
   always_ff @(posedge clk) begin
     for (int t = 0; t < TYPES; t++) begin
       logic n;
@@ -249,8 +261,9 @@ module gc_read_schedule (
     end
     for (int n = 0; n < 2; n++) begin
       next_round_low[n] <= clamp_words(next_low_offset[n], part_words[n]);
-      next_round_used[n] <= clamp_words(next_used_offset[n], part_words[n]);
     end
+    next_round_used[0] <= clamp_words(next_low_offset[0], part_words[0]);
+    next_round_used[1] <= clamp_words(next_used_offset, part_words[1]);
     next_round_reads <= {read_15k, read_30k};
   end
 
@@ -380,10 +393,14 @@ module gc_read_schedule (
       command_hi <= 1'b0;
       command_lo <= 1'b0;
       command_last_slot <= 1'b0;
+      command_carry_keep <= 1'b0;
+      command_carry_use <= 1'b0;
     end else begin
       command_hi <= request.hi_select != '0;
       command_lo <= request.lo_select != '0;
       command_last_slot <= request.last_slot;
+      command_carry_keep <= request.carry_keep;
+      command_carry_use <= request.carry_use;
     end
   end
 
@@ -395,5 +412,7 @@ module gc_read_schedule (
   assign read_expect_lo = command_lo;
   assign read_shift = command_shift;
   assign read_last_slot = command_last_slot;
+  assign read_carry_keep = command_carry_keep;
+  assign read_carry_use = command_carry_use;
 
 endmodule

@@ -182,7 +182,7 @@ module gc_read_window (
     release_words[0] = new_words;
     release_span[0] = span_of(new_words);
     release_low[0] = first_words(2'd2, first_bin[0], new_words, 1'b0);
-    release_high[0] = first_words(2'd2, first_bin[0], new_words, 1'b1);
+    release_high[0] = release_low[0];
     release_used[0] = release_high[0];
     release_low_before[0] = release_low[0];
     release_discard_below[0] = release_low[0][1:0];

@@ -3,6 +3,7 @@
 module gc_readout (
   input  logic                                     clk,
   input  logic                                     rst,
+  input  logic                                     scan_en,
 
   // Slot stream of the symbol timer
   input  logic                                     slot_read,
@@ -78,6 +79,8 @@ module gc_readout (
   localparam int SLOT_BITS = 1 + 5 + 1 + 1;
   localparam int STREAM_STAGES = 3;
   localparam int LOW_BITS = 8;
+  localparam int BLOCKS = 32;
+  localparam int CARRY_BITS = 96;
 
   logic                   release_start;
   logic                   round_ahead;
@@ -98,6 +101,8 @@ module gc_readout (
   logic                   read_expect_lo;
   logic                   read_last_slot;
   logic [1:0]             read_shift;
+  logic                   read_carry_keep;
+  logic                   read_carry_use;
 
   logic                   flight_expect_hi;
   logic                   flight_expect_lo;
@@ -108,6 +113,19 @@ module gc_readout (
   logic                   gather_expect_hi;
   logic                   gather_expect_lo;
   logic [1:0]             gather_shift;
+  logic                   flight_carry_keep;
+  logic                   flight_carry_use;
+  logic                   access_carry_keep;
+  logic                   access_carry_use;
+  logic                   gather_carry_keep;
+  logic                   gather_carry_use;
+
+  logic [2:0]             carry_clear;
+  logic                   carry_clk;
+  logic [BLOCKS-1:0][CARRY_BITS-1:0] carry_data;
+  logic [BLOCKS-1:0]      carry_present;
+  logic [127:0]           word_carry;
+  logic                   carry_missing;
 
   logic [127:0]           west_hi;
   logic [127:0]           west_lo;
@@ -189,6 +207,8 @@ module gc_readout (
     .read_expect_lo   (read_expect_lo),
     .read_shift       (read_shift),
     .read_last_slot   (read_last_slot),
+    .read_carry_keep  (read_carry_keep),
+    .read_carry_use   (read_carry_use),
     .read_busy        (read_busy)
   );
 
@@ -242,6 +262,12 @@ module gc_readout (
       access_expect_lo <= 1'b0;
       gather_expect_hi <= 1'b0;
       gather_expect_lo <= 1'b0;
+      flight_carry_keep <= 1'b0;
+      flight_carry_use <= 1'b0;
+      access_carry_keep <= 1'b0;
+      access_carry_use <= 1'b0;
+      gather_carry_keep <= 1'b0;
+      gather_carry_use <= 1'b0;
     end else begin
       flight_expect_hi <= read_expect_hi && !release_start;
       flight_expect_lo <= read_expect_lo && !release_start;
@@ -249,6 +275,12 @@ module gc_readout (
       access_expect_lo <= flight_expect_lo && !release_start;
       gather_expect_hi <= access_expect_hi;
       gather_expect_lo <= access_expect_lo;
+      flight_carry_keep <= read_carry_keep && !release_start;
+      flight_carry_use <= read_carry_use && !release_start;
+      access_carry_keep <= flight_carry_keep && !release_start;
+      access_carry_use <= flight_carry_use && !release_start;
+      gather_carry_keep <= access_carry_keep;
+      gather_carry_use <= access_carry_use;
     end
   end
 
@@ -293,9 +325,43 @@ module gc_readout (
     end
   end
 
+  // Keep the upper word of every odd 30 kHz grid word for a round
+  // Each block shifts one word in at its odd grid word, so a word is at the end of the line when its block reads the
+  // next even grid word. The line shifts in every issued block, present or not. A release empties it three cycles
+  // later, once the cut period's last gathers have used it and before the new period keeps its first word.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      carry_clear <= '0;
+    end else begin
+      carry_clear <= {carry_clear[1:0], release_start};
+    end
+  end
+
+  gc_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (gather_carry_keep),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry_data <= {carry_data[BLOCKS-2:0], word_hi[127:128-CARRY_BITS]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || carry_clear[2]) begin
+      carry_present <= '0;
+    end else if (gather_carry_keep) begin
+      carry_present <= {carry_present[BLOCKS-2:0], gather_expect_hi && (found_west_hi || found_east_hi)};
+    end
+  end
+
   // Join the halves and realign the part words to the grid word
+  // An even 30 kHz grid word takes its lower word from the end of the line.
   assign word_hi = gather_expect_hi ? gathered_west_hi | gathered_east_hi : '0;
-  assign word_lo = gather_expect_lo ? gathered_west_lo | gathered_east_lo : '0;
+  assign word_carry = gather_carry_use && carry_present[BLOCKS-1] ? {carry_data[BLOCKS-1], 32'b0} : '0;
+  assign word_lo = (gather_expect_lo ? gathered_west_lo | gathered_east_lo : '0) | word_carry;
+  assign carry_missing = gather_carry_use && !carry_present[BLOCKS-1];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -362,7 +428,7 @@ module gc_readout (
       slot_full_east <= east_sum;
       slot_full_count <= {1'b0, slot_full_west} + {1'b0, slot_full_east};
       underrun_count <= 2'(gather_expect_hi && !(found_west_hi || found_east_hi))
-        + 2'(gather_expect_lo && !(found_west_lo || found_east_lo));
+        + 2'(gather_expect_lo && !(found_west_lo || found_east_lo) || carry_missing);
     end
   end
 

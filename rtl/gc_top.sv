@@ -506,6 +506,7 @@ module gc_top (
   gc_readout u_readout (
     .clk                 (core_clk),
     .rst                 (readout_rst),
+    .scan_en             (scan_en),
     .slot_read           (slot_read),
     .slot_antenna        (slot_antenna),
     .slot_numerology     (slot_numerology),

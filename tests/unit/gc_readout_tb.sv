@@ -210,6 +210,7 @@ module gc_readout_tb;
   gc_readout u_readout (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (1'b0),
     .slot_read           (slot_read),
     .slot_antenna        (slot_antenna),
     .slot_numerology     (slot_numerology),
