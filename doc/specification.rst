@@ -36,8 +36,9 @@ together are complete together. The first output word leaves on ``ifft_valid`` i
 cycle after the strobe (the strobe is at the pin in cycle 0).
 
 The senders send each section inside its arrival envelope (see `Arrival envelope`_). A lane
-writes each word into its window slot. The read-out reads every slot once, or twice when the
-part's first bin is not a multiple of four, clears it at its last use, and streams the grid.
+writes each word into its window slot. The read-out reads every 30 kHz slot once, and a 15 kHz
+slot once or, when the part's first bin is not a multiple of four, twice. It clears each slot at
+its last read and streams the grid.
 
 Sizes and levels
 ----------------
@@ -798,8 +799,8 @@ upper word ``u = g - q`` gives grid REs m to 3 from its REs 0 to 3 - m, and when
 lower word ``u - 1`` gives grid REs 0 to m - 1 from its REs 4 - m to 3. The two words lie in
 different banks and are read in the same cycle. Only part words from 0 to P - 1 are read. A grid
 RE that no read part word supplies is zero (guard band), and so is every RE of a part word whose
-slot is empty at the read. Each read of an empty slot counts one ``UNDERRUN``, so a grid word can
-count two.
+slot is empty at the read. Each part word that a grid word uses and finds empty counts one
+``UNDERRUN``, so a grid word can count two.
 
 The 30 kHz grid words 0 and 1 (bins 0 to 7) are always zero and read nothing, because the first
 slots of a period start in the cycle of the release. The 30 kHz part must therefore start at
@@ -812,6 +813,11 @@ Part word ``w`` is used for the first time by grid word ``w + q`` and for the la
 word ``w + q + e``. After grid words 0 to G - 1 have been read, the part words read at least once
 are ``F(G) = min(P, max(0, G - q))``, and the part words used up are
 ``C(G) = min(P, max(0, G - q - e))``.
+
+A 30 kHz part word is read from its bank once (see `Carried words`_), so its slot is free after
+its first read. A block reads two 30 kHz grid words, so after any whole block the 30 kHz words
+used up are F, and at 30 kHz the bounds below use F wherever they name C. A 15 kHz part word
+whose grid words are w + q and w + q + 1 is read from its bank by both.
 
 Rounds and schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -870,7 +876,8 @@ the read pace. A slot whose numerology has no released symbol is idle (no ``ifft
 The four lanes of one antenna number read the same banks, because window ``j`` of lane L lies
 16L banks on, which is the same bank. In the 12 cycles of one antenna number the read-out
 repeats one block's three slots four times. Each slot reads the bank of its upper word and, when
-m is not 0, the bank below it. A bank that all three slots read is therefore read in 12
+m is not 0, the bank below it, except the slot of grid word 2r, which takes its lower word from
+the carried words. A bank that all three slots read is therefore read in 12
 consecutive cycles. This happens when the 30 kHz part is realigned, because its two slots share
 the bank of the word that grid word 2r reads as its upper word and grid word 2r + 1 as its lower
 word, and the 15 kHz slot reads that bank too. For example, with the 30 kHz part at bin 9 and
@@ -880,6 +887,29 @@ neighbouring antenna numbers, so a bank is never read for more than 12 cycles in
 other bank is read at most two cycles in three while one antenna number is read. A write for such a bank waits while its
 landing FIFO holds the lane's later writes, and this wait is part of the lane transit allowance
 (see `Arrival envelope`_).
+
+Carried words
+~~~~~~~~~~~~~
+
+When m is not 0, the upper word of 30 kHz grid word 2r + 1 is the lower word of grid word
+2r + 2, which the antenna's block reads a round later. The read-out keeps REs 1 to 3 of every
+odd grid word's upper word, with a flag that the slot held a word, in a line of 32 entries next
+to the gather registers. Each block shifts one entry in when its odd grid word reaches the
+gather, whether the slot held a word or not, so an entry reaches the end of the line when its
+block's next even grid word reaches the gather. That grid word takes its lower REs from the end
+of the line and reads no lower bank. An entry without the flag gives zeros and counts one
+``UNDERRUN``, as the second read of the empty slot did.
+
+The carried REs are the ones that a second read of the slot would find, because a word is
+refused after its first read, and the word 64 places later is offered the slot only after that
+read. The odd grid word's upper read is therefore the word's last read, and it clears the slot.
+
+A release empties the line three cycles after the read-out takes it (cycle 6 in the table of
+`Timing of the window`_). The cut period's last gathers, up to two cycles after, still use the
+line, and the first odd grid word of the new period reaches the gather later. Round 0 reads no
+30 kHz word, so the even grid words of round 1 find empty entries, which is what the discards of
+part words below F(2) leave in their slots. The line costs 32 x 97 flops, which shift on a
+gated clock once per block.
 
 Window bounds
 ~~~~~~~~~~~~~
@@ -948,8 +978,9 @@ After reset, and until the first release, both numerologies are done, with c = 2
 c = 13 at 15 kHz, so the first 64 part words of symbol 0 of either numerology can be written
 ahead.
 
-A read clears the slot's valid bit when it is the word's last use, which is the lower word
-always and the upper word when m is 0. A read of an empty slot clears nothing else.
+A read clears the slot's valid bit when it is the word's last read from its bank. That is the
+lower word always, the upper word when m is 0, and at 30 kHz the upper word of an odd grid word.
+A read of an empty slot clears nothing else.
 
 Releases and discards
 ~~~~~~~~~~~~~~~~~~~~~
@@ -974,7 +1005,7 @@ At 30 kHz, with symbol s released:
   passed block freed in the cut round holds nothing or a word of c that is 64 places later,
   which is among these words or beyond the part.
 * Otherwise every slot of every 30 kHz window is discarded.
-* Then c = s, the part settings of s apply, and every block's bounds become ``H = C(2)`` and
+* Then c = s, the part settings of s apply, and every block's bounds become ``H = F(2)`` and
   ``L = F(2)``, which round 0 does not move because it reads no 30 kHz word. The part words
   below F(2) are discarded (see `Grid words and zero fill`_).
 
@@ -1092,7 +1123,7 @@ A release goes through the window as follows, with the strobe at the pins in cyc
    * - 5
      - first check against the new window whose write is granted (in cycle 6)
    * - 6
-     - the discards clear their slots
+     - the discards clear their slots, and the line of carried words is emptied
    * - 8
      - first lookup of a write checked against the new window
 
@@ -1169,9 +1200,10 @@ Budget at 30 kHz
 A 30 kHz word is accepted by the checks from cycle X' + 4 to cycle X - 3, where X' is the first
 slot of its antenna's block that last uses its slot's previous word and X the first slot of its
 antenna's block that first reads it. At the product's pace the first and last accepting checks
-are 32 rounds less 7 cycles apart, 3,281 cycles, when b0 is a multiple of four. Otherwise the
-second read of the previous word can fall in the next round, and they are 31 rounds less 7
-cycles apart, 3,178 cycles at least.
+are 32 rounds less 7 cycles apart, 3,281 cycles, for every b0. A 30 kHz word's last read from
+its bank is in the block of its first read (see `Carried words`_), so a realigned part keeps the
+whole window. Without the carried words, the second read of the previous word could fall in
+the next round, and a realigned part would lose one round (3,178 cycles at least).
 
 A lane's group of n sections is on the link for about n x F cycles, while the antennas' windows
 move 12 cycles apart. For antenna a the frame ends about a x (F - 12) cycles later, relative to
@@ -1186,10 +1218,8 @@ rounds after its first word's.
 
    * - Item
      - Cycles
-   * - time between the first and last accepting check, b0 a multiple of 4
+   * - time between the first and last accepting check
      - 3,281
-   * - time between the first and last accepting check, b0 not a multiple of 4
-     - 3,178
    * - span of a section of k PRBs
      - floor(3k / 2) rounds, 103 for one PRB and 309 for two
    * - lane transit allowance
@@ -1202,14 +1232,13 @@ rounds after its first word's.
    * - lane-to-lane skew
      - the rest
 
-At 2 us of skew (2,949 cycles) 332 cycles are left with b0 a multiple of four for the section
-span, the transit allowance and the serialization. A group of eight 1-PRB sections at 6 bits
+At 2 us of skew (2,949 cycles) 332 cycles are left for the section span, the transit allowance
+and the serialization. A group of eight 1-PRB sections at 6 bits
 needs 103 + 100 + 58 = 261 cycles, so 1-PRB 30 kHz sections of all eight antennas of every lane
 fit, with 71 cycles to spare for the group's start. A sender that times every lane to lane 0's
 blocks spends 9 of them. Sections of 2 PRBs need 309 + 100 + 94 = 503 cycles and do not fit.
-With b0 not a multiple of four 229 cycles are left, enough for two antennas (227), and eight
-antennas of 1-PRB sections fit under 2,917 cycles (1.98 us) of skew. The realigned part loses
-one round because a word's second read can fall in the next round.
+Eight antennas of 1-PRB sections fit under up to 3,020 cycles (2.05 us) of skew, whatever the
+part's first bin.
 
 The window of the next symbol's words opens when the round's H (block 31's) has used the slot,
 up to 93 - 12a - 3L cycles after lane L antenna a's own block. While the part settings stay the
@@ -1263,11 +1292,9 @@ Best envelope
 ~~~~~~~~~~~~~
 
 At 2 us of lane-to-lane skew the windows take 1-PRB 30 kHz sections of all eight antennas of
-every lane when the 30 kHz part starts at a multiple of four bins, and 15 kHz sections of up to
-10 PRBs at 6 bits or 9 PRBs at 12 bits (9 and 8 when the 15 kHz part does not start at a
-multiple of four bins), in the sender order above. With a 30 kHz part that does not start at a
-multiple of four bins, eight antennas reach 1.98 us, limited by the realigned word's second read
-in the next round. A part of 1-PRB 30 kHz sections of eight antennas takes 92% of the link while
+every lane, wherever the 30 kHz part starts, and 15 kHz sections of up to 10 PRBs at 6 bits or
+9 PRBs at 12 bits (9 and 8 when the 15 kHz part does not start at a multiple of four bins), in
+the sender order above. A part of 1-PRB 30 kHz sections of eight antennas takes 92% of the link while
 it is being sent, so 15 kHz groups go into the time in which it is not sent. That is a limit of
 the link and not of the windows.
 
