@@ -807,16 +807,19 @@ slots of a period start in the cycle of the release. The 30 kHz part must theref
 bin 8 or above. If it starts lower, the part words that grid words 0 and 1 would read first,
 words 0 to 1 - q, are discarded at the release and refused after it. They hold bins b0 to
 7 + m, so when m is not 0 the REs of bins 8 to 7 + m are lost as well. Those bins are sent as
-zeros, and the lower-word read of grid word 2 counts one ``UNDERRUN`` for each antenna.
+zeros, and the lower word of grid word 2, which finds an empty entry of the carried words,
+counts one ``UNDERRUN`` for each antenna.
 
 Part word ``w`` is used for the first time by grid word ``w + q`` and for the last time by grid
 word ``w + q + e``. After grid words 0 to G - 1 have been read, the part words read at least once
 are ``F(G) = min(P, max(0, G - q))``, and the part words used up are
 ``C(G) = min(P, max(0, G - q - e))``.
 
-A 30 kHz part word is read from its bank once (see `Carried words`_), so its slot is free after
-its first read. A block reads two 30 kHz grid words, so after any whole block the 30 kHz words
-used up are F, and at 30 kHz the bounds below use F wherever they name C. A 15 kHz part word
+A 30 kHz part word is read from its bank in one block only (see `Carried words`_). A word first
+used by an even grid word is read again, as the lower word of the odd grid word in the next slot,
+and a word first used by an odd grid word is read once and carried. After any whole block the
+30 kHz words whose last bank read has been issued are therefore F, and at 30 kHz the bounds below
+use F wherever they name C. A 15 kHz part word
 whose grid words are w + q and w + q + 1 is read from its bank by both.
 
 Rounds and schedule
@@ -897,16 +900,18 @@ odd grid word's upper word, with a flag that the slot held a word, in a line of 
 to the gather registers. Each block shifts one entry in when its odd grid word reaches the
 gather, whether the slot held a word or not, so an entry reaches the end of the line when its
 block's next even grid word reaches the gather. That grid word takes its lower REs from the end
-of the line and reads no lower bank. An entry without the flag gives zeros and counts one
-``UNDERRUN``, as the second read of the empty slot did.
+of the line and reads no lower bank. When its lower word is a part word (0 to P - 1), an entry
+without the flag gives zeros and counts one ``UNDERRUN``, as a second read of the empty slot
+would. Otherwise the entry is not used.
 
 The carried REs are the ones that a second read of the slot would find, because a word is
 refused after its first read, and the word 64 places later is offered the slot only after that
 read. The odd grid word's upper read is therefore the word's last read, and it clears the slot.
 
 A release empties the line three cycles after the read-out takes it (cycle 6 in the table of
-`Timing of the window`_). The cut period's last gathers, up to two cycles after, still use the
-line, and the first odd grid word of the new period reaches the gather later. Round 0 reads no
+`Timing of the window`_). The cut period's last gathers, of the slots issued up to cycle 1, still
+use the line. The reads issued in cycles 2 and 3 send nothing and keep nothing, and the first
+odd grid word of the new period reaches the gather in cycle 9. Round 0 reads no
 30 kHz word, so the even grid words of round 1 find empty entries, which is what the discards of
 part words below F(2) leave in their slots. The line costs 32 x 97 flops, which shift on a
 gated clock once per block.
@@ -963,7 +968,7 @@ the first failing check drops it and counts it once:
 3. Slot full (``DROP_SLOT_FULL``) when the slot's valid bit is set.
 
 A write that passes all three is stored and sets the slot's valid bit. No check ever stalls a
-lane. With these bounds a write never lands in a slot whose previous word has not been used up,
+lane. With these bounds a write never lands in a slot before its previous word's last bank read,
 and never after the first read of its own word.
 
 The next symbol's words are held to the round's H, which is block 31's. The window of the next
@@ -1143,7 +1148,8 @@ Rule
 ~~~~
 
 Every word of a section must be checked while the window rule above accepts it, that is after
-its antenna's block that uses its slot's previous word for the last time has been issued, and
+its antenna's block that reads its slot's previous word from the bank for the last time has been
+issued, and
 before its antenna's block that reads the word for the first time starts. At the lane's port
 this means that the block carrying the last byte of each word enters ``rx_dataL`` no earlier
 than the first cycle in which the window accepts the word, and at least 100 core cycles before
@@ -1198,7 +1204,8 @@ Budget at 30 kHz
 ~~~~~~~~~~~~~~~~
 
 A 30 kHz word is accepted by the checks from cycle X' + 4 to cycle X - 3, where X' is the first
-slot of its antenna's block that last uses its slot's previous word and X the first slot of its
+slot of its antenna's block that last reads its slot's previous word from the bank and X the
+first slot of its
 antenna's block that first reads it. At the product's pace the first and last accepting checks
 are 32 rounds less 7 cycles apart, 3,281 cycles, for every b0. A 30 kHz word's last read from
 its bank is in the block of its first read (see `Carried words`_), so a realigned part keeps the
@@ -1243,15 +1250,15 @@ part's first bin.
 The window of the next symbol's words opens when the round's H (block 31's) has used the slot,
 up to 93 - 12a - 3L cycles after lane L antenna a's own block. While the part settings stay the
 same, the next symbol's word w becomes legal once the round's H has passed w + P64 - 64, at least
-N / 8 - (P64 - 63) / 2 rounds before its first read, 127 rounds at N = 4,096, so this window is
+N / 8 - (P64 - 65) / 2 rounds before its first read, 128 rounds at N = 4,096, so this window is
 far longer than the current symbol's. After a part change at symbol 0, from first grid word q_c
 and P64_c to q_n, the first words of the new part are accepted for about
-N / 8 - (q_c + P64_c - 63 - q_n) / 2 rounds, less 7 cycles and less 93 - 12a - 3L. This keeps the
+N / 8 - (q_c + P64_c - 65 - q_n) / 2 rounds, less 7 cycles and less 93 - 12a - 3L. This keeps the
 envelope above when ``q_n >= q_c + P64_c + 3 - N / 4`` (``q_c + P64_c - 1021`` at N = 4,096),
 and the same bound keeps the 15 kHz envelope. Otherwise the sender must send those words within
 the shorter window. For example, a move from b0 = 820 with 273 PRBs (P64 = 832) to b0 = 8 leaves
-26 rounds, about 2,670 cycles for lane 0 antenna 0, and a 1-PRB group of eight antennas then fits
-under about 2,400 cycles (1.63 us) of skew.
+27 rounds less 100 cycles, about 2,674 cycles for lane 0 antenna 0, and a 1-PRB group of eight
+antennas then fits under about 2,410 cycles (1.63 us) of skew.
 
 Budget at 15 kHz
 ~~~~~~~~~~~~~~~~
