@@ -1396,16 +1396,19 @@ Model-checked protocols
 
 The window slot protocol and the bank pipeline are model-checked in Murphi. The models are in
 ``model/murphi``, and ``make model`` runs both. ``make model-plants`` applies each planted fault
-in ``model/murphi/plants`` to a copy of its model and requires the model to find it.
+in ``model/murphi/plants`` to a copy of its model and requires the model to find it. The verifiers
+run on four threads, and you can set another count with ``MODEL_THREADS``.
 
 Window slot protocol
 ~~~~~~~~~~~~~~~~~~~~
 
 ``window_slot.m`` has two lanes, each with one window of two slots in one shared bank, a landing
 FIFO of one entry per lane with credits returned through a pipeline, and a read-out that reads
-one grid word of each window per round, with and without realignment, in a block for each lane.
-The write check uses the block bounds above: each lane's low bound moves when its block starts
-and its high bound when its block ends, in the first round after a release too, and the next
+each window in a block for each lane. It starts from three configurations: an aligned part, a
+realigned part whose words are read twice (as at 15 kHz), and a realigned part with the carry
+line (as at 30 kHz). The first two read one grid word of each window per round. The write
+check uses the block bounds above: each lane's low bound moves when its block starts and its
+high bound when its block ends, in the first round after a release too, and the next
 symbol's words use the round's high bound, which moves after the last block. A release's
 discards start at each lane's own high bound. A part of three words, which is not a multiple of
 the window, moves a slot's owner across the symbol boundary as in the full design. Each symbol
@@ -1417,13 +1420,37 @@ has passed, and send whenever it holds a credit, so every early and late case ar
 and the half strobe may come at any time, early or not, and a strobe may also follow a first
 half without its second, as it does at 15 kHz.
 
+With the carry line a round reads two grid words in each block, as at 30 kHz. The even grid word
+reads its upper word, which the odd grid word reads again as its lower word. The odd grid word's
+upper read is the last read of that word, frees its slot and puts the word into the line, and the
+next round's even grid word takes its lower word from the line. The line has one entry per block
+and shifts at every odd grid word, whether its read found a word or not. Both bounds of a block
+then move to the words read at least once (F). The part has four words, so word 3 can be written
+into word 1's slot while word 1 waits in the line. A read may gather after a release that comes
+after its issue, and the line is emptied after that gather and before the new period keeps a word,
+which is the order that the read-out gets by emptying it three cycles after it takes the
+release. Only lane 0 sends in this configuration. Lane 1's block reads empty slots and keeps
+empty entries, which still moves the line between two uses of lane 0. A realigned part with the
+line has no halves, since the line is used at 30 kHz only.
+
 The model checks that every valid slot holds the word that owns it by the exact reads (data and
 ownership), that the read-out never sends another word's data and never sends a word that
 arrived between its two reads (order), that a FIFO never receives a word while full and no lane
 receives a credit it did not spend, that credits are conserved, and that every lane can always
 reach a state in which it can send (deadlock), and that no half strobe clears a word that the
-second half reads or a word of the next symbol. It explores about 1.01 million states in about
-10 seconds.
+second half reads or a word of the next symbol.
+
+It also checks the write window against the exact reads. A word of the current symbol is inside
+its window from the last read of its slot's previous word up to its own first read. No write is
+accepted outside that window, and no write within the bounds finds its slot full. Because the
+bounds move a block at a time, a refusal is checked only while the lane's block is closed, and a
+next symbol's word only between rounds, when every lane has the round's high bound. With the
+carry line, the even grid word must send as its lower word exactly the word that the odd grid
+word's read found, of the symbol that it reads, and nothing (one ``UNDERRUN``) when that read
+found the slot empty.
+
+The model explores about 1.33 million states in about 16 seconds on four threads. About 0.32
+million of them belong to the configuration with the carry line.
 
 Bank pipeline
 ~~~~~~~~~~~~~
@@ -1515,12 +1542,34 @@ What the models found
        both lanes, and lane 0's word 2 is lost.
      - Each block discards from its own high bound, so lane 0 discards nothing and lane 1 its
        unread word 0.
+   * - M11
+     - The read-out empties the carry line in the cycle in which it takes a release. Lane 0's
+       word 1 was found by its odd grid word's read and kept. Grid word 2 of the cut period was
+       issued before the release and gathers after it, finds the line empty and sends zeros for
+       word 1.
+     - The line is emptied three cycles after the read-out takes the release, after the cut
+       period's last gather and before the new period's first keep.
+   * - M12
+     - The odd grid word's upper read frees the slot of word 1 but does not keep the word, so the
+       next even grid word reads the bank again. The slot is empty by then, or holds word 3 (word
+       w + 64 in the design), which the window accepts once the slot is free. The model reports
+       the empty slot, which is the shorter case.
+     - The word is kept in the line for one round, and the even grid word reads no lower bank.
+   * - M13
+     - With a carried block's high bound at the words that it reads for the last time as before
+       the line (C), word 3 is refused after word 1's last read, although its slot is free.
+     - At 30 kHz the high bound is the words read at least once (H = F), since every word's last
+       bank read is its first read or the one after it in the same block.
 
 M1 and M2 are faults of the design as first built, found by the models. M3 shows why the banks
 take no writes right after a release. M4 to M7 were planted to show that the models can fail.
 M9 was planted when the block bounds were added, and decides which bound the next symbol uses.
 M10 is the case of row SR2-2 of the design review, planted when the 15 kHz halves were added to
 the window slot model.
+M11 to M13 were planted when the carry line was added to the window slot model. M11 and M12 are
+the faults that the line must avoid, and M13 shows why the 30 kHz high bound can move to F. The
+window checks that came with the line also find M1, M4 and M6, as a word accepted outside its
+window.
 M8 was found by a first version of the bank pipeline model, which had separate check and commit
 stages and no bypass, because the plan states none. The pipeline as built avoids it as the
 decision states, and the present model follows that pipeline.
@@ -1540,3 +1589,13 @@ leaves out conflicts on the macro's single port between different addresses of o
 the arbiter's busy input prevents and the bank's unit bench covers. The landing FIFO of the
 window slot model has one entry, because two entries gave 14 million states and more than two
 minutes of checking without a different outcome.
+
+The configuration with the carry line has one sending lane, a part of four words and no halves.
+With both lanes sending it gave 88 million states and 23 minutes of checking. At most one read
+waits for its gather, and the reads that a release cancels are left out. They clear their slots
+but send nothing, and the release's discards clear the same slots. The model orders the line's
+clear between the cut period's last gather and the new period's first keep but does not count
+cycles, and the bank pipeline model still reads as at 15 kHz, without the line. The three cycles
+of the clear are therefore not model-checked, and only the read-out's unit bench can show them.
+Because the model has q = 0, its 30 kHz round 0 reads grid words 0 and 1, which the design never
+reads.

@@ -1,6 +1,7 @@
 # Murphi models
 
 MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 4
 MODEL_NAMES := window_slot bank_pipeline
 MODEL_PLANTS := $(basename $(notdir $(wildcard model/murphi/plants/*.sed)))
 
@@ -11,7 +12,7 @@ model:
 	@mkdir -p $(MODEL_BUILD)
 	@for name in $(MODEL_NAMES); do \
 	  echo "model $$name: generating and compiling the verifier"; \
-	  rumur model/murphi/$$name.m --output $(MODEL_BUILD)/$$name.c || exit 1; \
+	  rumur --threads $(MODEL_THREADS) model/murphi/$$name.m --output $(MODEL_BUILD)/$$name.c || exit 1; \
 	  cc -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
 	  echo "model $$name: checking"; \
 	  if ! $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; then \
@@ -33,7 +34,7 @@ model-plants:
 	    echo "plant $$plant: FAIL (the plant changed nothing)"; \
 	    exit 1; \
 	  fi; \
-	  rumur $(MODEL_BUILD)/plants/$$plant.m --output $(MODEL_BUILD)/plants/$$plant.c || exit 1; \
+	  rumur --threads $(MODEL_THREADS) $(MODEL_BUILD)/plants/$$plant.m --output $(MODEL_BUILD)/plants/$$plant.c || exit 1; \
 	  cc -O2 -mcx16 -o $(MODEL_BUILD)/plants/$$plant $(MODEL_BUILD)/plants/$$plant.c -lpthread || exit 1; \
 	  if $(MODEL_BUILD)/plants/$$plant > $(MODEL_BUILD)/plants/$$plant.log 2>&1; then \
 	    echo "plant $$plant: FAIL (the model did not find it)"; \

@@ -2,11 +2,13 @@
 
 -- Size at which requests collide
 -- A part of three words in a window of two slots moves a slot's owner across
--- the symbol boundary, as a part that is not a multiple of 64 words does.
+-- the symbol boundary, as a part that is not a multiple of 64 words does. The
+-- carried part has four words, so that the kept word 1 and word 3 share a slot.
 const
   LANES: 2;
   SLOTS: 2;
   PART: 3;
+  CARRY_PART: 4;
   SYMBOLS: 3;
   DEPTH: 1;
   HALF: 1;
@@ -15,9 +17,10 @@ type
   lane_t: 0..LANES-1;
   slot_t: 0..SLOTS-1;
   symbol_t: 0..SYMBOLS-1;
-  word_t: 0..PART;
-  pointer_t: 0..PART;
-  grid_t: 0..PART;
+  part_t: 1..CARRY_PART;
+  word_t: 0..CARRY_PART;
+  pointer_t: 0..CARRY_PART;
+  grid_t: 0..CARRY_PART;
   count_t: 0..DEPTH;
   entry_t: 0..DEPTH-1;
   first_t: enum { FIRST_DATA, FIRST_EMPTY };
@@ -33,9 +36,20 @@ type
     data: word_r;
   end;
 
+  gather_r: record
+    valid: boolean;
+    keep: boolean;
+    cut: boolean;
+    lane: lane_t;
+    symbol: symbol_t;
+    word: word_t;
+    expect: first_t;
+    entry: slot_r;
+  end;
+
   lane_r: record
     symbol: symbol_t;
-    word: 0..PART-1;
+    word: 0..CARRY_PART-1;
     credits: count_t;
     returning: count_t;
     fifo: array [entry_t] of word_r;
@@ -45,7 +59,9 @@ type
 var
   lane: array [lane_t] of lane_r;
   bank: array [lane_t] of array [slot_t] of slot_r;
+  part: part_t;
   realign: boolean;
+  carry: boolean;
   read_symbol: symbol_t;
   active: boolean;
   second: boolean;
@@ -58,23 +74,49 @@ var
   lane_low: array [lane_t] of pointer_t;
   first_use: array [lane_t] of first_t;
 
+  -- Carry line, one entry per block, and the read on its way to it
+  line: array [lane_t] of slot_r;
+  clearing: boolean;
+  gather: gather_r;
+  carried: array [lane_t] of first_t;
+
 -- Count symbols ahead of the read-out
 function Ahead(symbol: symbol_t): symbol_t;
 begin
   return (symbol + SYMBOLS - read_symbol) % SYMBOLS;
 end;
 
+-- Count the part words that the first grid words have used
+-- The write check uses these block bounds, while the ownership invariant
+-- uses the exact reads.
+function Used(words: 0..CARRY_PART+2): pointer_t;
+begin
+  if words > part then
+    return part;
+  end;
+  return words;
+end;
+
 -- Find the next part word not yet read once
 function FirstPointer(a: lane_t): pointer_t;
 begin
   if !active then
-    return PART;
+    return part;
   end;
-  if a < read_lane & grid < PART then
+  if carry & a < read_lane then
+    return Used(grid + 2);
+  end;
+  if carry & a = read_lane & phase = 1 then
+    return Used(grid + 1);
+  end;
+  if carry then
+    return Used(grid);
+  end;
+  if a < read_lane & grid < part then
     return grid + 1;
   end;
   if a < read_lane then
-    return PART;
+    return part;
   end;
   return grid;
 end;
@@ -83,7 +125,13 @@ end;
 function ClearPointer(a: lane_t): pointer_t;
 begin
   if !active then
-    return PART;
+    return part;
+  end;
+  if carry & a < read_lane then
+    return Used(grid + 2);
+  end;
+  if carry then
+    return Used(grid);
   end;
   if !realign & a < read_lane then
     return grid + 1;
@@ -102,9 +150,9 @@ end;
 
 -- Test whether a word the release discards uses a slot of a lane
 -- Each lane's discards start at its own high bound.
-function Discarded(a: lane_t; slot: slot_t; last: 0..PART): boolean;
+function Discarded(a: lane_t; slot: slot_t; last: pointer_t): boolean;
 begin
-  for w: 0..PART-1 do
+  for w: 0..CARRY_PART-1 do
     if w >= lane_high[a] & w < last & w % SLOTS = slot then
       return true;
     end;
@@ -115,8 +163,8 @@ end;
 -- Test whether an unread word of the current symbol uses a slot
 function Covered(a: lane_t; slot: slot_t): boolean;
 begin
-  for w: 0..PART-1 do
-    if w >= ClearPointer(a) & w % SLOTS = slot then
+  for w: 0..CARRY_PART-1 do
+    if w < part & w >= ClearPointer(a) & w % SLOTS = slot then
       return true;
     end;
   end;
@@ -128,7 +176,7 @@ function Owner(a: lane_t; data: word_r): boolean;
 var
   ahead: symbol_t;
 begin
-  if data.word >= PART then
+  if data.word >= part then
     return false;
   end;
   ahead := Ahead(data.symbol);
@@ -141,21 +189,10 @@ begin
   return false;
 end;
 
--- Count the part words that the first grid words have used
--- The write check uses these block bounds, while the ownership invariant
--- uses the exact reads.
-function Used(words: 0..PART+1): pointer_t;
-begin
-  if words > PART then
-    return PART;
-  end;
-  return words;
-end;
-
 -- Round the part up to whole windows
 function Span(): pointer_t;
 begin
-  return ((PART + SLOTS - 1) / SLOTS) * SLOTS;
+  return ((part + SLOTS - 1) / SLOTS) * SLOTS;
 end;
 
 -- Decide a write at the bank from its lane's block bounds and the round's
@@ -166,9 +203,9 @@ var
   lane_done: boolean;
 begin
   ahead := Ahead(data.symbol);
-  done := high = PART;
-  lane_done := lane_high[a] = PART;
-  if data.word >= PART then
+  done := high = part;
+  lane_done := lane_high[a] = part;
+  if data.word >= part then
     return OUT_OF_PART;
   end;
   if ahead = 0 & (lane_done | data.word < lane_low[a] | data.word >= lane_high[a] + SLOTS) then
@@ -187,6 +224,57 @@ begin
     return SLOT_FULL;
   end;
   return ACCEPT;
+end;
+
+-- Test whether a word lies in its window by the exact reads
+-- A word of the current symbol is inside from the last read of its slot's
+-- previous word up to its own first read.
+function Inside(a: lane_t; data: word_r): boolean;
+var
+  ahead: symbol_t;
+begin
+  if data.word >= part then
+    return false;
+  end;
+  ahead := Ahead(data.symbol);
+  if ahead = 0 then
+    return data.word >= FirstPointer(a) & data.word < ClearPointer(a) + SLOTS;
+  end;
+  if ahead = 1 then
+    return data.word < SLOTS & !Covered(a, data.word % SLOTS);
+  end;
+  return false;
+end;
+
+-- Test whether a word must be accepted into an empty slot
+-- The bounds move a block at a time, so a current word is judged only while
+-- its lane's block is closed. The next symbol's words follow the round's high
+-- bound, which is judged only between rounds.
+function Owed(a: lane_t; data: word_r): boolean;
+var
+  ahead: symbol_t;
+  used: pointer_t;
+begin
+  if data.word >= part then
+    return false;
+  end;
+  ahead := Ahead(data.symbol);
+  if ahead = 0 then
+    return !(block_open & read_lane = a) & Inside(a, data);
+  end;
+  if ahead = 1 & active then
+    if block_open | read_lane != 0 | phase != 0 then
+      return false;
+    end;
+  end;
+  if ahead = 1 then
+    used := ClearPointer(a);
+    if used = part then
+      return data.word < SLOTS;
+    end;
+    return data.word + Span() < used + SLOTS;
+  end;
+  return false;
 end;
 
 -- Pop a landing FIFO head
@@ -212,16 +300,24 @@ begin
   lane[a].fill := lane[a].fill + 1;
 end;
 
+-- Test whether a lane sends
+-- With the carry line only lane 0 sends, and lane 1's block reads empty slots
+-- and keeps empty entries, which still moves the line between lane 0's uses.
+function Sends(a: lane_t): boolean;
+begin
+  return !carry | a = 0;
+end;
+
 -- Test whether a sender may step past its word
 function CanAdvance(a: lane_t): boolean;
 begin
-  return Ahead(lane[a].symbol) != 1 | lane[a].word < PART - 1;
+  return Sends(a) & (Ahead(lane[a].symbol) != 1 | lane[a].word < part - 1);
 end;
 
 -- Step a sender past one word
 procedure Advance(a: lane_t);
 begin
-  if lane[a].word = PART - 1 then
+  if lane[a].word = part - 1 then
     lane[a].word := 0;
     lane[a].symbol := (lane[a].symbol + 1) % SYMBOLS;
   else
@@ -264,9 +360,111 @@ begin
   end;
 end;
 
+-- Read an even grid word of a carried part
+-- The upper word is read again by the odd grid word, and the lower word
+-- comes from the line.
+procedure ReadEven(a: lane_t);
+begin
+  if grid < part then
+    ReadSlot(a, grid, false);
+  end;
+  if grid > 0 & grid - 1 < part then
+    gather.valid := true;
+    gather.keep := false;
+    gather.cut := false;
+    gather.lane := a;
+    gather.symbol := read_symbol;
+    gather.word := grid - 1;
+    gather.expect := carried[a];
+    undefine gather.entry;
+    undefine carried[a];
+  end;
+end;
+
+-- Read an odd grid word of a carried part
+-- Both reads are the last of their words, and the upper word goes to the line.
+procedure ReadOdd(a: lane_t);
+var
+  slot: slot_t;
+  entry: slot_r;
+begin
+  if grid < part then
+    ReadSlot(a, grid, true);
+  end;
+  entry.valid := false;
+  undefine entry.data;
+  if grid + 1 < part then
+    slot := (grid + 1) % SLOTS;
+    entry := bank[a][slot];
+    if entry.valid then
+      if entry.data.symbol != read_symbol | entry.data.word != grid + 1 then
+        error "read-out sent another word's data";
+      end;
+      carried[a] := FIRST_DATA;
+    else
+      carried[a] := FIRST_EMPTY;
+    end;
+    bank[a][slot].valid := false;
+    undefine bank[a][slot].data;
+  end;
+  gather.valid := true;
+  gather.keep := true;
+  gather.cut := false;
+  undefine gather.lane;
+  undefine gather.symbol;
+  undefine gather.word;
+  undefine gather.expect;
+  gather.entry := entry;
+end;
+
+-- Find the lower word of an even grid word
+function Lower(a: lane_t; word: word_t): slot_r;
+begin
+  return line[LANES - 1];
+end;
+
+-- Empty the carry line
+procedure EmptyLine();
+begin
+  for e: lane_t do
+    line[e].valid := false;
+    undefine line[e].data;
+  end;
+end;
+
+-- Move the read-out to the next read of a carried part
+procedure NextCarry();
+begin
+  if phase = 0 then
+    phase := 1;
+    return;
+  end;
+  phase := 0;
+  block_open := false;
+  lane_high[read_lane] := Used(grid + 2);
+  if read_lane < LANES - 1 then
+    read_lane := read_lane + 1;
+    return;
+  end;
+  read_lane := 0;
+  high := Used(grid + 2);
+  if grid + 1 >= part then
+    active := false;
+    undefine grid;
+    undefine read_lane;
+    undefine phase;
+  else
+    grid := grid + 2;
+  end;
+end;
+
 -- Move the read-out to the next read
 procedure NextRead();
 begin
+  if carry then
+    NextCarry();
+    return;
+  end;
   if realign & phase = 0 then
     phase := 1;
     return;
@@ -280,7 +478,7 @@ begin
   end;
   read_lane := 0;
   high := Used(grid + 1 - (realign ? 1 : 0));
-  if (realign & grid = PART) | (!realign & grid = PART - 1) then
+  if (realign & grid = part) | (!realign & grid = part - 1) then
     active := false;
     undefine grid;
     undefine read_lane;
@@ -290,9 +488,12 @@ begin
   end;
 end;
 
-startstate "aligned part"
+-- Set every variable to its reset value
+procedure Reset(realigned: boolean; carried_part: boolean);
 begin
-  realign := false;
+  realign := realigned;
+  carry := carried_part;
+  part := carried_part ? CARRY_PART : PART;
   read_symbol := SYMBOLS - 1;
   active := false;
   second := false;
@@ -300,54 +501,48 @@ begin
   undefine read_lane;
   undefine phase;
   block_open := false;
-  high := PART;
+  high := part;
   for a: lane_t do
-    lane_high[a] := PART;
-    lane_low[a] := PART;
+    lane_high[a] := part;
+    lane_low[a] := part;
   end;
   for a: lane_t do
     lane[a].symbol := 0;
     lane[a].word := 0;
+    if !Sends(a) then
+      undefine lane[a].symbol;
+      undefine lane[a].word;
+    end;
     lane[a].credits := DEPTH;
     lane[a].returning := 0;
     lane[a].fill := 0;
     undefine lane[a].fifo;
     undefine first_use[a];
+    undefine carried[a];
     for k: slot_t do
       bank[a][k].valid := false;
       undefine bank[a][k].data;
     end;
   end;
+  EmptyLine();
+  clearing := false;
+  undefine gather;
+  gather.valid := false;
 end;
 
-startstate "realigned part"
+startstate "aligned part"
 begin
-  realign := true;
-  read_symbol := SYMBOLS - 1;
-  active := false;
-  second := false;
-  undefine grid;
-  undefine read_lane;
-  undefine phase;
-  block_open := false;
-  high := PART;
-  for a: lane_t do
-    lane_high[a] := PART;
-    lane_low[a] := PART;
-  end;
-  for a: lane_t do
-    lane[a].symbol := 0;
-    lane[a].word := 0;
-    lane[a].credits := DEPTH;
-    lane[a].returning := 0;
-    lane[a].fill := 0;
-    undefine lane[a].fifo;
-    undefine first_use[a];
-    for k: slot_t do
-      bank[a][k].valid := false;
-      undefine bank[a][k].data;
-    end;
-  end;
+  Reset(false, false);
+end;
+
+startstate "realigned part read twice"
+begin
+  Reset(true, false);
+end;
+
+startstate "realigned part with the carry line"
+begin
+  Reset(true, true);
 end;
 
 ruleset a: lane_t do
@@ -375,19 +570,19 @@ ruleset a: lane_t do
 
   -- Send a word beyond the end of the part
   rule "send word beyond the part"
-    lane[a].credits > 0 & lane[a].word = PART - 1
+    Sends(a) & lane[a].credits > 0 & lane[a].word = part - 1
   ==>
   var
     data: word_r;
   begin
     data.symbol := lane[a].symbol;
-    data.word := PART;
+    data.word := part;
     Send(a, data);
   end;
 
   -- Give up a symbol the read-out has passed
   rule "abandon late symbol"
-    Ahead(lane[a].symbol) = SYMBOLS - 1
+    Sends(a) & Ahead(lane[a].symbol) = SYMBOLS - 1
   ==>
   begin
     lane[a].symbol := read_symbol;
@@ -400,9 +595,20 @@ ruleset a: lane_t do
   ==>
   var
     data: word_r;
+    verdict: verdict_t;
   begin
     data := lane[a].fifo[0];
-    if Verdict(a, data) = ACCEPT then
+    verdict := Verdict(a, data);
+    if verdict = ACCEPT & !Inside(a, data) then
+      error "word accepted outside its window";
+    end;
+    if verdict = OUTSIDE_WINDOW & Owed(a, data) then
+      error "word refused inside its window";
+    end;
+    if verdict = SLOT_FULL then
+      error "word refused inside its window because its slot is still full";
+    end;
+    if verdict = ACCEPT then
       bank[a][data.word % SLOTS].valid := true;
       bank[a][data.word % SLOTS].data := data;
     end;
@@ -426,23 +632,31 @@ end;
 
 -- Start a lane's block, moving its low bound past the words it reads first
 rule "start block"
-  active & !block_open & (second | grid < HALF)
+  active & !block_open & (carry | second | grid < HALF)
 ==>
 begin
   block_open := true;
-  lane_low[read_lane] := Used(grid + 1);
+  if carry then
+    lane_low[read_lane] := Used(grid + 2);
+  else
+    lane_low[read_lane] := Used(grid + 1);
+  end;
 end;
 
 -- Read the next slot of the schedule
 rule "read"
-  active & block_open & (second | grid < HALF)
+  active & block_open & !gather.valid & (carry | second | grid < HALF)
 ==>
 begin
-  if realign then
+  if carry & phase = 0 then
+    ReadEven(read_lane);
+  elsif carry then
+    ReadOdd(read_lane);
+  elsif realign then
     if phase = 0 & grid > 0 then
       ReadSlot(read_lane, grid - 1, true);
     end;
-    if phase = 1 & grid < PART then
+    if phase = 1 & grid < part then
       ReadSlot(read_lane, grid, false);
     end;
   else
@@ -451,9 +665,52 @@ begin
   NextRead();
 end;
 
+-- Take a read's lower word from the line, or keep its upper word there
+-- A read issued before a release still gathers after it, so the line is
+-- emptied only once that read is done, and before the new period keeps a word.
+rule "gather"
+  gather.valid & (!clearing | gather.cut)
+==>
+var
+  entry: slot_r;
+begin
+  if gather.keep then
+    for e: lane_t do
+      if e < LANES - 1 then
+        line[LANES - 1 - e] := line[LANES - 2 - e];
+      end;
+    end;
+    line[0] := gather.entry;
+  else
+    entry := Lower(gather.lane, gather.word);
+    if entry.valid then
+      if entry.data.symbol != gather.symbol | entry.data.word != gather.word then
+        error "even grid word sent another word as its lower word";
+      end;
+      if gather.expect = FIRST_EMPTY then
+        error "even grid word sent a lower word that its bank read did not find";
+      end;
+    elsif gather.expect = FIRST_DATA then
+      error "even grid word lost its lower word";
+    end;
+  end;
+  undefine gather;
+  gather.valid := false;
+end;
+
+-- Empty the line after a release
+rule "empty line"
+  clearing & !(gather.valid & gather.cut)
+==>
+begin
+  EmptyLine();
+  clearing := false;
+end;
+
 -- Release the next symbol, cutting the current one short if it is unfinished
 rule "strobe"
   forall a: lane_t do
+    !Sends(a) |
     Ahead(lane[a].symbol) != SYMBOLS - 1 &
     forall e: entry_t do
       e >= lane[a].fill | Ahead(lane[a].fifo[e].symbol) != SYMBOLS - 1
@@ -463,7 +720,7 @@ rule "strobe"
 begin
   for a: lane_t do
     for k: slot_t do
-      if Discarded(a, k, PART) then
+      if Discarded(a, k, part) then
         if bank[a][k].valid & bank[a][k].data.symbol != read_symbol then
           error "early strobe cleared a word of the next symbol";
         end;
@@ -472,6 +729,13 @@ begin
       end;
     end;
     undefine first_use[a];
+    undefine carried[a];
+  end;
+  if gather.valid then
+    gather.cut := true;
+  end;
+  if carry then
+    clearing := true;
   end;
   read_symbol := (read_symbol + 1) % SYMBOLS;
   active := true;
@@ -491,8 +755,9 @@ end;
 -- Each lane discards the words of the first half that its block has not used, from its own high bound, and every
 -- block then moves its own bounds in the first round of the second half.
 rule "half strobe"
-  active & !second &
+  active & !carry & !second &
   forall a: lane_t do
+    !Sends(a) |
     Ahead(lane[a].symbol) != SYMBOLS - 1 &
     forall e: entry_t do
       e >= lane[a].fill | Ahead(lane[a].fifo[e].symbol) != SYMBOLS - 1

@@ -1,2 +1,2 @@
 # Keep the cut symbol's words at a release
-s/      if Discarded(a, k, PART) then/      if false then/
+s/      if Discarded(a, k, part) then/      if false then/
