@@ -310,11 +310,11 @@ module model_selftest;
     end
     check("15 kHz words 127 to 131 wait for second-half rounds 0 to 4", good);
 
-    // After round 0 each antenna's window moves with its own block, 4a + L
+    // Each antenna's window moves with its own block, 4a + L, in round 0 too
     check("word 128 of lane 1 antenna 5 waits for its block of round 1", plan.legal_cycle(symbol, 128, 13)
           == plan.strobe_cycle[1] + 2 + round_offset(1, plan.round_period) + 3 * 21 + 3);
-    check("word 127 of lane 1 antenna 5 waits for round 0's end", plan.legal_cycle(symbol, 127, 13)
-          == plan.strobe_cycle[1] + 2 + round_offset(0, plan.round_period) + SLOTS_PER_ROUND);
+    check("word 127 of lane 1 antenna 5 waits for its block of round 0", plan.legal_cycle(symbol, 127, 13)
+          == plan.strobe_cycle[1] + 2 + round_offset(0, plan.round_period) + 3 * 21 + 3);
     check("grid word 70 closes at the block of lane 0 antenna 2",
           plan.round_start_cycle(symbol, 70, 2) == plan.strobe_cycle[1] + 2 + round_offset(6, plan.round_period) + 24);
   endtask
