@@ -841,7 +841,7 @@ package gc_model_pkg;
     high_word = (last_re >> 2) == low_word ? -1 : last_re >> 2;
   endfunction
 
-  // Grid word that uses a part word last
+  // Grid word that uses a part word's REs last
   function automatic int last_use(input int part_word, input int first_bin);
     return (first_bin + 4 * part_word + 3) >> 2;
   endfunction
@@ -849,6 +849,18 @@ package gc_model_pkg;
   // Grid word that uses a part word first
   function automatic int first_use(input int part_word, input int first_bin);
     return (first_bin + 4 * part_word) >> 2;
+  endfunction
+
+  // Grid word whose bank read of a part word is the last, which frees the word's slot
+  // At 30 kHz an even grid word takes its lower word from the upper word that the odd grid word before it kept, so a
+  // word that an odd grid word reads first is not read from its bank again.
+  function automatic int last_bank_read(input int part_word, input int first_bin, input int numerology);
+    int grid_word;
+    grid_word = first_use(part_word, first_bin);
+    if (numerology == 0 && (grid_word % 2 == 1 || first_bin % 4 == 0)) begin
+      return grid_word;
+    end
+    return last_use(part_word, first_bin);
   endfunction
 
   // Block of an antenna in a round: antenna-major, so lane L antenna a is block 4a + L

@@ -497,7 +497,7 @@ package gc_tb_pkg;
 
     // Cycle after which at least need part words of a symbol are used up by an antenna's completed blocks
     // Round 0's blocks move their bounds one by one like any other round's. Antenna 31's block ends the round, so it
-    // gives the round's bound, which the next symbol's window uses.
+    // gives the round's bound, which the next symbol's window uses. A word is used up at its last bank read.
     function longint used_up_cycle(tb_symbol symbol, int need, int antenna = 31);
       int grid_words;
       int rounds;
@@ -505,7 +505,7 @@ package gc_tb_pkg;
       int round;
       int strobe;
       longint result;
-      grid_words = need + symbol.first_bin / 4 + (symbol.first_bin % 4 != 0 ? 1 : 0);
+      grid_words = need > 0 ? last_bank_read(need - 1, symbol.first_bin, symbol.numerology) + 1 : 0;
 
       // Take the round count before the branches. Verilator 5.046 loses a write to a local variable that a method
       // call follows in the same branch, which put the second half's words into the first half.

@@ -271,6 +271,8 @@ module model_selftest;
     grid_word_sources(2, 6, 1, 1, low_word, high_word);
     check("grid word sources", low_word == 0 && high_word == 1);
     check("last use", last_use(0, 6) == 2 && first_use(1, 6) == 2);
+    check("last bank read", last_bank_read(0, 6, 0) == 1 && last_bank_read(1, 6, 0) == 3 && last_bank_read(0, 6, 1) == 2
+          && last_bank_read(1, 8, 0) == 3);
     check("bank striping", bank_of(window_index(1, 0, 1), 5) == 6 && address_of(window_index(1, 0, 1), 20) == 69);
     check("15 kHz release", released_15k(27) == 0 && released_15k(1) == 1 && released_15k(2) == -1);
 
@@ -317,6 +319,20 @@ module model_selftest;
           == plan.strobe_cycle[1] + 2 + round_offset(0, plan.round_period) + 3 * 21 + 3);
     check("grid word 70 closes at the block of lane 0 antenna 2",
           plan.round_start_cycle(symbol, 70, 2) == plan.strobe_cycle[1] + 2 + round_offset(6, plan.round_period) + 24);
+
+    // A realigned 30 kHz word frees its slot at its last bank read, the odd grid word's upper read
+    // Part word 1 at bin 11 is read first by grid word 3 in round 1, and word 2 by grid word 4 and, from its bank,
+    // grid word 5 of round 2.
+    plan = new();
+    plan.round_period = 1540;
+    plan.first_bin = '{11, 4};
+    plan.num_prb = '{30, 8};
+    plan.build_strobes();
+    symbol = plan.symbols[0][0];
+    check("30 kHz word 65 at bin 11 waits for round 1", plan.legal_cycle(symbol, 65, 13)
+          == plan.strobe_cycle[0] + 2 + round_offset(1, plan.round_period) + 3 * 21 + 3);
+    check("30 kHz word 66 at bin 11 waits for round 2", plan.legal_cycle(symbol, 66, 13)
+          == plan.strobe_cycle[0] + 2 + round_offset(2, plan.round_period) + 3 * 21 + 3);
   endtask
 
   initial begin
