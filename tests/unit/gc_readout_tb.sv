@@ -541,10 +541,10 @@ module gc_readout_tb;
 
   // Reset the units and program the parts and the round length
   task automatic start_units(int first_bin_30k_value, int first_bin_15k_value, int num_prb_15k_value,
-    int round_length);
+    int round_length, int num_prb_30k_value = NUM_PRB);
     first_bin[0] = first_bin_30k_value;
     first_bin[1] = first_bin_15k_value;
-    num_prb[0] = NUM_PRB;
+    num_prb[0] = num_prb_30k_value;
     num_prb[1] = num_prb_15k_value;
     for (int n = 0; n < 2; n++) begin
       output_active[n] = 1'b0;
@@ -560,7 +560,7 @@ module gc_readout_tb;
     sym_strobe <= 1'b0;
     sym_index <= '0;
     part_first_bin <= {12'(first_bin_15k_value), 12'(first_bin_30k_value)};
-    part_num_prb <= {9'(num_prb_15k_value), 9'(NUM_PRB)};
+    part_num_prb <= {9'(num_prb_15k_value), 9'(num_prb_30k_value)};
     repeat (10) @(posedge clk);
     rst <= 1'b0;
     repeat (10) @(posedge clk);
@@ -1068,6 +1068,170 @@ module gc_readout_tb;
     $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
   endtask
 
+  // Note the stream word of a given cycle, where a case checks one grid word on its own
+  int           capture_cycle [2];
+  logic [127:0] capture_data [2];
+  bit           capture_seen [2];
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (!rst && ifft_valid && cycle == capture_cycle[c]) begin
+        capture_data[c] = ifft_data;
+        capture_seen[c] = 1'b1;
+      end
+    end
+  end
+
+  // Clear the captures and aim them at the slots issued in two cycles
+  task automatic aim_captures(int first_slot, int second_slot);
+    capture_cycle[0] = first_slot + 4;
+    capture_cycle[1] = second_slot + 4;
+    capture_seen = '{1'b0, 1'b0};
+  endtask
+
+  // Check a captured grid word against the reference, and that the reference has data and zeros in the REs the case needs
+  task automatic check_capture(int index, string name, int numerology, int antenna, int symbol, int grid,
+    logic [3:0] need_data, logic [3:0] need_zero);
+    logic [127:0] expected;
+    logic [3:0]   present;
+    int           empty_reads;
+    expected = grid_word(numerology, antenna, symbol, grid, empty_reads);
+    for (int k = 0; k < 4; k++) begin
+      present[k] = expected[32*k +: 32] != '0;
+    end
+    if (!capture_seen[index]) begin
+      $display("FAIL: %s: grid word %0d of antenna %0d was not sent in cycle %0d", name, grid, antenna,
+        capture_cycle[index]);
+      errors++;
+    end else if (capture_data[index] !== expected) begin
+      $display("FAIL: %s: grid word %0d of antenna %0d is %h, expected %h", name, grid, antenna, capture_data[index],
+        expected);
+      errors++;
+    end else if ((present & need_data) != need_data || (present & need_zero) != '0) begin
+      $display("FAIL: %s: the reference word %h does not hold the case", name, expected);
+      errors++;
+    end else begin
+      $display("  %s: grid word %0d of antenna %0d checked", name, grid, antenna);
+    end
+  endtask
+
+  // Check the drop and underrun counts of a case
+  task automatic check_counts(int count_before [4], int drops_outside);
+    if (int'(counter_value[0]) != count_before[0] || int'(counter_value[1]) - count_before[1] != drops_outside
+        || int'(counter_value[2]) != count_before[2]) begin
+      $display("FAIL: drop counts moved by %0d %0d %0d, expected 0 %0d 0", int'(counter_value[0]) - count_before[0],
+        int'(counter_value[1]) - count_before[1], int'(counter_value[2]) - count_before[2], drops_outside);
+      errors++;
+    end
+    if (int'(counter_value[3]) - count_before[3] != int'(expected_underruns)) begin
+      $display("FAIL: underrun count %0d, expected %0d", int'(counter_value[3]) - count_before[3], expected_underruns);
+      errors++;
+    end
+  endtask
+
+  // Take a realigned word's slot right after its odd grid word's upper read, while the line holds the word
+  // At bin 103 grid word 35 of round 17 reads part word 10 first, and grid word 36 of round 18 takes the word's last
+  // three REs from the line. Antenna 13 (block 21) writes word 74 into the same slot, checked in X + 4 of its block of
+  // round 17, the first check against the block's new high bound. Grid word 36 must still carry word 10's REs, and
+  // word 74 must be stored and its REs sent by grid words 99 and 100.
+  task automatic run_carry_rewrite();
+    int start;
+    int block_start;
+    int antenna;
+    int count_before [4];
+    antenna = 13;
+    start_units(103, 201, NUM_PRB, SPREAD_ROUND, 30);
+    $display("carry rewrite: 30 kHz part at bin 103, word 74 of antenna %0d checked in X + 4 of the block that reads word 10 first",
+      antenna);
+    for (int w = 0; w < 64; w++) begin
+      for (int a = 0; a < ANTENNAS; a++) begin
+        queue_own_word(0, a, 0, w);
+      end
+    end
+    drain_lanes();
+    expected_underruns = 0;
+    for (int c = 0; c < 4; c++) begin
+      count_before[c] = int'(counter_value[c]);
+    end
+    strobe(0);
+    start = cycle;
+    block_start = strobe_cycle + 2 + 17 * round_cycles + 3 * antenna_block(antenna);
+    aim_captures(block_start + round_cycles, strobe_cycle + 2 + 50 * round_cycles + 3 * antenna_block(antenna));
+    send_at(block_start + 4 - 5, 0, antenna, 0, 74);
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    if (head_check_cycle[antenna / 8] != block_start + 4) begin
+      $display("FAIL: word 74 checked in X + %0d, expected X + 4", head_check_cycle[antenna / 8] - block_start);
+      errors++;
+    end
+    check_capture(0, "word 10 from the line", 0, antenna, 0, 36, 4'b0111, 4'b0000);
+    check_capture(1, "word 74 from the line", 0, antenna, 0, 100, 4'b0111, 4'b1000);
+    check_counts(count_before, 0);
+    written_word.delete();
+    $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
+  endtask
+
+  // Cut a realigned 30 kHz period while the line holds words
+  // At bin 7 the early strobe for symbol 1 comes so that the cut period's last slot on the stream is block 9's grid
+  // word 40, whose gather takes its lower REs from the line after the read-out has taken the release. Round 0 keeps
+  // no word for block 0, so block 0's grid word 2 of the new period meets the line's entry from before the release
+  // and must send zeros for its lower REs. Part word 0 lies below bin 8 and is never written.
+  task automatic run_carry_cut();
+    int start;
+    int round_start;
+    int cut_block;
+    int count_before [4];
+    cut_block = 9;
+    start_units(7, 201, NUM_PRB, SPREAD_ROUND);
+    $display("carry cut: 30 kHz part at bin 7, period cut after block %0d's even grid word of round 20", cut_block);
+    for (int w = 1; w < part_words(0); w++) begin
+      for (int a = 0; a < ANTENNAS; a++) begin
+        queue_own_word(0, a, 0, w);
+      end
+    end
+    drain_lanes();
+    expected_underruns = 0;
+    for (int c = 0; c < 4; c++) begin
+      count_before[c] = int'(counter_value[c]);
+    end
+    strobe(0);
+    round_start = strobe_cycle + 2 + 20 * round_cycles;
+
+    // Write the next symbol's words 1 to 10 of antenna 0 ahead, then cut
+    while (cycle < round_start - round_cycles) begin
+      @(posedge clk);
+    end
+    for (int w = 1; w <= 10; w++) begin
+      queue_own_word(0, 0, 1, w);
+    end
+    aim_captures(round_start + 3 * cut_block, 0);
+    while (cycle < round_start + 3 * cut_block - 2) begin
+      @(posedge clk);
+    end
+    strobe(1);
+    start = cycle;
+    capture_cycle[1] = strobe_cycle + 2 + round_cycles + 4;
+    if (strobe_cycle != round_start + 3 * cut_block - 1) begin
+      $display("FAIL: the strobe came %0d cycles after block %0d's first slot, expected -1", strobe_cycle
+        - (round_start + 3 * cut_block), cut_block);
+      errors++;
+    end
+    while (cycle < start + period_cycles) begin
+      @(posedge clk);
+    end
+    if (ended_grid[0][block_antenna(cut_block)] != 41 || ended_grid[0][block_antenna(cut_block - 1)] != 42) begin
+      $display("FAIL: blocks %0d and %0d ended the cut period with 30 kHz grid words %0d and %0d, expected 42 and 41",
+        cut_block - 1, cut_block, ended_grid[0][block_antenna(cut_block - 1)], ended_grid[0][block_antenna(cut_block)]);
+      errors++;
+    end
+    check_capture(0, "cut period's last grid word", 0, block_antenna(cut_block), 0, 40, 4'b0111, 4'b0000);
+    check_capture(1, "new period's first carried word", 0, 0, 1, 2, 4'b1000, 4'b0111);
+    check_counts(count_before, 0);
+    written_word.delete();
+    $display("  %0d words checked, %0d underruns, errors so far %0d", words_checked, expected_underruns, errors);
+  endtask
+
   // Send illegal writes and check that each is dropped and counted once
   task automatic run_drops();
     logic [127:0] data;
@@ -1128,6 +1292,8 @@ module gc_readout_tb;
     run_first_word(96, 30, 31);
     run_same_symbol_cut();
     run_freed_slot();
+    run_carry_rewrite();
+    run_carry_cut();
     if (words_checked == 0) begin
       $display("FAIL: no output word was checked");
       errors++;
