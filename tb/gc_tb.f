@@ -32,3 +32,4 @@ model/gc_model_pkg.sv
 tb/gc_tb_pkg.sv
 tb/gc_tb.sv
 tb/gc_fill_probe.sv
+tb/gc_transit_probe.sv

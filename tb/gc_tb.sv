@@ -164,6 +164,7 @@ module gc_tb;
   // Count core cycles
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
+    bench_cycle <= cycle + 1;
   end
 
   // Watchdog
@@ -392,6 +393,9 @@ module gc_tb;
   longint previous_end_edge [4];
   int late_starts;
   bit trace_frames;
+  transit_word_t frame_words [4][$];
+  int frame_block [4];
+  int frame_block_of [4][$];
 
   for (genvar lane = 0; lane < 4; lane++) begin : sender
     always @(posedge rx_clk[lane]) begin
@@ -414,6 +418,7 @@ module gc_tb;
           end
           sending[lane] = frame.blocks;
           sending[lane].push_back(idle_block());
+          note_frame_words(lane, frame);
           if (cycle > frame.start_cycle + 60 && !frame.timed) begin
             late_starts++;
           end
@@ -446,8 +451,44 @@ module gc_tb;
       state = scrambler[lane];
       rx_data[lane] <= {scramble(state, block[65:2]), block[1:0]};
       scrambler[lane] = state;
+
+      // Note the words whose last byte this block carries
+      while (frame_words[lane].size() > 0 && frame_block_of[lane][0] == frame_block[lane]) begin
+        transit_word_t entry;
+        entry = frame_words[lane].pop_front();
+        void'(frame_block_of[lane].pop_front());
+        entry.arrival = cycle;
+        transit_arrived[lane].push_back(entry);
+      end
+      frame_block[lane]++;
     end
   end
+
+  // List the words of a frame that starts on a lane, with the block that carries each word's last byte
+  // Block 0 holds the preamble, so byte k of the frame is in block 1 + k / 8.
+  function automatic void note_frame_words(input int lane, input tb_frame frame);
+    transit_word_t entry;
+    int width;
+    int last_byte;
+    frame_words[lane] = {};
+    frame_block_of[lane] = {};
+    frame_block[lane] = 0;
+    if (!transit_active) begin
+      return;
+    end
+    width = plan.lane_width(lane, frame.target.numerology);
+    for (int prb = 0; prb < frame.res / 12; prb++) begin
+      for (int k = 0; k < 3; k++) begin
+        last_byte = (plan.vlan ? 36 : 32) + prb * (1 + 3 * width) + (k + 1) * width;
+        entry.antenna = frame.antenna;
+        entry.numerology = frame.target.numerology;
+        entry.symbol = frame.target.index;
+        entry.word = 3 * (frame.start_prb + prb) + k;
+        frame_words[lane].push_back(entry);
+        frame_block_of[lane].push_back(1 + last_byte / 8);
+      end
+    end
+  endfunction
 
   // Close the throughput figure
   task automatic close_bursts();
@@ -842,13 +883,78 @@ module gc_tb;
       end
     end
     clear_fill();
+    clear_transit();
+    transit_active = late_skew == 0;
     launch_plan(p, skew_budget);
     probe_active = 1'b1;
     settle_traffic(p);
     finish_plan(p);
     probe_active = 1'b0;
+    transit_active = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       lane_report(p, lane);
+    end
+  endtask
+
+  // Longest transit of each lane over the acceptance phases
+  int transit_longest [4];
+  int transit_count [4];
+
+  // Take the transits of a phase, where every word that a lane sent must have been checked in order
+  task automatic take_transits(input string phase);
+    int transit;
+    int phase_longest [4];
+    if (!transit_bound) begin
+      $display("%s: transit not measured, the bench has no landing FIFO probe", phase);
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      phase_longest[lane] = -1;
+      if (transit_arrived[lane].size() != 0 || transit_checked[lane].size() == 0) begin
+        fail($sformatf("%s: lane %0d has %0d words checked and %0d arrived but never checked", phase, lane,
+                       transit_checked[lane].size(), transit_arrived[lane].size()));
+      end
+      foreach (transit_checked[lane][k]) begin
+        transit = int'(transit_checked[lane][k].check - transit_checked[lane][k].arrival);
+        if (transit > phase_longest[lane]) begin
+          phase_longest[lane] = transit;
+        end
+      end
+      if (phase_longest[lane] > transit_longest[lane]) begin
+        transit_longest[lane] = phase_longest[lane];
+      end
+      transit_count[lane] += transit_checked[lane].size();
+    end
+    if (transit_mismatches != 0) begin
+      fail($sformatf("%s: %0d landing FIFO checks do not match the words in the order the lanes sent them", phase,
+                     transit_mismatches));
+    end
+    $display("%s: longest transit from a word's last block to its landing FIFO check: %0d %0d %0d %0d cycles on lanes 0 to 3",
+             phase, phase_longest[0], phase_longest[1], phase_longest[2], phase_longest[3]);
+  endtask
+
+  // Print the longest transits against the allowance and check them
+  task automatic report_transits();
+    int limit;
+    int longest;
+    if (!$value$plusargs("transit_limit=%d", limit)) begin
+      limit = LATENCY_MARGIN;
+    end
+    if (!transit_bound) begin
+      $display("transit not measured, the bench has no landing FIFO probe");
+      return;
+    end
+    longest = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("FIGURE transit_lane%0d_cycles %0d", lane, transit_longest[lane]);
+      if (transit_longest[lane] > longest) begin
+        longest = transit_longest[lane];
+      end
+    end
+    $display("longest transit %0d cycles over %0d words, %0d below the %0d-cycle allowance", longest,
+             transit_count[0] + transit_count[1] + transit_count[2] + transit_count[3], limit - longest, limit);
+    if (longest > limit) begin
+      fail($sformatf("a word took %0d cycles from its last block to its landing FIFO check, above %0d", longest, limit));
     end
   endtask
 
@@ -856,7 +962,10 @@ module gc_tb;
     tb_plan p;
     int start_errors;
     start_errors = errors;
+    transit_longest = '{-1, -1, -1, -1};
+    transit_count = '{0, 0, 0, 0};
     run_acceptance(0, p);
+    take_transits("aligned part");
     for (int lane = 0; lane < 4; lane++) begin
       if (p.lane_margin[lane] < LATENCY_MARGIN) begin
         fail($sformatf("lane %0d sends a word %0d cycles before its block, inside the transit allowance", lane,
@@ -868,10 +977,13 @@ module gc_tb;
     report_case("SR2", "1-PRB 30 kHz sections of a 30-PRB part and 8-PRB 15 kHz sections, all eight antennas of every lane under 2 us of skew, bit-exact with no drop",
                 errors == start_errors && p.drop_outside == 0 && p.drop_slot_full == 0 && p.drop_out_of_part == 0);
 
+    report_transits();
+
     // Break the envelope in the same run, from a fresh reset
     reset_all();
     test_envelope_break();
   endtask
+
 
   // Envelope break: lane 3 sends the acceptance traffic 400 cycles later than 2 us of skew, which leaves its least
   // margin 344 cycles short of the envelope's 100. The model loses each word whose margin is clearly too short and

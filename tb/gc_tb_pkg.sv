@@ -1512,4 +1512,50 @@ package gc_tb_pkg;
     end
   endfunction
 
+  // Transit of each word from the block that carries its last byte at rx_data to its first check at the head of its
+  // landing FIFO. The bench notes the block and the transit probe of the RTL bench the check; the netlist bench has no
+  // probe, so it notes no check.
+  typedef struct {
+    longint arrival;
+    longint check;
+    int     antenna;
+    int     numerology;
+    int     symbol;
+    int     word;
+  } transit_word_t;
+
+  bit transit_bound;
+  bit transit_active;
+  longint bench_cycle;
+  int transit_mismatches;
+  transit_word_t transit_arrived [4][$];
+  transit_word_t transit_checked [4][$];
+
+  // Start noting words again
+  function automatic void clear_transit();
+    transit_mismatches = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      transit_arrived[lane] = {};
+      transit_checked[lane] = {};
+    end
+  endfunction
+
+  // Note the first check of a lane's head, which is the lane's oldest word that has arrived and is not yet checked
+  function automatic void note_check(int lane, int antenna, int numerology, int symbol, int word);
+    transit_word_t entry;
+    if (!transit_active) begin
+      return;
+    end
+    if (transit_arrived[lane].size() == 0) begin
+      transit_mismatches++;
+      return;
+    end
+    entry = transit_arrived[lane].pop_front();
+    if (entry.antenna != antenna || entry.numerology != numerology || entry.symbol != symbol || entry.word != word) begin
+      transit_mismatches++;
+    end
+    entry.check = bench_cycle - 1;
+    transit_checked[lane].push_back(entry);
+  endfunction
+
 endpackage
