@@ -22,6 +22,8 @@ module gc_tb;
   localparam logic [15:0] ADDRESS_RELEASE_COUNT = 16'h0044;
   localparam logic [31:0] DESIGN_ID = 32'h4743_0001;
   localparam int START_TOLERANCE = 4;
+  localparam int REALIGNED_BIN = 267;
+  localparam int REALIGNED_ROUND = 57600;
   localparam int LANE_BLOCK_ERRORS = 16;
   localparam int LANE_FRAMES = 17;
   localparam int LANE_FCS_ERRORS = 18;
@@ -859,13 +861,15 @@ module gc_tb;
   // antennas in antenna order, groups earliest first. Lane 3 gets late_skew cycles more than the envelope allows.
   // The 30 kHz part has 90 words, so words 64 and up wait for their antenna's block to free the slot, as in a
   // long symbol, and FFT 1,024 holds it.
-  task automatic run_acceptance(input longint late_skew, output tb_plan p);
+  task automatic run_acceptance(input longint late_skew, output tb_plan p, input int first_bin_30k = 264,
+                                input int round_period = 1644);
     longint skew_budget;
     p = new();
     p.strobe_count = 1;
     p.fft_log2 = 10;
+    p.round_period = round_period;
     p.num_prb = '{30, 8};
-    p.first_bin = '{264, 104};
+    p.first_bin = '{first_bin_30k, 104};
     p.section_prbs = '{1, 8};
     p.iq_width = '{6, 12};
     p.preroll = 3900;
@@ -977,6 +981,9 @@ module gc_tb;
     report_case("SR2", "1-PRB 30 kHz sections of a 30-PRB part and 8-PRB 15 kHz sections, all eight antennas of every lane under 2 us of skew, bit-exact with no drop",
                 errors == start_errors && p.drop_outside == 0 && p.drop_slot_full == 0 && p.drop_out_of_part == 0);
 
+    // Move the 30 kHz part off a multiple of four bins, from a fresh reset
+    reset_all();
+    test_realigned();
     report_transits();
 
     // Break the envelope in the same run, from a fresh reset
@@ -984,6 +991,68 @@ module gc_tb;
     test_envelope_break();
   endtask
 
+  // Realigned part: the acceptance traffic with the 30 kHz part at bin 267 (q = 66, m = 3), in rounds of 3,600 cycles
+  // At m = 3 each part word puts three of its REs into the next grid word, so every even grid word takes all three
+  // REs that the line keeps. A word that an odd grid word reads first is read from its bank once, and its slot
+  // is free a round earlier than before. The last word of each odd PRB from 21 on takes such a slot, so the plan
+  // sends those sections right after the odd grid word's read. A round is longer than 2 us of skew and a group, so
+  // every lane's such words are checked before the next round's even read, which freed the slot before.
+  task automatic test_realigned();
+    tb_plan p;
+    tb_symbol symbol;
+    int start_errors;
+    int round_period;
+    int early [4];
+    int antenna;
+    int previous;
+    longint old_open;
+    longint new_open;
+    transit_word_t entry;
+    start_errors = errors;
+    if (!$value$plusargs("realigned_round=%d", round_period)) begin
+      round_period = REALIGNED_ROUND;
+    end
+    run_acceptance(0, p, REALIGNED_BIN, round_period);
+    take_transits("realigned part");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (p.lane_margin[lane] < LATENCY_MARGIN) begin
+        fail($sformatf("lane %0d sends a word %0d cycles before its block, inside the transit allowance", lane,
+                       p.lane_margin[lane]));
+      end
+    end
+    check_drops(p, 0, 1);
+    check_underrun(p);
+
+    // Count the words checked where the window was closed before, and none before the window opens now
+    symbol = p.symbols[0][0];
+    for (int lane = 0; lane < 4; lane++) begin
+      early[lane] = 0;
+      foreach (transit_checked[lane][k]) begin
+        entry = transit_checked[lane][k];
+        if (entry.numerology != 0 || entry.word < WINDOW_WORDS) begin
+          continue;
+        end
+        antenna = 8 * lane + entry.antenna;
+        previous = entry.word - WINDOW_WORDS;
+        old_open = p.round_start_cycle(symbol, last_use(previous, symbol.first_bin), antenna) + 2;
+        new_open = p.round_start_cycle(symbol, last_bank_read(previous, symbol.first_bin, 0), antenna) + 4;
+        if (entry.check < new_open) begin
+          fail($sformatf("lane %0d antenna %0d word %0d checked in cycle %0d, before its window opens in %0d", lane,
+                         entry.antenna, entry.word, entry.check, new_open));
+        end
+        if (entry.check < old_open) begin
+          early[lane]++;
+        end
+      end
+    end
+    $display("words checked after the odd grid word's read and before the next round's even read: %0d %0d %0d %0d on lanes 0 to 3",
+             early[0], early[1], early[2], early[3]);
+    if (transit_bound && (early[0] == 0 || early[1] == 0 || early[2] == 0 || early[3] == 0)) begin
+      fail("a lane sent no word where the window of a part word read twice from its bank was closed");
+    end
+    report_case("SR2r", "the same traffic with the 30 kHz part at bin 267, words sent right after the odd grid word's read, bit-exact with no drop",
+                errors == start_errors && p.drop_outside == 0 && p.drop_slot_full == 0 && p.drop_out_of_part == 0);
+  endtask
 
   // Envelope break: lane 3 sends the acceptance traffic 400 cycles later than 2 us of skew, which leaves its least
   // margin 344 cycles short of the envelope's 100. The model loses each word whose margin is clearly too short and
