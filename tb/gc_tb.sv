@@ -22,6 +22,8 @@ module gc_tb;
   localparam logic [15:0] ADDRESS_RELEASE_COUNT = 16'h0044;
   localparam logic [31:0] DESIGN_ID = 32'h4743_0001;
   localparam int START_TOLERANCE = 4;
+  localparam int REALIGNED_BIN = 267;
+  localparam int REALIGNED_ROUND = 57600;
   localparam int LANE_BLOCK_ERRORS = 16;
   localparam int LANE_FRAMES = 17;
   localparam int LANE_FCS_ERRORS = 18;
@@ -164,6 +166,7 @@ module gc_tb;
   // Count core cycles
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
+    bench_cycle <= cycle + 1;
   end
 
   // Watchdog
@@ -392,6 +395,9 @@ module gc_tb;
   longint previous_end_edge [4];
   int late_starts;
   bit trace_frames;
+  transit_word_t frame_words [4][$];
+  int frame_block [4];
+  int frame_block_of [4][$];
 
   for (genvar lane = 0; lane < 4; lane++) begin : sender
     always @(posedge rx_clk[lane]) begin
@@ -414,6 +420,7 @@ module gc_tb;
           end
           sending[lane] = frame.blocks;
           sending[lane].push_back(idle_block());
+          note_frame_words(lane, frame);
           if (cycle > frame.start_cycle + 60 && !frame.timed) begin
             late_starts++;
           end
@@ -446,8 +453,44 @@ module gc_tb;
       state = scrambler[lane];
       rx_data[lane] <= {scramble(state, block[65:2]), block[1:0]};
       scrambler[lane] = state;
+
+      // Note the words whose last byte this block carries
+      while (frame_words[lane].size() > 0 && frame_block_of[lane][0] == frame_block[lane]) begin
+        transit_word_t entry;
+        entry = frame_words[lane].pop_front();
+        void'(frame_block_of[lane].pop_front());
+        entry.arrival = cycle;
+        transit_arrived[lane].push_back(entry);
+      end
+      frame_block[lane]++;
     end
   end
+
+  // List the words of a frame that starts on a lane, with the block that carries each word's last byte
+  // Block 0 holds the preamble, so byte k of the frame is in block 1 + k / 8.
+  function automatic void note_frame_words(input int lane, input tb_frame frame);
+    transit_word_t entry;
+    int width;
+    int last_byte;
+    frame_words[lane] = {};
+    frame_block_of[lane] = {};
+    frame_block[lane] = 0;
+    if (!transit_active) begin
+      return;
+    end
+    width = plan.lane_width(lane, frame.target.numerology);
+    for (int prb = 0; prb < frame.res / 12; prb++) begin
+      for (int k = 0; k < 3; k++) begin
+        last_byte = (plan.vlan ? 36 : 32) + prb * (1 + 3 * width) + (k + 1) * width;
+        entry.antenna = frame.antenna;
+        entry.numerology = frame.target.numerology;
+        entry.symbol = frame.target.index;
+        entry.word = 3 * (frame.start_prb + prb) + k;
+        frame_words[lane].push_back(entry);
+        frame_block_of[lane].push_back(1 + last_byte / 8);
+      end
+    end
+  endfunction
 
   // Close the throughput figure
   task automatic close_bursts();
@@ -818,13 +861,15 @@ module gc_tb;
   // antennas in antenna order, groups earliest first. Lane 3 gets late_skew cycles more than the envelope allows.
   // The 30 kHz part has 90 words, so words 64 and up wait for their antenna's block to free the slot, as in a
   // long symbol, and FFT 1,024 holds it.
-  task automatic run_acceptance(input longint late_skew, output tb_plan p);
+  task automatic run_acceptance(input longint late_skew, output tb_plan p, input int first_bin_30k = 264,
+                                input int round_period = 1644);
     longint skew_budget;
     p = new();
     p.strobe_count = 1;
     p.fft_log2 = 10;
+    p.round_period = round_period;
     p.num_prb = '{30, 8};
-    p.first_bin = '{264, 104};
+    p.first_bin = '{first_bin_30k, 104};
     p.section_prbs = '{1, 8};
     p.iq_width = '{6, 12};
     p.preroll = 3900;
@@ -842,13 +887,78 @@ module gc_tb;
       end
     end
     clear_fill();
+    clear_transit();
+    transit_active = late_skew == 0;
     launch_plan(p, skew_budget);
     probe_active = 1'b1;
     settle_traffic(p);
     finish_plan(p);
     probe_active = 1'b0;
+    transit_active = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       lane_report(p, lane);
+    end
+  endtask
+
+  // Longest transit of each lane over the acceptance phases
+  int transit_longest [4];
+  int transit_count [4];
+
+  // Take the transits of a phase, where every word that a lane sent must have been checked in order
+  task automatic take_transits(input string phase);
+    int transit;
+    int phase_longest [4];
+    if (!transit_bound) begin
+      $display("%s: transit not measured, the bench has no landing FIFO probe", phase);
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      phase_longest[lane] = -1;
+      if (transit_arrived[lane].size() != 0 || transit_checked[lane].size() == 0) begin
+        fail($sformatf("%s: lane %0d has %0d words checked and %0d arrived but never checked", phase, lane,
+                       transit_checked[lane].size(), transit_arrived[lane].size()));
+      end
+      foreach (transit_checked[lane][k]) begin
+        transit = int'(transit_checked[lane][k].check - transit_checked[lane][k].arrival);
+        if (transit > phase_longest[lane]) begin
+          phase_longest[lane] = transit;
+        end
+      end
+      if (phase_longest[lane] > transit_longest[lane]) begin
+        transit_longest[lane] = phase_longest[lane];
+      end
+      transit_count[lane] += transit_checked[lane].size();
+    end
+    if (transit_mismatches != 0) begin
+      fail($sformatf("%s: %0d landing FIFO checks do not match the words in the order the lanes sent them", phase,
+                     transit_mismatches));
+    end
+    $display("%s: longest transit from a word's last block to its landing FIFO check: %0d %0d %0d %0d cycles on lanes 0 to 3",
+             phase, phase_longest[0], phase_longest[1], phase_longest[2], phase_longest[3]);
+  endtask
+
+  // Print the longest transits against the allowance and check them
+  task automatic report_transits();
+    int limit;
+    int longest;
+    if (!$value$plusargs("transit_limit=%d", limit)) begin
+      limit = LATENCY_MARGIN;
+    end
+    if (!transit_bound) begin
+      $display("transit not measured, the bench has no landing FIFO probe");
+      return;
+    end
+    longest = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("FIGURE transit_lane%0d_cycles %0d", lane, transit_longest[lane]);
+      if (transit_longest[lane] > longest) begin
+        longest = transit_longest[lane];
+      end
+    end
+    $display("longest transit %0d cycles over %0d words, %0d below the %0d-cycle allowance", longest,
+             transit_count[0] + transit_count[1] + transit_count[2] + transit_count[3], limit - longest, limit);
+    if (longest > limit) begin
+      fail($sformatf("a word took %0d cycles from its last block to its landing FIFO check, above %0d", longest, limit));
     end
   endtask
 
@@ -856,7 +966,10 @@ module gc_tb;
     tb_plan p;
     int start_errors;
     start_errors = errors;
+    transit_longest = '{-1, -1, -1, -1};
+    transit_count = '{0, 0, 0, 0};
     run_acceptance(0, p);
+    take_transits("aligned part");
     for (int lane = 0; lane < 4; lane++) begin
       if (p.lane_margin[lane] < LATENCY_MARGIN) begin
         fail($sformatf("lane %0d sends a word %0d cycles before its block, inside the transit allowance", lane,
@@ -868,9 +981,77 @@ module gc_tb;
     report_case("SR2", "1-PRB 30 kHz sections of a 30-PRB part and 8-PRB 15 kHz sections, all eight antennas of every lane under 2 us of skew, bit-exact with no drop",
                 errors == start_errors && p.drop_outside == 0 && p.drop_slot_full == 0 && p.drop_out_of_part == 0);
 
+    // Move the 30 kHz part off a multiple of four bins, from a fresh reset
+    reset_all();
+    test_realigned();
+    report_transits();
+
     // Break the envelope in the same run, from a fresh reset
     reset_all();
     test_envelope_break();
+  endtask
+
+  // Realigned part: the acceptance traffic with the 30 kHz part at bin 267 (q = 66, m = 3), in rounds of 3,600 cycles
+  // At m = 3 each part word puts three of its REs into the next grid word, so every even grid word takes all three
+  // REs that the line keeps. A word that an odd grid word reads first is read from its bank once, and its slot
+  // is free a round earlier than before. The last word of each odd PRB from 21 on takes such a slot, so the plan
+  // sends those sections right after the odd grid word's read. A round is longer than 2 us of skew and a group, so
+  // every lane's such words are checked before the next round's even read, which freed the slot before.
+  task automatic test_realigned();
+    tb_plan p;
+    tb_symbol symbol;
+    int start_errors;
+    int round_period;
+    int early [4];
+    int antenna;
+    int previous;
+    longint old_open;
+    longint new_open;
+    transit_word_t entry;
+    start_errors = errors;
+    if (!$value$plusargs("realigned_round=%d", round_period)) begin
+      round_period = REALIGNED_ROUND;
+    end
+    run_acceptance(0, p, REALIGNED_BIN, round_period);
+    take_transits("realigned part");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (p.lane_margin[lane] < LATENCY_MARGIN) begin
+        fail($sformatf("lane %0d sends a word %0d cycles before its block, inside the transit allowance", lane,
+                       p.lane_margin[lane]));
+      end
+    end
+    check_drops(p, 0, 1);
+    check_underrun(p);
+
+    // Count the words checked where the window was closed before, and none before the window opens now
+    symbol = p.symbols[0][0];
+    for (int lane = 0; lane < 4; lane++) begin
+      early[lane] = 0;
+      foreach (transit_checked[lane][k]) begin
+        entry = transit_checked[lane][k];
+        if (entry.numerology != 0 || entry.word < WINDOW_WORDS) begin
+          continue;
+        end
+        antenna = 8 * lane + entry.antenna;
+        previous = entry.word - WINDOW_WORDS;
+        old_open = p.round_start_cycle(symbol, last_use(previous, symbol.first_bin), antenna) + 2;
+        new_open = p.round_start_cycle(symbol, last_bank_read(previous, symbol.first_bin, 0), antenna) + 4;
+        if (entry.check < new_open) begin
+          fail($sformatf("lane %0d antenna %0d word %0d checked in cycle %0d, before its window opens in %0d", lane,
+                         entry.antenna, entry.word, entry.check, new_open));
+        end
+        if (entry.check < old_open) begin
+          early[lane]++;
+        end
+      end
+    end
+    $display("words checked after the odd grid word's read and before the next round's even read: %0d %0d %0d %0d on lanes 0 to 3",
+             early[0], early[1], early[2], early[3]);
+    if (transit_bound && (early[0] == 0 || early[1] == 0 || early[2] == 0 || early[3] == 0)) begin
+      fail("a lane sent no word where the window of a part word read twice from its bank was closed");
+    end
+    report_case("SR2r", "the same traffic with the 30 kHz part at bin 267, words sent right after the odd grid word's read, bit-exact with no drop",
+                errors == start_errors && p.drop_outside == 0 && p.drop_slot_full == 0 && p.drop_out_of_part == 0);
   endtask
 
   // Envelope break: lane 3 sends the acceptance traffic 400 cycles later than 2 us of skew, which leaves its least

@@ -497,7 +497,7 @@ package gc_tb_pkg;
 
     // Cycle after which at least need part words of a symbol are used up by an antenna's completed blocks
     // Round 0's blocks move their bounds one by one like any other round's. Antenna 31's block ends the round, so it
-    // gives the round's bound, which the next symbol's window uses.
+    // gives the round's bound, which the next symbol's window uses. A word is used up at its last bank read.
     function longint used_up_cycle(tb_symbol symbol, int need, int antenna = 31);
       int grid_words;
       int rounds;
@@ -505,7 +505,7 @@ package gc_tb_pkg;
       int round;
       int strobe;
       longint result;
-      grid_words = need + symbol.first_bin / 4 + (symbol.first_bin % 4 != 0 ? 1 : 0);
+      grid_words = need > 0 ? last_bank_read(need - 1, symbol.first_bin, symbol.numerology) + 1 : 0;
 
       // Take the round count before the branches. Verilator 5.046 loses a write to a local variable that a method
       // call follows in the same branch, which put the second half's words into the first half.
@@ -1510,6 +1510,52 @@ package gc_tb_pkg;
         probe_fill_max[lane] = fill;
       end
     end
+  endfunction
+
+  // Transit of each word from the block that carries its last byte at rx_data to its first check at the head of its
+  // landing FIFO. The bench notes the block and the transit probe of the RTL bench the check; the netlist bench has no
+  // probe, so it notes no check.
+  typedef struct {
+    longint arrival;
+    longint check;
+    int     antenna;
+    int     numerology;
+    int     symbol;
+    int     word;
+  } transit_word_t;
+
+  bit transit_bound;
+  bit transit_active;
+  longint bench_cycle;
+  int transit_mismatches;
+  transit_word_t transit_arrived [4][$];
+  transit_word_t transit_checked [4][$];
+
+  // Start noting words again
+  function automatic void clear_transit();
+    transit_mismatches = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      transit_arrived[lane] = {};
+      transit_checked[lane] = {};
+    end
+  endfunction
+
+  // Note the first check of a lane's head, which is the lane's oldest word that has arrived and is not yet checked
+  function automatic void note_check(int lane, int antenna, int numerology, int symbol, int word);
+    transit_word_t entry;
+    if (!transit_active) begin
+      return;
+    end
+    if (transit_arrived[lane].size() == 0) begin
+      transit_mismatches++;
+      return;
+    end
+    entry = transit_arrived[lane].pop_front();
+    if (entry.antenna != antenna || entry.numerology != numerology || entry.symbol != symbol || entry.word != word) begin
+      transit_mismatches++;
+    end
+    entry.check = bench_cycle - 1;
+    transit_checked[lane].push_back(entry);
   endfunction
 
 endpackage
