@@ -22,8 +22,9 @@ module gc_tb;
   localparam logic [15:0] ADDRESS_RELEASE_COUNT = 16'h0044;
   localparam logic [31:0] DESIGN_ID = 32'h4743_0001;
   localparam int START_TOLERANCE = 4;
-  localparam int REALIGNED_BIN = 267;
-  localparam int REALIGNED_ROUND = 57600;
+  localparam int REALIGNED_BIN = 11;
+  localparam int REALIGNED_BIN_15K = 8;
+  localparam int REALIGNED_ROUND = 51200;
   localparam int LANE_BLOCK_ERRORS = 16;
   localparam int LANE_FRAMES = 17;
   localparam int LANE_FCS_ERRORS = 18;
@@ -862,14 +863,14 @@ module gc_tb;
   // The 30 kHz part has 90 words, so words 64 and up wait for their antenna's block to free the slot, as in a
   // long symbol, and FFT 1,024 holds it.
   task automatic run_acceptance(input longint late_skew, output tb_plan p, input int first_bin_30k = 264,
-                                input int round_period = 1644);
+                                input int round_period = 1644, input int first_bin_15k = 104);
     longint skew_budget;
     p = new();
     p.strobe_count = 1;
     p.fft_log2 = 10;
     p.round_period = round_period;
     p.num_prb = '{30, 8};
-    p.first_bin = '{first_bin_30k, 104};
+    p.first_bin = '{first_bin_30k, first_bin_15k};
     p.section_prbs = '{1, 8};
     p.iq_width = '{6, 12};
     p.preroll = 3900;
@@ -991,18 +992,24 @@ module gc_tb;
     test_envelope_break();
   endtask
 
-  // Realigned part: the acceptance traffic with the 30 kHz part at bin 267 (q = 66, m = 3), in rounds of 3,600 cycles
+  // Realigned part: the acceptance traffic with the 30 kHz part at bin 11 (q = 2, m = 3), in rounds of 3,200 cycles
   // At m = 3 each part word puts three of its REs into the next grid word, so every even grid word takes all three
   // REs that the line keeps. A word that an odd grid word reads first is read from its bank once, and its slot
   // is free a round earlier than before. The last word of each odd PRB from 21 on takes such a slot, so the plan
   // sends those sections right after the odd grid word's read. A round is longer than 2 us of skew and a group, so
   // every lane's such words are checked before the next round's even read, which freed the slot before.
+  // The stream check ends with the part's last read, so the part sits as low as the silent grid words allow and the
+  // 15 kHz part at bin 8 is read out before it. The two parts go to separate grids, so their bins may overlap.
+  // The round is held to 3,200 cycles by two bounds. Lane 3 checks its last such word 171 cycles before the next
+  // round's even read, and at 3,100 cycles the lanes can no longer send part word 0 to 2 of every antenna between
+  // the release and round 1 with 2 us of skew.
   task automatic test_realigned();
     tb_plan p;
     tb_symbol symbol;
     int start_errors;
     int round_period;
     int early [4];
+    longint closest [4];
     int antenna;
     int previous;
     longint old_open;
@@ -1012,7 +1019,7 @@ module gc_tb;
     if (!$value$plusargs("realigned_round=%d", round_period)) begin
       round_period = REALIGNED_ROUND;
     end
-    run_acceptance(0, p, REALIGNED_BIN, round_period);
+    run_acceptance(0, p, REALIGNED_BIN, round_period, REALIGNED_BIN_15K);
     take_transits("realigned part");
     for (int lane = 0; lane < 4; lane++) begin
       if (p.lane_margin[lane] < LATENCY_MARGIN) begin
@@ -1027,6 +1034,7 @@ module gc_tb;
     symbol = p.symbols[0][0];
     for (int lane = 0; lane < 4; lane++) begin
       early[lane] = 0;
+      closest[lane] = FAR_CYCLES;
       foreach (transit_checked[lane][k]) begin
         entry = transit_checked[lane][k];
         if (entry.numerology != 0 || entry.word < WINDOW_WORDS) begin
@@ -1042,15 +1050,20 @@ module gc_tb;
         end
         if (entry.check < old_open) begin
           early[lane]++;
+          if (old_open - entry.check < closest[lane]) begin
+            closest[lane] = old_open - entry.check;
+          end
         end
       end
     end
     $display("words checked after the odd grid word's read and before the next round's even read: %0d %0d %0d %0d on lanes 0 to 3",
              early[0], early[1], early[2], early[3]);
+    $display("least lead of such a check over the next round's even read: %0d %0d %0d %0d cycles on lanes 0 to 3",
+             closest[0], closest[1], closest[2], closest[3]);
     if (transit_bound && (early[0] == 0 || early[1] == 0 || early[2] == 0 || early[3] == 0)) begin
       fail("a lane sent no word where the window of a part word read twice from its bank was closed");
     end
-    report_case("SR2r", "the same traffic with the 30 kHz part at bin 267, words sent right after the odd grid word's read, bit-exact with no drop",
+    report_case("SR2r", "the same traffic with the 30 kHz part at bin 11, words sent right after the odd grid word's read, bit-exact with no drop",
                 errors == start_errors && p.drop_outside == 0 && p.drop_slot_full == 0 && p.drop_out_of_part == 0);
   endtask
 
