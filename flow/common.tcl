@@ -64,13 +64,6 @@ set macro_halo 1.08
 set apb_clock pclk
 set register_port_width 20.0
 
-# Line of carried 30 kHz words, beside the bank row's east end
-# The line is a shift register that only the gather registers feed and read, with a register on each side, so it
-# can sit away from the crowded middle of the channel.
-set carry_line_patterns {u_readout.carry_line* u_readout.u_carry_line_gate*}
-set carry_line_gap 4.32
-set carry_line_utilization 0.50
-
 # Lane regions
 set buffer_fence_patterns {u_elastic_buffer.*}
 set buffer_fence_utilization 0.70

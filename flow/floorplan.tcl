@@ -153,28 +153,6 @@ proc top_regions {block core} {
   set y1 [snap_up [expr {$lane_top + $::macro_halo}] $::y_grid]
   set x2 [snap_up [expr {$core_x1 + $::register_port_width}] $::x_grid]
   make_region $block register_port INCLUSIVE [list $core_x1 $y1 $x2 $core_y2] $cells
-
-  # Put the line of carried words beside the bank row's east end, level with the banks
-  set line_cells {}
-  foreach inst [$block getInsts] {
-    foreach pattern $::carry_line_patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend line_cells $inst
-        break
-      }
-    }
-  }
-  if {[llength $line_cells] == 0} {
-    error "no cells of the carried-word line"
-  }
-  set die_width [expr {double([[$block getDieArea] xMax]) / [$block getDbUnitsPerMicron]}]
-  set row_width [expr {8 * (2 * $::bank_width + $::bank_pin_channel) + 6 * $::bank_pair_gap + $::bank_centre_gap}]
-  set row_y [snap_up [expr {$lane_top + $::crossbar_channel}] $::macro_grid_y]
-  set line_x1 [snap_up [expr {($die_width + $row_width) / 2 + $::carry_line_gap}] $::x_grid]
-  set line_height [expr {$core_y2 - $row_y}]
-  set line_width [expr {[instance_area $line_cells] / $::carry_line_utilization / $line_height}]
-  set line_x2 [snap_up [expr {$line_x1 + $line_width}] $::x_grid]
-  make_region $block carry_line INCLUSIVE [list $line_x1 $row_y $line_x2 $core_y2] $line_cells
 }
 
 # Choose the outline

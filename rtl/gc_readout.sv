@@ -79,7 +79,7 @@ module gc_readout (
   localparam int SLOT_BITS = 1 + 5 + 1 + 1;
   localparam int STREAM_STAGES = 3;
   localparam int LOW_BITS = 8;
-  localparam int LINE = 31;
+  localparam int BLOCKS = 32;
   localparam int CARRY_BITS = 96;
 
   logic                   release_start;
@@ -121,14 +121,9 @@ module gc_readout (
   logic                   gather_carry_use;
 
   logic [2:0]             carry_clear;
-  logic                   carry_in_clk;
-  logic                   carry_line_clk;
-  logic [CARRY_BITS-1:0]  carry_in;
-  logic                   carry_in_present;
-  logic [LINE-1:0][CARRY_BITS-1:0] carry_line;
-  logic [LINE-1:0]        carry_line_present;
-  logic [CARRY_BITS-1:0]  carry_out;
-  logic                   carry_out_present;
+  logic                   carry_clk;
+  logic [BLOCKS-1:0][CARRY_BITS-1:0] carry_data;
+  logic [BLOCKS-1:0]      carry_present;
   logic [127:0]           word_carry;
   logic                   carry_missing;
 
@@ -331,11 +326,9 @@ module gc_readout (
   end
 
   // Keep the upper word of every odd 30 kHz grid word for a round
-  // Each block keeps one word at its odd grid word, present or not, and pushes the word kept before it into the
-  // line, so a word reaches the line's end after the next 31 keeps, when its block's next even grid word is at the
-  // access stage. The line sits away from the gather, so a register on each side gives its wires a cycle. A release
-  // empties the line three cycles later, once the cut period's last words have left it and before the new period's
-  // first word enters.
+  // Each block shifts one word in at its odd grid word, so a word is at the end of the line when its block reads the
+  // next even grid word. The line shifts in every issued block, present or not. A release empties it three cycles
+  // later, once the cut period's last gathers have used it and before the new period keeps its first word.
   always_ff @(posedge clk) begin
     if (rst) begin
       carry_clear <= '0;
@@ -344,49 +337,31 @@ module gc_readout (
     end
   end
 
-  gc_clock_gate u_carry_in_gate (
+  gc_clock_gate u_carry_gate (
     .clk         (clk),
     .enable      (gather_carry_keep),
     .test_enable (scan_en),
-    .gated_clk   (carry_in_clk)
+    .gated_clk   (carry_clk)
   );
 
-  always_ff @(posedge carry_in_clk) begin
-    carry_in <= word_hi[127:128-CARRY_BITS];
-  end
-
-  gc_clock_gate u_carry_line_gate (
-    .clk         (clk),
-    .enable      (gather_carry_keep),
-    .test_enable (scan_en),
-    .gated_clk   (carry_line_clk)
-  );
-
-  always_ff @(posedge carry_line_clk) begin
-    carry_line <= {carry_line[LINE-2:0], carry_in};
+  always_ff @(posedge carry_clk) begin
+    carry_data <= {carry_data[BLOCKS-2:0], word_hi[127:128-CARRY_BITS]};
   end
 
   always_ff @(posedge clk) begin
     if (rst || carry_clear[2]) begin
-      carry_in_present <= 1'b0;
-      carry_line_present <= '0;
+      carry_present <= '0;
     end else if (gather_carry_keep) begin
-      carry_in_present <= gather_expect_hi && (found_west_hi || found_east_hi);
-      carry_line_present <= {carry_line_present[LINE-2:0], carry_in_present};
+      carry_present <= {carry_present[BLOCKS-2:0], gather_expect_hi && (found_west_hi || found_east_hi)};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    carry_out <= carry_line[LINE-1];
-    carry_out_present <= carry_line_present[LINE-1];
   end
 
   // Join the halves and realign the part words to the grid word
   // An even 30 kHz grid word takes its lower word from the end of the line.
   assign word_hi = gather_expect_hi ? gathered_west_hi | gathered_east_hi : '0;
-  assign word_carry = gather_carry_use && carry_out_present ? {carry_out, 32'b0} : '0;
+  assign word_carry = gather_carry_use && carry_present[BLOCKS-1] ? {carry_data[BLOCKS-1], 32'b0} : '0;
   assign word_lo = (gather_expect_lo ? gathered_west_lo | gathered_east_lo : '0) | word_carry;
-  assign carry_missing = gather_carry_use && !carry_out_present;
+  assign carry_missing = gather_carry_use && !carry_present[BLOCKS-1];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
