@@ -48,9 +48,9 @@ module gc_landing_fifo (
   } fields_t;
 
   logic [DEPTH-1:0]            write_pointer;
-  logic [DEPTH-1:0]            read_pointer;
   logic [DEPTH-1:0]            third_pointer;
   logic [DEPTH-1:0]            data_pointer;
+  logic                        popped;
   logic [COUNT_BITS-1:0]       count;
   logic                        third_valid;
 
@@ -95,14 +95,12 @@ module gc_landing_fifo (
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= DEPTH'(1);
-      read_pointer <= DEPTH'(1);
       third_pointer <= DEPTH'(4);
     end else begin
       if (push_valid) begin
         write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
         third_pointer <= {third_pointer[DEPTH-2:0], third_pointer[DEPTH-1]};
       end
     end
@@ -173,9 +171,19 @@ module gc_landing_fifo (
   assign follow_word = follow.word;
 
   // Read the data of the head a cycle later
-  // A removed entry is rewritten only after its credit has gone round the lane, many cycles later.
+  // A removed entry is rewritten only after its credit has gone round the lane, many cycles later. The data
+  // pointer moves a cycle after the pop, from a flop, because the pop is decided late beside the heads, far from
+  // the entries.
   always_ff @(posedge clk) begin
-    data_pointer <= read_pointer;
+    if (rst) begin
+      popped <= 1'b0;
+      data_pointer <= DEPTH'(1);
+    end else begin
+      popped <= pop;
+      if (popped) begin
+        data_pointer <= {data_pointer[DEPTH-2:0], data_pointer[DEPTH-1]};
+      end
+    end
   end
 
   always_comb begin
