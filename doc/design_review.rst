@@ -280,6 +280,108 @@ schedule", "Window bounds", "Write legality", "Releases and discards", "Timing o
 "Arrival envelope" and the interface's IFFT stream were reviewed again in the same way. Rows
 SR2-1 to SR2-11 give that review's cases. A row that names a test to be added has no test yet.
 
+Realigned 30 kHz part
+---------------------
+
+The third attempt at 1-PRB 30 kHz sections of eight antennas under 2 us of skew with a part whose
+first bin is not a multiple of four began with a proposed schedule that reads each antenna's two
+30 kHz grid words half a round apart. One review worked concrete cases through it against the
+requirements, the read-out sections of the specification and the interface's IFFT stream (rows
+SR3). It was not built. The carried-word line of the specification's section "Carried words" was
+built instead, and a second review worked the same kind of cases through the changed sections
+(rows SR4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR3-1
+     - Half-round schedule. Grid word 0 of antennas 0 to 3 of every lane falls half a round before
+       the period (lane 0 antenna 0 at slot -48), and the last round has 16 empty 30 kHz slots, so
+       16 antennas send no grid word 0 and no ``ifft_first``. Shifting those antennas by half a round
+       keeps every word in the period but puts antenna 4 before antenna 0, and the skew falls back
+       to 2,917 cycles. A 16-cycle pre-round fits only with rounds shorter than the product's
+       pace (1,643 sixteenths).
+     - High
+     - Not built. The carried-word line keeps the antenna-major schedule and the stream.
+     - analysis only (review scripts, worked by hand)
+   * - SR3-2
+     - Half-round schedule. Slot 12a + 3L of round r carries word 2r of antenna a + 4, so the
+       interface's slot table, ``ifft_antenna`` order and the words of a cut period change.
+     - High
+     - Not built.
+     - analysis only
+   * - SR3-3
+     - Half-round schedule. Round 0 reads 30 kHz grid word 2 of antennas 0 to 3 (b0 = 8, part word
+       0 in cycle 50), against the release's bounds (L = F(2) unmoved in round 0), so a word can be
+       stored after its only read.
+     - Medium
+     - Not built.
+     - analysis only
+   * - SR3-4
+     - Half-round schedule. After a part change at symbol 0 (b0 = 820, 273 PRBs to b0 = 8) the
+       first words' window shrinks from 2,571 to 2,516 cycles (lane 0 antenna 0).
+     - Low
+     - Not built.
+     - analysis only
+   * - SR4-1
+     - Carried words. The cut period's read issued in cycle 3 reaches the gather in cycle 6, the
+       cycle in which the line is emptied. If it kept its word, the line would give antenna 0 a
+       word of antenna 9 in round 1 (b0 = 5).
+     - Medium
+     - The reads issued in cycles 2 and 3 keep nothing (their keep is cancelled with their send).
+       The specification says so.
+     - gc_readout_tb "carry cut" case: a period cut while the line holds words, the cut period's
+       last grid word keeps its lower REs and the new period's grid word 2 finds no old word. It
+       fails with the line emptied at the release itself, and with the line never emptied.
+       Murphi plant ``window_slot_clear`` (M11)
+   * - SR4-2
+     - Carried words. Read literally, every even grid word whose lower word lies outside the part
+       (b0 = 265: grid words 2 to 66 and 158 to 1,022) counts an ``UNDERRUN`` for an empty entry.
+     - Low
+     - An entry counts only when the lower word is a part word, which the RTL already did. The
+       specification says so.
+     - gc_readout_tb setups at b0 = 101 to 103: underrun counts equal the model's
+   * - SR4-3
+     - Stale text. A word first used by an even grid word is still read twice in its block, the
+       window rules named the last use rather than the last bank read, and the next symbol's window
+       formulas and the part-change example (26 rounds, 2,670 cycles) still used C at 30 kHz.
+     - Low
+     - Text corrected (27 rounds, about 2,674 cycles for lane 0 antenna 0).
+     - specification only
+   * - SR4-4
+     - A form of the line with a register at each end, tried to let the line sit away from the
+       gather, shifted a cycle after each keep. With idle cycles between rounds, block 31's shift
+       came before block 0's next use, so block 0 took block 1's word (found by the read-out unit
+       bench at 100-cycle rounds, b0 = 101).
+     - High
+     - That form was dropped for its placement (run record of the carried words). In the line as
+       built, each block shifts at its own keep and the use is at the gather, so 31 shifts lie
+       between a keep and its use with or without idle cycles.
+     - gc_readout_tb setup 1 (b0 = 101, 100-cycle rounds): 150 errors with that form
+   * - SR4-5
+     - Carried words. The slot of a word first read by an odd grid word is free a round earlier,
+       so a section sent then would have been dropped before.
+     - (goal)
+     - 1-PRB sections of eight antennas fit under 3,020 cycles (2.05 us) for every first bin.
+     - ``+test=acceptance`` case SR2r: part at bin 267, 2 us of skew, -100 to +100 ppm, 40 words
+       per lane checked after the odd grid word's read and before the next round's even read,
+       bit-exact with no drop. On the RTL of release 1.0.1 the case drops 160 words
+       (``DROP_OUTSIDE_WINDOW``) and fails. gc_readout_tb "carry rewrite" case (word w + 64 written
+       right after the odd read, word w still sent from the line), which fails with the even grid
+       word's lower word read from its bank. Murphi plants ``window_slot_carry`` (M12) and
+       ``window_slot_used`` (M13)
+
+The second review found the budget arithmetic (3,281 cycles for every first bin, 3,020 cycles of
+skew), the stream order of grid words 0 to 3 and N / 4 - 1 of antennas 0, 3, 4 and 7, the count of
+31 keeps between a block's keep and its use, the 15 kHz slots and the bank reads (no bank read
+longer than 12 cycles in a row) as specified.
+
 The limits review found the switch between functional and scan shift mode without a failing
 case. The ordinary-operation review found W = 3 sufficient for a saturated link at 6-bit
 mantissas, with 12% margin. The design is built at W = 4.

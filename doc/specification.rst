@@ -896,15 +896,14 @@ Carried words
 
 When m is not 0, the upper word of 30 kHz grid word 2r + 1 is the lower word of grid word
 2r + 2, which the antenna's block reads a round later. The read-out keeps REs 1 to 3 of every
-odd grid word's upper word, with a flag that the slot held a word. When a block's odd grid word
-reaches the gather, the read-out keeps its word in a register beside the gather registers and
-pushes the word kept before it into a line of 31 entries, whether the slot held a word or not.
-After 31 more keeps, one for each other block, the word is at the end of the line while its
-block's next even grid word is at the bank's read register, and a register beside the gather
-takes it. That grid word takes its lower REs from this register and reads no lower bank. When
-its lower word is a part word (0 to P - 1), an entry without the flag gives zeros and counts one
-``UNDERRUN``, as a second read of the empty slot would. Otherwise the entry is not used. The
-count of keeps between a word and its use does not depend on idle cycles between rounds.
+odd grid word's upper word, with a flag that the slot held a word, in a line of 32 entries next
+to the gather registers. Each block shifts one entry in when its odd grid word reaches the
+gather, whether the slot held a word or not. The 31 other blocks shift in before the block's
+next even grid word reaches the gather, with or without idle cycles between the rounds, so its
+entry is then at the end of the line. That grid word takes its lower REs from the end of the
+line and reads no lower bank. When its lower word is a part word (0 to P - 1), an entry without
+the flag gives zeros and counts one ``UNDERRUN``, as a second read of the empty slot would.
+Otherwise the entry is not used.
 
 The carried REs are the ones that a second read of the slot would find, because a word is
 refused after its first read, and the word 64 places later is offered the slot only after that
@@ -913,13 +912,10 @@ read. The odd grid word's upper read is therefore the word's last read, and it c
 A release empties the line three cycles after the read-out takes it (cycle 6 in the table of
 `Timing of the window`_). The cut period's last gathers, of the slots issued up to cycle 1, still
 use the line. The reads issued in cycles 2 and 3 send nothing and keep nothing, and the first
-odd grid word of the new period reaches the gather in cycle 9. The keep register is emptied
-with the line, so the cut period's last kept word never enters it. Round 0 reads no
-30 kHz word, so the even grid words of round 1 find empty entries, which is what the discards of
-part words below F(2) leave in their slots. The line and its two registers cost 33 x 97 flops,
-which the line and the keep register clock on a gated clock once per block. The line is placed
-in a region beside the east end of the bank row, away from the crowded middle of the crossbar
-channel, and the registers on both sides give its wires a cycle each.
+odd grid word of the new period reaches the gather in cycle 9. Round 0 reads no 30 kHz word,
+so the even grid words of round 1 find empty entries, which is what the discards of part words
+below F(2) leave in their slots. The line costs 32 x 97 flops, which shift on a gated clock once
+per block.
 
 Window bounds
 ~~~~~~~~~~~~~
