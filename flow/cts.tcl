@@ -97,6 +97,11 @@ foreach {inst net} $bank_clocks {
 global_connect
 detailed_placement
 
+# Set the repair's price where the tools take one
+if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
+  source $::env(STAGE_HOOK)
+}
+
 # Time port budgets from the built tree and repair
 read_timing_constraints 1
 estimate_parasitics -placement

@@ -14,6 +14,11 @@ global_route -congestion_report_file [file join $build_dir congestion.rpt] -allo
 estimate_parasitics -global_routing
 report_slow_timing "after global routing"
 
+# Set the repair's price where the tools take one
+if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
+  source $::env(STAGE_HOOK)
+}
+
 # Repair on the routed wires and route the changes again
 # Hold comes first: setup repair takes its own work back where it leaves hold worse than it found it, and the scan paths between gated branches miss hold on these wires.
 global_route -start_incremental
