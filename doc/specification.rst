@@ -1182,6 +1182,12 @@ estimate, and the longest transit of the acceptance run is to be measured agains
 The landing FIFO holds the words of the 11-cycle credit loop at the link's rate (7) and the
 9 words of such a wait, 16 in all, so credits do not hold the lane back at the link's rate.
 
+The carried words take the even grid word's lower read off the banks, so the bank reads are a
+subset of those counted above, and the allowance stands. The acceptance run measures the transit
+of every word of both its phases, from the block that carries its last byte to the check of its
+landing FIFO head (``FIGURE transit_laneL_cycles``). Its longest transit is 36 cycles on every
+lane, 64 cycles inside the allowance, and the bench fails a transit above 100 cycles.
+
 Sender order
 ~~~~~~~~~~~~
 
@@ -1314,7 +1320,12 @@ link is far from full. The 15 kHz part is read in rounds 26 to 49 of the first h
 first. The 30 kHz part has 90 words, so words 64 and up take the slots of words 0 to 25 of the
 same symbol, and their windows open and close at the antennas' blocks as the budget assumes. The
 late lane's least margin, from a word's last block on the link to the start of its antenna's
-block, is 156 cycles, 56 above the transit allowance. The envelope-break run then sends the same
+block, is 156 cycles, 56 above the transit allowance. A second phase sends the same 1-PRB 30 kHz
+traffic at 2 us of skew and the same ppm offsets with the part at bin 11 (m = 3, so every even
+grid word takes all three carried REs) and rounds of 3,200 cycles, longer than the skew and a
+group. The last word of each odd PRB from 21 on then reaches its check after the odd grid word's
+read and before the next round's even read, where only the carried words open the slot: 40
+words on every lane, bit-exact with no drop. The envelope-break run then sends the same
 traffic from a fresh reset with lane 3 400 cycles later, which leaves that lane's least margin at
 -244 cycles. A word is lost when its margin is below about 34 cycles, the lane's transit to the
 window check, and the model predicts which. The workload, with aligned lanes, sends line-rate
