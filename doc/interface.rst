@@ -446,7 +446,7 @@ Top registers
      - UNDERRUN
      - counter
      - 0
-     - reads of an empty slot
+     - part words that a grid word uses and finds empty, one for each use
    * - 0x0040
      - EARLY_STROBE
      - counter
@@ -561,7 +561,9 @@ Where requests meet
    * - A write and a read of one slot
      - A write of part word w is accepted only when its check comes at least three cycles before
        its antenna's block that first reads w issues its first slot, and only into a slot whose
-       previous word has been used up. An accepted word is always read. A write checked in the
+       previous word has had its last read from the bank. At 30 kHz that is the block that first
+       reads it, since the read-out carries a word that the next round uses again (specification,
+       "Carried words"). An accepted word is always read. A write checked in the
        two cycles before a block's new high bound applies is checked against either bound, and
        the outcome is one of the two. The cycles are in the specification's section "Timing of
        the window".
