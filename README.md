@@ -76,11 +76,6 @@ marked; `runs/signoff.csv` holds the figures that sign-off recorded, and
 Open
 ----
 
-- `signoff/pending` keeps `sr2-envelope-realigned-part`: a part whose first bin is not a multiple of
-  four costs the realignment's second read a round, so eight antennas fit only under 1.98 us of skew
-  (two at 2 us). Two attempts found the cause in the read schedule (`runs/2026-12-22-realigned-read.rst`);
-  reading each antenna's grid words half a round apart would reach about 2.01 us but is not built. The
-  specification's Arrival envelope section derives the limit.
 - Mutant survivors: at the lane the decompressor's bits held at a cut word (it needs a link at a tenth of
   the rate) and an FCS byte capture that no port is known to show, and in control a word packer case
   that is equivalent at W = 4; at the top a lane counter's upper half (killed only in the register unit
@@ -92,8 +87,6 @@ Open
   specification's "eAxC map changes" says; the two differ only if a copy changes between a frame's
   lookup and its header, one or two cycles at the link's rate, which the bench's plan keeps away from
   (design review, Surviving mutants). Found by reasoning about a mutant; no test shows it.
-- `make model-selftest` (outside CI) fails 1 of 56 checks, a window timing expectation of the model's
-  second-half rounds, on release 1.0 and 1.0.1 alike; it is not fixed.
 - The acceptance run on the routed netlists (`make gate-acceptance`) was made on release 1.0's layout,
   which release 1.0.1 keeps byte for byte, and not repeated; the RTL acceptance run passes in every
   sign-off run.
