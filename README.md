@@ -30,7 +30,11 @@ eAxC map (case 5, commit 40bc440), which grew the lane by 3.3%, and the read sch
 frames (case 2, merged at commit 6a1571e), which reads the antennas antenna-major and moves each
 antenna's window with its own block, so that 1-PRB 30 kHz sections of all eight antennas of every lane
 fit under 2 us of lane-to-lane skew. It added 5,471 synthesized cells to the top and 0.05% to its routed
-cell area. The outline is fixed at the figures below, which the locked limits and the floorplan check
+cell area. For release 1.1 the top's read-out carries each odd 30 kHz grid word's upper word for a round
+(specification, Carried words), so that a part whose first bin is not a multiple of four fits the same
+envelope, and each landing FIFO moves its data pointer from a registered pop; the reason was the pending
+row `sr2-envelope-realigned-part` after two attempts (`runs/2026-12-23-carried-words.rst`). It added
+6,887 synthesized cells to the top and 2.2% to its routed cell area, and left the lane as it was. The outline is fixed at the figures below, which the locked limits and the floorplan check
 hold.
 
 | Outline | Width | Height |
