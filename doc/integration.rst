@@ -50,7 +50,7 @@ The routed levels of release 1.0 give the clock figures below, at the slow corne
 parasitics. The lane holds no SRAM, so its figures do not rest on the macro's typical-only model. The
 top's balance against the lane's insertion is made from the lane's timing view.
 
-.. list-table:: Clock trees of release 1.0
+.. list-table:: Clock trees of release 1.1
    :header-rows: 1
    :widths: 24 18 18 40
 
@@ -63,11 +63,11 @@ top's balance against the lane's insertion is made from the lane's timing view.
      - 43.8 ps
      - skew 60 ps inside a lane
    * - core_clk, whole block
-     - 502.5 ps
-     - 63.0 ps
+     - 542.9 ps
+     - 69.5 ps
      - insertion 650 ps, skew 120 ps
    * - rx_clk, each lane in the block
-     - 284.0 ps
+     - 284.3 ps
      - 46.9 ps
      - insertion 380 ps, skew 60 ps
 

@@ -1185,8 +1185,8 @@ The landing FIFO holds the words of the 11-cycle credit loop at the link's rate 
 The carried words take the even grid word's lower read off the banks, so the bank reads are a
 subset of those counted above, and the allowance stands. The acceptance run measures the transit
 of every word of both its phases, from the block that carries its last byte to the check of its
-landing FIFO head (``FIGURE transit_laneL_cycles``). Its longest transit is 36 cycles on every
-lane, 64 cycles inside the allowance, and the bench fails a transit above 100 cycles.
+landing FIFO head (``FIGURE transit_laneL_cycles``). Its longest transit is 36 or 37 cycles on
+every lane, at least 63 cycles inside the allowance, and the bench fails a transit above 100 cycles.
 
 Sender order
 ~~~~~~~~~~~~

@@ -30,7 +30,7 @@ RTL of release 1.0.1 the phase fails::
 
 and on the new RTL it passes with no drop, no underrun and no buffer overflow, at -100, -40, +40 and
 +100 ppm. The longest transit from a word's last block to its landing FIFO check is 36 cycles on every
-lane, 64 inside the 100-cycle allowance. All twelve bench runs pass; the acceptance run takes 46 s of
+lane (37 on lane 1 with the shortened phase), 63 inside the 100-cycle allowance. All twelve bench runs pass; the acceptance run takes 46 s of
 processor time (12 s before the realigned phase). The read-out unit bench adds a rewritten slot (word
 w + 64 written right after the odd read) and a period cut while the line holds words; they fail with
 the even grid word's lower word read from its bank, with the line emptied at the release itself, and with
@@ -42,7 +42,9 @@ specification's per-block bounds, and the expectation was wrong.
 Layout
 ------
 
-Every run below was made on this machine at 8 threads. The lane's layout is the same in all of them
+Every run below was made on this machine at 8 threads on 2026-12-22 and 23, C1 from 22:30, R from
+22:51, C2 to C5 from 23:11 to 23:36, C6 and C7 from 23:44, C8 and C9 from 00:02, two at a time from
+C6 on. The lane's layout is the same in all of them
 (routed DEF ``aa381e3e0519856b58f5efd4ae47b0eb``, release 1.0.1's). Release 1.0.1 laid out again here gave
 its own routed DEF and figures (``a5c1137c0fad9e74580f96efe5f8ad9e``, ECO +10.5 ps).
 
@@ -93,19 +95,25 @@ its own routed DEF and figures (``a5c1137c0fad9e74580f96efe5f8ad9e``, ECO +10.5 
      - stopped
      -
    * - C6
+     - as C4, repairs at an area price of 20
+     - -166.4 ps
+     - -170.1 ps
+     - stopped
+     -
+   * - C7
      - as C1, repairs at an area price of 20
      - -45.7 ps
      - -32.6 ps
      - -19.7 ps
      - -18.7 ps
-   * - C7
+   * - C8
      - as C1, landing FIFO data pointer from a registered pop
      - -97.7 ps
      - -46.9 ps
      - -2.5 ps
      - -1.7 ps
-   * - C8
-     - C7 and repairs at an area price of 20
+   * - C9
+     - C8 and repairs at an area price of 20
      - -90.2 ps
      - -30.5 ps
      - +8.1 ps
@@ -119,23 +127,23 @@ pop went 400 um from the heads (x 240 um) to the read pointer at the entries (x 
 in R. Regions that took the line out of the channel (C2, C3, C5) pulled its neighbours with them, and
 long lane-port wires (phasor and register-port taps to lanes 0 and 3) were left on chains of small
 buffers: global route missed by 80 to 201 ps. The form with registers at both ends of the line (C2 to
-C4) was dropped with them; its first version also miscounted the shifts when rounds had idle cycles,
+C4, C6) was dropped with them; its first version also miscounted the shifts when rounds had idle cycles,
 which the read-out unit bench caught (design review, SR4-4).
 
 Two changes closed most of the gap. The landing FIFO's data pointer now advances a cycle after a
 registered pop, so the late pop no longer crosses the channel in its own cycle; the read pointer is gone,
 and the pointer is the same in every cycle. The repairs after the clock tree, on global routes and on
 extracted wires price the top's area at 20 (the repairs' own advice, 10 to 30, where area counts for
-little): at the default they stopped early with three times the cells' area free in the strip. C6 shows
-the price alone does not help, and C7 the FIFO change alone leaves -1.7 ps.
+little): at the default they stopped early with three times the cells' area free in the strip. C6 and
+C7 show the price alone does not help, and C8 the FIFO change alone leaves -1.7 ps.
 
-.. list-table:: Size of the top, release 1.0.1 and C8
+.. list-table:: Size of the top, release 1.0.1 and C9
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Release 1.0.1
-     - C8
+     - C9
    * - synthesized cells, of them registers
      - 81,964, 27,313
      - 88,851, 30,412
@@ -152,8 +160,8 @@ pointer and gains one register.
 What is not met
 ---------------
 
-C8 ends the timing ECO at +9.4 ps in the flow, 0.6 ps short of the +10 ps aim that the ECO stage aims
-at. Sign-off's timing check on C8's routed layout (``signoff run signoff/gc_top.toml --only timing``,
+C9 ends the timing ECO at +9.4 ps in the flow, 0.6 ps short of the +10 ps aim that the ECO stage aims
+at. Sign-off's timing check on C9's routed layout (``signoff run signoff/gc_top.toml --only timing``,
 functional mode, slow corner) gives +10.7 ps at a gather register and +12.1 ps at ``outside_window[3]``,
 the window check behind the crossbar, which the change left as deep as it was::
 

@@ -821,6 +821,160 @@ r the router's extraction on the repair's scaled rules, and s sign-off's own fig
      - n/a
      - 0
      - 55%
+   * - Carried words C1
+     - 2026-12-22 22:30
+     - branch carry, commit 421f20f (line of 32 at the gather)
+     - gc_top
+     - ECO
+     - -11.7
+     - n/a
+     - +10.1
+     - n/a
+     - 0
+     - n/a
+   * - Release 1.0.1 again (R)
+     - 22:51
+     - commit 8b8544a, laid out again on this machine
+     - gc_top
+     - fill
+     - +10.5
+     - 0
+     - +9.7
+     - n/a
+     - 0
+     - 55%
+   * - Carried words C2
+     - 23:11
+     - commit babdec1 (line of 31 with keep and output registers, region east of the bank row)
+     - gc_top
+     - route
+     - -56.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Carried words C3
+     - 23:18
+     - as C2, region north of the bank row (working tree)
+     - gc_top
+     - global route
+     - -173.7 g
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Carried words C4
+     - 23:26
+     - as C2, no region (working tree)
+     - gc_top
+     - global route
+     - -201.1 g
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Carried words C5
+     - 23:36
+     - line of 32, region north of the bank row (working tree)
+     - gc_top
+     - global route
+     - -190.3 g
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Carried words C6
+     - 23:44
+     - as C4, repairs at an area price of 20 (working tree)
+     - gc_top
+     - global route
+     - -170.1 g
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Carried words C7
+     - 23:44
+     - as C1, repairs at an area price of 20 (working tree)
+     - gc_top
+     - fill
+     - -18.7
+     - n/a
+     - +6.2
+     - n/a
+     - 0
+     - n/a
+   * - Carried words C8
+     - 2026-12-23 00:02
+     - as C1, landing FIFO data pointer from a registered pop (commit b407857 with the price left out)
+     - gc_top
+     - fill
+     - -1.7
+     - n/a
+     - +7.4
+     - n/a
+     - 0
+     - n/a
+   * - Carried words C9
+     - 00:02
+     - commit dc5af0c's RTL, flow and tools (working tree)
+     - gc_top
+     - fill
+     - +9.4
+     - 0
+     - +10.1
+     - n/a
+     - 0
+     - 56%
+   * - Release 1.1 recording, lane
+     - 2026-12-23 00:28
+     - commit dc5af0c, fresh clone, make signoff SIGNOFF_ARGS=--record
+     - gc_lane
+     - sign-off
+     - +16.0 s
+     - 0
+     - +8.9 s
+     - n/a
+     - 0
+     - 87%
+   * - Release 1.1 recording, top
+     - 00:58
+     - commit dc5af0c, the same build
+     - gc_top
+     - sign-off
+     - +10.7 s
+     - 0
+     - +10.1 s
+     - n/a
+     - 0
+     - 56%
+   * - Release bars 1.1, lane
+     - 01:54
+     - commit dc5af0c, the same build, signoff run --release alone
+     - gc_lane
+     - sign-off
+     - +16.0 s
+     - 0
+     - +8.9 s
+     - n/a
+     - 0
+     - 87%
+   * - Release bars 1.1, top
+     - 02:11
+     - commit dc5af0c, the same build, signoff run --release alone
+     - gc_top
+     - sign-off
+     - +10.7 s
+     - 0
+     - +10.1 s
+     - n/a
+     - 0
+     - 56%
 
 Records
 -------
@@ -855,3 +1009,5 @@ The top of run e13 was stopped before detailed routing, so it has no row.
 * `Spare cells and the timing ECO stage <2026-12-22-eco-stage.rst>`__ covers the spares and the ECO stage's trials.
 * `Closure with margin <2026-12-22-closure.rst>`__ covers runs P1 to P11, the write hops, the clock skew bound and the read schedule's layout.
 * `Release 1.0.1 <2026-12-22-release-1.0.1.rst>`__ covers the bench tests of release 1.0.1, the lane bench probe and the release runs.
+* `Carried 30 kHz words <2026-12-23-carried-words.rst>`__ covers runs C1 to C9 and R of the carried words.
+* `Release 1.1 <2026-12-23-release-1.1.rst>`__ covers the recording and release runs of release 1.1 and its project checks.
