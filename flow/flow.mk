@@ -13,7 +13,7 @@ LANE_ABSTRACT_STAGE ?= fill
 
 # Stages in order, with the DEF that each hands on
 STAGES_gc_lane := floorplan pins power scan_swap global_place scan_stitch place cts global_route route eco fill
-STAGES_gc_top := floorplan macros pins power scan_swap global_place scan_stitch place cts global_route route eco fill
+STAGES_gc_top := floorplan macros pins power scan_swap global_place scan_stitch place cts global_route route eco ports fill
 DEF_scan_swap := floorplan.def
 DEF_place := placed.def
 DEF_cts := cts.def
@@ -23,6 +23,7 @@ DEF_fill := final.def
 # Scripts that a stage sources besides its own and common.tcl
 STAGE_SOURCES_global_place := $(FLOW_DIR)/spares.tcl
 STAGE_SOURCES_eco := eco/layout_changes.tcl
+STAGE_SOURCES_ports := eco/layout_changes.tcl
 
 # Views that every stage of a level reads besides its checkpoint
 CORNERS := slow fast typical
