@@ -975,6 +975,28 @@ r the router's extraction on the repair's scaled rules, and s sign-off's own fig
      - n/a
      - 0
      - 56%
+   * - Port paths Q6
+     - 05:18
+     - working tree of 05:18, taken unchanged by commit 9673661, on a copy of release 1.1's build from the timing ECO on
+     - gc_top
+     - ports stage to GDS, extraction
+     - +12.3 (flat)
+     - 0
+     - +6.8 (flat, FF)
+     - n/a
+     - 0
+     - 56%
+   * - Port paths Q6, sign-off timing
+     - 05:30
+     - the same layout, signoff run --only timing
+     - gc_top
+     - sign-off timing groups
+     - +10.7 s
+     - 0
+     - +10.1 s
+     - n/a
+     - n/a
+     - 56%
 
 Records
 -------
@@ -1011,3 +1033,4 @@ The top of run e13 was stopped before detailed routing, so it has no row.
 * `Release 1.0.1 <2026-12-22-release-1.0.1.rst>`__ covers the bench tests of release 1.0.1, the lane bench probe and the release runs.
 * `Carried 30 kHz words <2026-12-23-carried-words.rst>`__ covers runs C1 to C9 and R of the carried words.
 * `Release 1.1 <2026-12-23-release-1.1.rst>`__ covers the recording and release runs of release 1.1 and its project checks.
+* `Port paths of the top <2026-12-23-port-paths.rst>`__ covers runs Q1 to Q6, the IFFT outputs' hold pads and the symbol inputs' swaps.
