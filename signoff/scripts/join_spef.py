@@ -18,6 +18,7 @@ class Net:
     def __init__(self, name):
         self.name = name
         self.connections = []
+        self.pins = set()
         self.capacitances = []
         self.resistances = []
 
@@ -80,12 +81,20 @@ def read_spef(path):
             spef.ports.append((expand(spef, words[0]), words[1]))
         elif section == "*CONN":
             net.connections.append((keyword, expand_node(spef, words[1]), words[2]))
+            net.pins.add(net.connections[-1][1])
         elif section == "*CAP":
             if len(words) == 3:
                 net.capacitances.append((expand_node(spef, words[1]), words[2]))
             elif len(words) == 4:
                 # Ground each coupling capacitance at this net's node, as a timer does by default
-                net.capacitances.append((expand_node(spef, words[1]), words[3]))
+                # The extractor writes a pair with the lower net first in both nets' sections, so this net's node may come second.
+                first, second = expand_node(spef, words[1]), expand_node(spef, words[2])
+                if owns(net, first):
+                    net.capacitances.append((first, words[3]))
+                elif owns(net, second):
+                    net.capacitances.append((second, words[3]))
+                else:
+                    fail(f"{path}: coupling capacitance '{line}' has no node of net {net.name}")
             else:
                 fail(f"{path}: cannot read capacitance '{line}'")
         elif section == "*RES":
@@ -98,6 +107,12 @@ def read_spef(path):
     if not spef.nets:
         fail(f"{path}: no net")
     return spef
+
+
+def owns(net, node):
+    # Tell whether a node is one of the net's pins or inner nodes
+    head, separator, _ = split_node(node)
+    return node in net.pins or (separator and head == net.name)
 
 
 def expand(spef, name):

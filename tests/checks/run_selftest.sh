@@ -61,6 +61,8 @@ run_case rx-pin-no-port fail "no port matches absent_data" rx-pin-timing-gc_lane
 # Flat timing
 run_case flat-good pass "flat_timing_func: PASS" flat-timing-func $top_layout FINAL_SPEF_gc_top=$layout/top.spef
 run_case flat-slow-lane-pin fail "setup +-[0-9.]+ .* FAIL" flat-timing-func $top_layout FINAL_SPEF_gc_top=$layout/top_bad.spef
+run_case flat-coupled-other-first pass "flat_timing_func: PASS" flat-timing-func $top_layout FINAL_SPEF_gc_top=$layout/top_coupled.spef
+run_case flat-coupling-off-net fail "coupling capacitance .* has no node of net data_in" flat-timing-func $top_layout FINAL_SPEF_gc_top=$layout/top_coupling_bad.spef
 run_case flat-no-lane fail "lane netlist .*absent.v is missing" flat-timing-func $top_layout FINAL_SPEF_gc_top=$layout/top.spef FINAL_NETLIST_gc_lane=$layout/absent.v
 
 # SLVT share
