@@ -108,7 +108,8 @@ The stage routes the changed nets again as a round of the timing ECO does, extra
 error if the router leaves a violation, if any IFFT output misses 5 ps of hold at the fast corner, or if
 a changed input misses 5 ps of hold or has negative setup. The session holds both corners, and so counts
 each port budget from one register for both, where sign-off picks one for each corner: it reads the
-symbol inputs' setup up to 22 ps worse at the slow corner than sign-off does, which is why setup is held
+symbol inputs' setup about 9 ps worse at the slow corner than sign-off does (``sym_index[0]`` +4.6 ps
+against +13.9 ps), which is why setup is held
 there only to no negative slack; sign-off and the flat check judge both in full. Its report is
 ``build/gc_top/ports_report.txt``. An earlier form of these checks, inside the timing ECO stage with a
 setup target of 10 ps, was seen to stop on a bad input: the pad beside bit 0's register, at +4.6 ps.

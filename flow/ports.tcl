@@ -27,7 +27,7 @@ set unpadded_ports {ifft_*}
 # Input ports whose paths are slowed for hold, and the buffers swapped on them
 # On the layout without the IFFT pads, flat timing read the symbol index's bits 0, 2 and 4 at -0.2, +3.2
 # and +3.5 ps of hold at the fast corner, against +49, +67 and +67 ps of setup at the slow one, and the
-# top's own one-corner timing at +30, +47 and +47 ps of setup. Swaps were tried one at a time on that
+# flow's one-corner timing at +30, +47 and +47 ps of setup. Swaps were tried one at a time on that
 # layout's wires in both analyses (run record of the port paths, 2026-12-23). A pad beside the register
 # cost 26 ps of setup for about 12 ps of hold. A low-Vt buffer made regular-Vt gives about 2.3 ps of hold
 # for 7 ps of setup; on bit 0, whose buffers are all regular-Vt, a BUFx2 made BUFx4 gives 3 ps of hold for
@@ -123,8 +123,8 @@ if {$violations} {
 
 # Measure the changed paths on the extracted wires
 # This session holds both corners, so each port budget counts from one register for both, where sign-off
-# picks one for each corner: on this layout that reads the symbol inputs' setup about 22 ps worse at the
-# slow corner than sign-off's one-corner runs. Setup is held to no negative slack here, hold to the target;
+# picks one for each corner: on this layout it reads the symbol inputs' setup about 9 ps worse at the slow
+# corner than sign-off does (sym_index[0] +4.6 ps against +13.9 ps). Setup is held to no negative slack here, hold to the target;
 # sign-off and the flat timing check judge both in full.
 extract_routed_wires $spef_path
 file delete $spef_path

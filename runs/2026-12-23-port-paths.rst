@@ -17,8 +17,10 @@ Sign-off times the top with the lanes as blocks and picks a register of the top
 ``u_lane0/u_rotator.stage2_digits[460]``, whose clock arrives at 454.7 ps at the slow corner, 66 ps
 before the top's output registers. So the outputs have 66 ps less setup in the flat analysis, and the
 inputs have less hold at the fast corner. The flow's own sessions, which hold both corners at once, pick
-one register for both corners and read the symbol inputs' setup up to 22 ps worse than sign-off at the
-slow corner.
+one register for both corners and read the symbol inputs' setup about 9 ps worse than sign-off at the
+slow corner (measured on Q6's layout below). The router's own form of ``at_mean_arrival``, which its one-corner
+sessions use, picked yet another register, so the one-corner figures of run Q4 are the flow's, not
+sign-off's: Q4 put bit 0 at about +26 ps after its two swaps, and sign-off read +13.9 ps.
 
 On release 1.1 every IFFT output carried two or three buffers of the hold repair (``hold102xxx`` from
 the repair on global routes, ``hold104xxx`` from the one on extracted wires; the repair pads ends that
@@ -52,7 +54,7 @@ Runs
        lost)
    * - Q4
      - swaps tried one at a time on Q1's routed wires, without routing, in the flat analysis and the top's
-       own one-corner analysis at both corners
+       own one-corner analysis (the router's) at both corners
      - an LVT buffer made RVT at the same size: about +2.3 ps of flat hold for -7 ps of setup; on bit 0
        (all RVT) BUFx2 made BUFx4: +3.0 ps of hold for -2.7 ps of setup; BUFx4 or smaller in place of a
        BUFx12f: +10 ps of hold for -25 to -30 ps of setup
@@ -80,3 +82,32 @@ signoff/gc_top.toml --only timing``, its own output folder) passed::
     symbol inputs: setup +13.9 ps (sym_index[0]) to +43.1 ps at SS, hold +19.8 to +24.3 ps at FF
 
 The top loses 84 buffers and swaps 6; the lane is untouched.
+
+Flat parasitics
+---------------
+
+Reading the flat parasitics, the timer warned 1,001 times (and then stopped counting) that a net had no
+node of the name given, such as ``net apb_paddr[11] has no node apb_paddr[10]:6``. The extractor writes
+each coupled pair with the lower-numbered net's node first, in both nets' sections, and the project's
+join grounded every coupling capacitance at the first node, so in the higher net's section it landed on
+a node of the other net, which the timer dropped. Counted on Q6's top file, 2,170,334 of 4,824,150
+coupling entries, 83.4 of 170.6 pF, were written that way. Since commit 6218ebd the join grounds each
+at the node that belongs to the net and fails on an entry that has none (two new selftest cases). On
+Q6's layout the flat analysis then reads no warning, and::
+
+    func   slow  setup  +9.4 ps  u_write_xbar.outside_window[3]   (+12.3 ps with the old join)
+    func   fast  hold   +8.9 ps  u_lane0/u_elastic_buffer.g_entry[29].entry_word[18]/SI  (+6.8 ps)
+    shift  slow  setup +54.5 ps, fast hold +8.9 ps
+
+Every flat figure of earlier releases (flat timing, the clock and pointer reports and the lane data from
+the PHYs' clock pins at the top) was read without about half of the coupling capacitance.
+
+Flow against sign-off
+---------------------
+
+The flow's timing of Q6's routed top (both corners in one session, on the extract stage's SPEF, as the
+timing ECO and the ports stage read it) was compared with sign-off's, endpoint by endpoint, over
+sign-off's hundred worst setup ends in the functional mode at the slow corner: 96 are within 5 ps, and
+the other four are the symbol inputs, which the flow reads 9.2 to 9.4 ps worse (``sym_index[0]`` +4.6 ps
+against +13.9 ps, ``sym_index[1]``, ``sym_strobe`` into ``strobe_captured`` and into the symbol timer).
+The flow's worst setup is +4.6 ps on ``sym_index[0]``; sign-off's is +10.7 ps on a gather register.
