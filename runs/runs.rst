@@ -931,7 +931,7 @@ r the router's extraction on the repair's scaled rules, and s sign-off's own fig
      - n/a
      - 0
      - 56%
-   * - Release 1.1 recording, lane
+   * - Release 1.1 first candidate recording, lane
      - 2026-12-23 00:28
      - commit dc5af0c, fresh clone, make signoff SIGNOFF_ARGS=--record
      - gc_lane
@@ -942,7 +942,7 @@ r the router's extraction on the repair's scaled rules, and s sign-off's own fig
      - n/a
      - 0
      - 87%
-   * - Release 1.1 recording, top
+   * - Release 1.1 first candidate recording, top
      - 00:58
      - commit dc5af0c, the same build
      - gc_top
@@ -953,7 +953,7 @@ r the router's extraction on the repair's scaled rules, and s sign-off's own fig
      - n/a
      - 0
      - 56%
-   * - Release bars 1.1, lane
+   * - Release bars 1.1 first candidate, lane
      - 01:54
      - commit dc5af0c, the same build, signoff run --release alone
      - gc_lane
@@ -964,7 +964,7 @@ r the router's extraction on the repair's scaled rules, and s sign-off's own fig
      - n/a
      - 0
      - 87%
-   * - Release bars 1.1, top
+   * - Release bars 1.1 first candidate, top
      - 02:11
      - commit dc5af0c, the same build, signoff run --release alone
      - gc_top
@@ -996,6 +996,50 @@ r the router's extraction on the repair's scaled rules, and s sign-off's own fig
      - +10.1 s
      - n/a
      - n/a
+     - 56%
+   * - Release 1.1 recording, lane
+     - 2026-12-23 08:15
+     - commit c8e9059, fresh clone, make signoff SIGNOFF_ARGS=--record
+     - gc_lane
+     - sign-off
+     - +16.0 s
+     - 0
+     - +8.9 s
+     - n/a
+     - 0
+     - 87%
+   * - Release 1.1 recording, top
+     - 08:49
+     - commit c8e9059, the same build
+     - gc_top
+     - sign-off
+     - +10.7 s
+     - 0
+     - +10.1 s
+     - n/a
+     - 0
+     - 56%
+   * - Release bars 1.1, lane
+     - 09:49
+     - commit c8e9059, the same build, signoff run --release alone
+     - gc_lane
+     - sign-off
+     - +16.0 s
+     - 0
+     - +8.9 s
+     - n/a
+     - 0
+     - 87%
+   * - Release bars 1.1, top
+     - 10:04
+     - commit c8e9059, the same build, signoff run --release alone
+     - gc_top
+     - sign-off
+     - +10.7 s
+     - 0
+     - +10.1 s
+     - n/a
+     - 0
      - 56%
 
 Records
@@ -1032,5 +1076,5 @@ The top of run e13 was stopped before detailed routing, so it has no row.
 * `Closure with margin <2026-12-22-closure.rst>`__ covers runs P1 to P11, the write hops, the clock skew bound and the read schedule's layout.
 * `Release 1.0.1 <2026-12-22-release-1.0.1.rst>`__ covers the bench tests of release 1.0.1, the lane bench probe and the release runs.
 * `Carried 30 kHz words <2026-12-23-carried-words.rst>`__ covers runs C1 to C9 and R of the carried words.
-* `Release 1.1 <2026-12-23-release-1.1.rst>`__ covers the recording and release runs of release 1.1 and its project checks.
+* `Release 1.1 <2026-12-23-release-1.1.rst>`__ covers the recording and release runs of release 1.1 (commit c8e9059) and of its first candidate (commit dc5af0c), and their project checks.
 * `Port paths of the top <2026-12-23-port-paths.rst>`__ covers runs Q1 to Q6, the IFFT outputs' hold pads and the symbol inputs' swaps.

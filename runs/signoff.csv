@@ -16,7 +16,7 @@ gc_lane,timed_endpoints,75550
 gc_lane,wire_length_um,415642
 gc_top,bench_burst_re_per_cycle,2.26
 gc_top,bench_release_cycles,6
-gc_top,cell_area_um2,24363.5
+gc_top,cell_area_um2,24356.4
 gc_top,core_area_um2,191140
 gc_top,die_area_um2,193943
 gc_top,excepted_endpoints,426
@@ -24,8 +24,8 @@ gc_top,exceptions,10
 gc_top,hold_slack_ns,0.010122
 gc_top,max_delays_ns,0.5
 gc_top,period_ns,0.678
-gc_top,power_mw,275.781
+gc_top,power_mw,275.767
 gc_top,setup_slack_ns,0.010667
 gc_top,synth_cells,88831
 gc_top,timed_endpoints,127720
-gc_top,wire_length_um,1.68777e+06
+gc_top,wire_length_um,1.68769e+06

@@ -10,19 +10,23 @@ four times.
 
 ![gc_top, placed](runs/gc_top.png)
 
+The placed top of release 1.1 (commit c8e9059, recording run of 2026-12-23 from 08:15): the four lanes
+along the bottom edge and the 16 grid banks in a row above them, the top's own logic around the banks.
+
 Status
 ------
 
-Release 1.1 (`doc/release-1.1.rst`) is commit dc5af0c. A fresh clone of it with an empty build folder
+Release 1.1 (`doc/release-1.1.rst`) is commit c8e9059. A fresh clone of it with an empty build folder
 gives SIGNOFF PASS at gc_lane (setup +16.0 ps, hold +8.9 ps) and at gc_top (setup +10.7 ps, hold
-+10.1 ps), every one of the project's own checks but the functional flat timing passes on that layout (Open
-below), and with the release bars
-`signoff run --release` gives SIGNOFF PASS at both levels too. Release 1.1 carries each odd 30 kHz grid
-word's upper word for a round in the top's read-out (specification, Carried words), so that 1-PRB 30 kHz
-sections of all eight antennas of every lane fit under 2 us of lane-to-lane skew wherever the 30 kHz part
-starts, up to 3,020 cycles (2.05 us); the acceptance run checks it with a part at bin 11 (m = 3). The
-lane's RTL and layout are those of release 1.0.1, byte for byte. `signoff/pending` is empty; the section
-Open below lists what is open.
++10.1 ps), every one of the project's own checks passes on that layout, flat timing across the hierarchy
+included, and with the release bars `signoff run --release` gives SIGNOFF PASS at both levels too.
+Release 1.1 carries each odd 30 kHz grid word's upper word for a round in the top's read-out
+(specification, Carried words), so that 1-PRB 30 kHz sections of all eight antennas of every lane fit
+under 2 us of lane-to-lane skew wherever the 30 kHz part starts, up to 3,020 cycles (2.05 us); the
+acceptance run checks it with a part at bin 11 (m = 3). Its top also leaves the repairs' hold pads off
+the IFFT outputs (the ports stage, `doc/eco.rst`), which the first candidate of the release, commit
+dc5af0c, carried and failed the flat timing check with. The lane's RTL and layout are those of release
+1.0.1, byte for byte. `signoff/pending` is empty; the section Open below lists what is open.
 
 **RTL freeze.** The RTL was frozen at commit 48fb606. From there on an RTL change needs a reason from a
 report, a review finding or a failing test. Two changes followed, both from the second review: the staged
@@ -42,9 +46,10 @@ hold.
 | Top die (strip, 5.02:1) | 986.688 um | 196.560 um |
 | Lane die, sized from 68% start utilization | 236.736 um | 63.720 um |
 
-Every figure below comes from one fresh clone of commit dc5af0c with an empty build folder, laid out and
-signed off on 2026-12-23 by `make signoff SIGNOFF_ARGS=--record` (from 00:28; the lane's sign-off run
-from about 00:36, the top's from about 00:58; the project's checks after it), slow corner unless marked;
+Every figure below comes from one fresh clone of commit c8e9059 with an empty build folder, laid out and
+signed off on 2026-12-23 by `make signoff SIGNOFF_ARGS=--record` (from 08:15; the lane's sign-off run
+from about 08:18, the top's from about 08:49; the project's checks after it, to 09:44), slow corner
+unless marked;
 `runs/signoff.csv` holds the figures that sign-off recorded, and `runs/2026-12-23-release-1.1.rst` the run
 record. `runs/runs.rst` lists every run.
 
@@ -52,29 +57,29 @@ record. `runs/runs.rst` lists every run.
 |---|---|---|---|
 | Setup at SS, 678 ps, 5% OCV, SRAM derate 10% | WNS >= 0, aim +10 ps | +16.0 ps | +10.7 ps (a gather register of the read-out) |
 | Hold at SS, TT and FF | >= 0, aim +5 ps | +8.9 ps (FF) | +10.1 ps (FF) |
-| Flow against sign-off on the top's worst 100 setup ends | within 5 ps | - | not measured for release 1.1 (release 1.0.1: 97 within 5 ps); WNS +9.4 ps in the flow's ECO against +10.7 ps at sign-off |
-| Flat timing across the hierarchy | no negative slack | - | **FAIL**: func setup -6.2 ps (output `ifft_data[17]`), hold +0.6 ps FF; shift setup +55.6 ps, hold +0.6 ps FF |
-| core_clk insertion | <= 650 ps | 278.2 ps | 542.9 ps flat |
-| core_clk skew | <= 60 ps in a lane, <= 120 ps over the block | 43.8 ps | 69.5 ps flat, 43.2 ps in each lane |
-| rx_clk insertion and skew | <= 380 ps, <= 60 ps | 265.7 ps, 49.2 ps | 284.3 ps, 46.9 ps (each lane, flat) |
-| rx_data from the rx_clk pin (second review, case 1) | no negative slack | hold +37.1 ps FF, setup +80.9 ps | hold +34.0 ps FF, setup +51.9 ps, all lanes |
-| Gray pointer delay and bit spread | <= 500 ps, <= 120 ps | 150.3 ps, 49.7 ps | 150.4 ps, 49.8 ps (all 8 buses, flat) |
+| Flow against sign-off on the top's worst 100 setup ends | within 5 ps | - | 96 within 5 ps; the other 4 are symbol inputs that the flow reads 9.2 to 9.4 ps worse (port paths run Q6, same layout); WNS +9.4 ps in the flow's ECO against +10.7 ps at sign-off |
+| Flat timing across the hierarchy | no negative slack | - | func setup +9.4 ps (`u_write_xbar.outside_window[3]`), hold +8.9 ps FF; shift setup +54.5 ps, hold +8.9 ps FF |
+| core_clk insertion | <= 650 ps | 278.2 ps | 548.1 ps flat |
+| core_clk skew | <= 60 ps in a lane, <= 120 ps over the block | 43.8 ps | 72.1 ps flat, 43.8 ps in each lane |
+| rx_clk insertion and skew | <= 380 ps, <= 60 ps | 265.7 ps, 49.2 ps | 287.0 ps, 49.2 ps (each lane, flat) |
+| rx_data from the rx_clk pin (second review, case 1) | no negative slack | hold +37.1 ps FF, setup +80.9 ps | hold +33.7 ps FF, setup +50.9 ps, all lanes |
+| Gray pointer delay and bit spread | <= 500 ps, <= 120 ps | 150.3 ps, 49.7 ps | 150.3 ps, 49.7 ps (all 8 buses, flat) |
 | Write pipeline hops | <= 500 um, what one cycle covers | - | longest 408.3 um |
 | SLVT share | <= 25% of cells | 7.59% | 1.80% of the top's own cells, 5.38% of the whole block |
 | Static IR drop | lane 1.0%, top 2.0% of the 3% | 0.39% on VDD, 0.32% on VSS | 1.04% on VDD, 1.14% on VSS |
 | Utilization | 68% at start | 68% at start, 87% routed | 56% of the free core routed |
-| Spare cells | about 0.5% of the cells | 289 in 35 clusters | 545 in 66 clusters |
+| Spare cells | about 0.5% of the cells | 289 in 35 clusters (0.50%) | 636 in 77 clusters (0.50% of 127,348 logic cells at placement; 545 in 66 in release 1.0.1) |
 | Router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | Release strobe to first output RE | <= 6 cycles | - | 6 cycles in every bench run |
 | Burst throughput, 6-bit mantissas | >= 2.2 RE per cycle | - | 2.26 in the workload run |
-| Acceptance run, -100 to +100 ppm, 2 us of skew | bit-exact, no overflow or drop | through each lane of the top's bench | bit-exact on the RTL, eight antennas per lane, parts at bins 264 and 11, no drop, no overflow; longest transit 37 of 100 cycles; bit-exact on the routed netlists too (`make gate-acceptance`) |
-| Testbench | bit-exact | 12 of 12 runs and the lane's own bench | 12 of 12 runs, 63 s of simulation by sign-off's figure |
+| Acceptance run, -100 to +100 ppm, 2 us of skew | bit-exact, no overflow or drop | through each lane of the top's bench | bit-exact on the RTL, eight antennas per lane, parts at bins 264 and 11, no drop, no overflow; longest transit 37 of 100 cycles; bit-exact on the routed netlists of commit c8e9059 too (`make gate-acceptance`, 11:21) |
+| Testbench | bit-exact | 12 of 12 runs and the lane's own bench | 12 of 12 runs, 53 s of simulation by sign-off's figure |
 | Coverage | 90% of lines and branches | 98.7% of lines, 97.5% of branches (98.5%, 97.1% by the design's bench alone) | 99.2% of lines, 98.3% of branches |
 | Mutants caught | 85% of 30 drawn, 70% of 20 in control, the design's bench alone at a release | 28 of 30, 19 of 20 (27 of 30, 17 of 20 by the design's bench alone) | 28 of 30, 17 of 20 |
 | Power at TT, workload run | - | 25.6 mW | 275.8 mW |
-| Cells | lane about 57,000, top about 35,000 | 53,643 synthesized, 69,047 placed | 88,831 synthesized, 170,051 placed (own logic) |
+| Cells | lane about 57,000, top about 35,000 | 53,643 synthesized, 69,047 placed | 88,831 synthesized, 169,967 placed (own logic) |
 | Equivalence, scan shift, four-state reset | proved, pass, pass | proved, pass (4 chains) | proved, pass (21 chains, 106,128 registers), reset check passes |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit dc5af0c) | SIGNOFF PASS (commit dc5af0c) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit c8e9059) | SIGNOFF PASS (commit c8e9059) |
 | Release bars, `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (27 of 30 mutants by the design's bench) | SIGNOFF PASS (28 of 30, 17 of 20) |
 
 Open
@@ -91,21 +96,25 @@ Open
   specification's "eAxC map changes" says; the two differ only if a copy changes between a frame's
   lookup and its header, one or two cycles at the link's rate, which the bench's plan keeps away from
   (design review, Surviving mutants). Found by reasoning about a mutant; no test shows it.
-- The project's flat timing check fails on release 1.1's top: the IFFT output `ifft_data[17]` misses
-  setup by 6.2 ps at the slow corner in the flat analysis, through three hold buffers that the repairs
-  added and that the port does not need (it keeps about +53 ps of hold at FF without them). Sign-off's
-  own hierarchical timing passes that path by +60 ps. The fix, taking those buffers off in the timing
-  ECO stage, changes the routed top and was not made in this release
-  (`runs/2026-12-23-release-1.1.rst`).
-- `make gate-acceptance` passes on release 1.1's routed netlists, both acceptance phases bit-exact, but
+- Every flat figure of releases before 1.1 (flat timing, the clock and pointer reports and the lane data
+  from the PHYs' clock pins at the top) was read with about half of the coupling capacitance missing:
+  the project's join of the flat parasitics grounded a coupling entry at the other net's node, which the
+  timer dropped. It was fixed for release 1.1 (`runs/2026-12-23-port-paths.rst`, Flat parasitics); the
+  earlier releases' records keep their figures as read.
+- The flow's own timing session, which holds both corners, reads the four symbol inputs 9.2 to 9.4 ps
+  worse than sign-off at the slow corner (the other 96 of sign-off's 100 worst setup ends agree within
+  5 ps); the ports stage's checks are therefore pessimistic there, by about 9 ps.
+- `make gate-acceptance` passes on release 1.1's routed netlists, every acceptance phase bit-exact, but
   the netlist bench has no landing-FIFO probe, so it neither measures the transit nor counts the
   realigned phase's words in the new-only interval (it prints 0 for them); the RTL run does both.
 - The router's own extraction, used by its routed repair, reads some nets up to 21 ps away from
   sign-off's; the timing ECO stage and the final extraction use sign-off's extraction.
 - The top's setup aim of +10 ps is met by 0.7 ps at sign-off; the flow's timing ECO stage ends at
-  +9.4 ps by its own figure, after the repairs priced area low (`tools/repair_price.tcl`).
-- The bench's runs now take about 63 s (29 s before), because the acceptance run's realigned phase needs
-  rounds longer than 2 us of skew; sign-off notes that this slows its mutant and netlist runs.
+  +9.4 ps by its own figure, after the repairs priced area low (`tools/repair_price.tcl`), and the flat
+  analysis reads +9.4 ps on `u_write_xbar.outside_window[3]` (sign-off +12.1 ps).
+- The bench's runs take 53 s by sign-off's figure of release 1.1 (29 s before the carried words),
+  because the acceptance run's realigned phase needs rounds longer than 2 us of skew; sign-off notes that
+  over 40 s slows its mutant and netlist runs.
 
 Using the repository
 --------------------
