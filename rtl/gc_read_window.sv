@@ -157,19 +157,31 @@ module gc_read_window (
   end
 
   // Keep the words left between the high bound and each discard's end
+  // They are taken from the bound as the round's last read leaves it, so that in every cycle they match the bound
+  // from which a discard starts.
   always_ff @(posedge clk) begin
+    logic [1:0][10:0] bound;
     for (int n = 0; n < 2; n++) begin
-      part_remaining[n] <= {1'b0, part_words[n]} - {1'b0, used[n]};
+      bound[n] = read_last_slot ? ending_used[n] : used[n];
+      part_remaining[n] <= {1'b0, part_words[n]} - {1'b0, bound[n]};
     end
-    half_remaining <= {1'b0, half_high} - {1'b0, used[1]};
+    half_remaining <= {1'b0, half_high} - {1'b0, bound[1]};
   end
 
-  // Keep the same for the blocks that have moved their high bound
+  // Keep the same for the blocks that have moved their high bound, from that bound as it is moved
   always_ff @(posedge clk) begin
+    logic [1:0][10:0] bound_after;
     for (int n = 0; n < 2; n++) begin
-      part_remaining_after[n] <= {1'b0, part_words[n]} - {1'b0, used_after[n]};
+      if (read_last_slot) begin
+        bound_after[n] = ending_used[n];
+      end else if (high_event_pending[1] && high_event_index[1] == '0) begin
+        bound_after[n] = round_used[n];
+      end else begin
+        bound_after[n] = used_after[n];
+      end
+      part_remaining_after[n] <= {1'b0, part_words[n]} - {1'b0, bound_after[n]};
     end
-    half_remaining_after <= {1'b0, half_high} - {1'b0, used_after[1]};
+    half_remaining_after <= {1'b0, half_high} - {1'b0, bound_after[1]};
   end
 
   // Work out the window each release leaves

@@ -25,6 +25,7 @@ module lane_elastic_buffer (
   // Word fields
   localparam int FIRST_BIT = 68;
   localparam int LAST_BIT = 69;
+  localparam int ABORT_BIT = 70;
   localparam logic [WORD_BITS-1:0] ABORT_WORD = {1'b1, 1'b1, 1'b0, 4'd0, 64'd0};
 
   // A side stays out of use for this many of its cycles after its reset ends.
@@ -149,6 +150,7 @@ module lane_elastic_buffer (
   logic dropping;
   logic word_first;
   logic word_last;
+  logic word_start;
   logic accept;
   logic blocked;
   logic overflow;
@@ -160,11 +162,13 @@ module lane_elastic_buffer (
   assign full = write_pointer_gray == {~read_pointer_gray_at_rx[POINTER_BITS-1:POINTER_BITS-2], read_pointer_gray_at_rx[POINTER_BITS-3:0]};
   assign word_first = write_word[FIRST_BIT];
   assign word_last = write_word[LAST_BIT];
+  // An abort word marked first ends a frame that had no word; it starts none, so dropping goes past it
+  assign word_start = word_first && !write_word[ABORT_BIT];
   assign accept = write_valid && !rx_hold;
   assign blocked = full || abort_pending;
   assign overflow = accept && blocked;
-  assign discard = accept && !blocked && dropping && !word_first;
-  assign store_word = accept && !blocked && !(dropping && !word_first);
+  assign discard = accept && !blocked && dropping && !word_start;
+  assign store_word = accept && !blocked && !(dropping && !word_start);
   assign abort_write = abort_pending && !full && !rx_hold;
   assign write_enable = store_word || abort_write;
 
