@@ -136,10 +136,10 @@ ci-signoff-gc_lane ci-signoff-gc_top:
 # Both levels through detailed routing, with the final netlists
 ci-layout: gc_lane-fill gc_top-fill
 
-# Negative slack or router violations that signoff/pending doesn't list
+# Negative slack after the last timing change of each level, or router violations, that signoff/pending doesn't list
 ci-gate: ci-layout
 	tests/gate/run_selftest.sh
-	python3 tests/gate/flow_gate.py gc_lane gc_top
+	python3 tests/gate/flow_gate.py $(foreach level,gc_lane gc_top,$(level)=$(lastword $(filter eco ports,$(STAGES_$(level)))))
 
 # The last netlist of each level against the RTL
 # A proof that fails or stays undecided stops CI unless signoff/pending lists it as equiv-LEVEL

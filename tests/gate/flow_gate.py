@@ -35,7 +35,25 @@ def drc_count(report):
     return sum(1 for line in report.read_text().splitlines() if line.startswith("violation type"))
 
 
-def check_level(build, level, pending):
+def last_slacks(build, level, stage):
+    # Take the slacks of the stage that last changes the layout's timing, as it hands its layout on
+    if stage == "eco":
+        report = build / level / "eco_report.txt"
+        pattern = r"^(?:before|after[^:]*): slow setup (\S+) hold (\S+) fast setup (\S+) hold (\S+)$"
+    elif stage == "ports":
+        report = build / level / "ports_report.txt"
+        pattern = r"^slacks: slow setup (\S+) hold (\S+) fast setup (\S+) hold (\S+)$"
+    else:
+        return None, f"{level}: no slack report is known for the stage {stage}"
+    if not report.exists():
+        return None, f"{level}: no {stage} stage report {report}"
+    rounds = re.findall(pattern, report.read_text(), re.M)
+    if not rounds:
+        return None, f"{level}: {stage} stage report has no slack line"
+    return [float(value) for value in rounds[-1]], None
+
+
+def check_level(build, level, stage, pending):
     # Read the routed timing and the router's violation report
     failures = []
     log = build / level / "route.log"
@@ -49,22 +67,19 @@ def check_level(build, level, pending):
         return [f"{level}: routing log has no complete timing block"]
     violations = drc_count(report)
 
-    # Take the timing ECO's last figures and its router violations, as the ECO stage hands its layout on
-    eco = build / level / "eco_report.txt"
-    if not eco.exists():
-        return [f"{level}: no timing ECO report {eco}"]
-    rounds = re.findall(r"^(?:before|after[^:]*): slow setup (\S+) hold (\S+) fast setup (\S+) hold (\S+)$",
-                        eco.read_text(), re.M)
-    if not rounds:
-        return [f"{level}: timing ECO report has no slack line"]
-    slow_setup, slow_hold, fast_setup, fast_hold = (float(value) for value in rounds[-1])
+    # Take the slacks of the level's last timing change, and the router violations of every stage after routing
+    slacks, failure = last_slacks(build, level, stage)
+    if failure:
+        return [failure]
+    slow_setup, slow_hold, fast_setup, fast_hold = slacks
     figures["worst slack max"] = min(slow_setup, fast_setup)
     figures["worst slack min"] = min(slow_hold, fast_hold)
-    eco_report = build / level / "eco_drc.rpt"
-    if eco_report.exists():
-        violations += drc_count(eco_report)
-    print(f"{level}: setup {figures['worst slack max']} ps, TNS {figures['tns max']} ps (routing), "
-          f"hold {figures['worst slack min']} ps, router violations {violations}")
+    for later in ("eco", "ports"):
+        later_report = build / level / f"{later}_drc.rpt"
+        if later_report.exists():
+            violations += drc_count(later_report)
+    print(f"{level}: setup {figures['worst slack max']} ps, hold {figures['worst slack min']} ps "
+          f"after the {stage} stage, TNS {figures['tns max']} ps (routing), router violations {violations}")
 
     # Hold each miss to a pending row of its own
     misses = {
@@ -84,13 +99,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("levels", nargs="+")
+    parser.add_argument("levels", nargs="+", help="LEVEL=STAGE, the level and its last stage that changes timing")
     arguments = parser.parse_args()
 
     pending = read_pending(pathlib.Path(arguments.pending))
     failures = []
-    for level in arguments.levels:
-        failures += check_level(pathlib.Path(arguments.build), level, pending)
+    for argument in arguments.levels:
+        level, _, stage = argument.partition("=")
+        if not stage:
+            failures.append(f"{level}: no last timing stage given")
+            continue
+        failures += check_level(pathlib.Path(arguments.build), level, stage, pending)
     for failure in failures:
         print("FAIL " + failure)
     print("FLOW GATE " + ("FAIL" if failures else "PASS"))
