@@ -455,10 +455,10 @@ run that made them.
        be kept with the changed antenna for at least two of them (eight without the fault, one
        with it). ``gc_tb`` has no such case: the mutant differs only when a second stage, with no
        activate between, falls between a frame's lookup and its O-RAN header, and there the
-       design keeps the lookup's hit but reads the entry's antenna at the header, while the
-       specification's "eAxC map changes" takes the copies at the lookup. The reference model
-       follows the specification and the plan keeps map changes away from lookups, so this window
-       is a listed weakness, not a test.
+       design keeps the lookup's hit but reads the entry's antenna at the header, as the
+       specification's "eAxC map changes" states. The reference model takes both at the lookup,
+       and the plan keeps map changes away from lookups, so this window is a listed weakness, not
+       a test.
    * - lane, all
      - staged map bit 80 (entry 3's antenna bit 1) stuck at 1 in the activate's copy of the staged
        map

@@ -46,29 +46,22 @@ clock at the chip level.
 In scan shift mode every clock port carries the 100 MHz test clock, including the four rx clock
 ports, which the PHYs must pass through their recovered-clock outputs, and ``scan_en`` is 1.
 
-The routed levels of release 1.0 give the clock figures below, at the slow corner with extracted
-parasitics. The lane holds no SRAM, so its figures do not rest on the macro's typical-only model. The
-top's balance against the lane's insertion is made from the lane's timing view.
+The README's Status table gives the clock trees' insertion and skew on the released layout, at the
+slow corner with extracted parasitics, with the run that measured them. The lane holds no SRAM, so
+its figures do not rest on the macro's typical-only model. The top's balance against the lane's
+insertion is made from the lane's timing view.
 
-.. list-table:: Clock trees of release 1.1
+.. list-table:: Clock tree limits
    :header-rows: 1
-   :widths: 24 18 18 40
+   :widths: 40 60
 
    * - Clock
-     - Insertion
-     - Skew
      - Limit
    * - core_clk, lane alone
-     - 278.2 ps
-     - 43.8 ps
      - skew 60 ps inside a lane
    * - core_clk, whole block
-     - 542.9 ps
-     - 69.5 ps
      - insertion 650 ps, skew 120 ps
    * - rx_clk, each lane in the block
-     - 284.3 ps
-     - 46.9 ps
      - insertion 380 ps, skew 60 ps
 
 Resets

@@ -446,7 +446,8 @@ Top registers
      - UNDERRUN
      - counter
      - 0
-     - part words that a grid word uses and finds empty, one for each use
+     - part words that a grid word uses and finds empty, one for each use. The reads of a cut
+       period issued in cycles 2 and 3 after the strobe send nothing and count no UNDERRUN
    * - 0x0040
      - EARLY_STROBE
      - counter
@@ -497,7 +498,8 @@ Lane L's register k is at byte address ``0x1000 + 0x100 * L + 4 * k``.
      - FCS_ERRORS
      - counter
      - 0
-     - frames whose FCS does not match
+     - frames whose FCS does not match. The FCS is checked only for frames parsed to the end
+       of their payload, so frames with another EtherType or an unknown eAxC are not checked
    * - 19
      - UNKNOWN_EAXC
      - counter
@@ -508,7 +510,8 @@ Lane L's register k is at byte address ``0x1000 + 0x100 * L + 4 * k``.
      - counter
      - 0
      - eCPRI or O-RAN header faults, bad compression method, symbolId above 13, a frame that
-       ends inside a section or before its FCS, bytes after the FCS
+       ends inside a section or before its FCS, bytes after the FCS. A frame that an abort word
+       ends counts only in ABORTED_FRAMES
    * - 21
      - ABORTED_FRAMES
      - counter
@@ -531,7 +534,8 @@ Lane L's register k is at byte address ``0x1000 + 0x100 * L + 4 * k``.
      - SECTIONS
      - counter
      - 0
-     - sections parsed
+     - sections whose header is read with compression method 1, also when the frame then ends
+       inside the section. A section with another method does not count
    * - 25
      - OTHER_FRAMES
      - counter
@@ -701,7 +705,11 @@ through the lane's request and answer pipelines and can take a pclk cycle more.
    * - 8
      - the master samples ``apb_pready`` and ends the transfer
 
-The same access without a reset before it is taken at edge 2 and ends one cycle earlier. After a
+The same access without a reset before it is taken at edge 2 and ends one cycle earlier. An access
+whose setup phase follows the previous access's ``apb_pready`` with no idle cycle is taken a pclk
+cycle later and ends a cycle later, because the crossing's handshake first returns to zero. With
+its setup phase at edge 1, the master then samples ``apb_pready`` at edge 8 for a top register, and
+at edge 8 or 9 for a lane register. After a
 core reset every register reads its reset value, and after presetn the value from before the
 reset. The reset_core and reset_apb runs of the testbench start a read at edge 1 after each
 release and check that ``apb_pready`` comes after edge 7.

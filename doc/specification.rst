@@ -77,9 +77,9 @@ sender's burst rule (see `Line-rate bursts`_).
      - 51,745 to 52,247, and 53,643 with the staged eAxC map
      - the design as built, nearest 57,000
 
-The top's own logic synthesizes to 76,520 cells, of which 25,916 are registers, against the plan's
-55,000. The landing FIFOs, the 4,096 slot valid bits and the read registers alone are about 15,000
-of those registers.
+The top's own logic synthesizes to more cells than the plan's 55,000, mostly registers, and the
+README's Status table gives the count of the released layout. The landing FIFOs, the 4,096 slot
+valid bits and the read registers alone are about 15,000 registers.
 
 ============  ==========  ==================  ============================================
 Level         Module      Instances           Contents
@@ -629,7 +629,8 @@ A frame is DA (6 bytes), SA (6), an optional VLAN tag (0x81 0x00 and 2 bytes), t
 counted) and the eCPRI common header of 4 bytes. Its byte 0 must be 0x10 and byte 1 (the message
 type) 0x00, and bytes 2 and 3 give the payload size, the number of bytes after the common header
 up to the FCS. Then come the eAxC ID (2 bytes, big endian) and a sequence ID (2 bytes, not
-checked). A payload size below 8 leaves no room for sections.
+checked). A payload size below 8 leaves no room for sections. Such a frame writes nothing, and
+which counters it adds is not specified.
 
 The O-RAN common header has 4 bytes: 0x90, frameId, ``{subframeId[3:0], slotId[5:2]}`` and
 ``{slotId[1:0], symbolId[5:0]}``. Sections follow until the payload size is used up. A section
@@ -706,7 +707,8 @@ reset a numerology's first RE counts as the first of a new subframe, so a table 
 any RE arrived is taken at once. Table writes and commits are ignored while the two numerologies
 use different copies, which the generator never sends.
 
-This rule keeps every RE of one subframe and numerology on one table. The 15 kHz symbol 0 of a
+This rule keeps every RE of one subframe and numerology on one table, because each numerology's
+groups arrive in subframe order (see `Sender order`_). The 15 kHz symbol 0 of a
 subframe is released, and its sections arrive, while the last 30 kHz symbol of the previous
 subframe is still arriving. A single switch for both numerologies would rotate part of that
 30 kHz symbol with the new table.
@@ -1120,7 +1122,8 @@ A release goes through the window as follows, with the strobe at the pins in cyc
    * - 2
      - slot 0 of round 0 issued. The cut period's last slot on the stream was issued in
        cycle 1. The reads of its next two slots (cycles 2 and 3), already on their way, still
-       look up and clear their slots in cycles 4 and 5 but send nothing
+       look up and clear their slots in cycles 4 and 5 but send nothing and count no
+       ``UNDERRUN``
    * - 3
      - the read-out takes the release: every block's bounds and the discards are set, from
        H_k as it stands
@@ -1197,7 +1200,8 @@ to 7. This is the order in which the read-out reads one lane's antennas, so ever
 deadline follows its frame by about the same time. A group is never split by another. Each lane
 times its groups to its own blocks, which come 3L cycles after lane 0's.
 
-The 30 kHz groups are sent in the order of the first read of their first word, earliest first.
+The groups of each numerology are sent in the order of the first read of their first word, earliest
+first.
 A 15 kHz group is sent only where it delays no 30 kHz group past that group's latest start, the
 latest at which its last frame still meets its deadline. It goes ahead of the next 30 kHz group
 when its window is open and it ends before that group's latest start, or into a gap between 30 kHz
@@ -1363,7 +1367,8 @@ payload that ends inside a section, or a format error ends the frame at that poi
 written stand, and a partial bank word (fewer than 4 REs) is dropped. Its whole REs still pass the
 rotator, where the first of a new subframe takes a pending phasor table (see `Phasor table switch`_).
 A frame that ends inside a
-section or before its FCS counts one format error, and its FCS is not checked. An FCS mismatch
+section or before its FCS, other than in an abort word, counts one format error, and its FCS is not
+checked. A frame that an abort word ends counts only in ``ABORTED_FRAMES``. An FCS mismatch
 is only counted (``FCS_ERRORS``). Bytes between the end of the FCS and the terminate are counted
 as a format error and otherwise ignored. The reference model applies the same rules, so a run with
 injected errors stays bit-exact.
@@ -1382,7 +1387,9 @@ Settings that shape a symbol take effect for whole symbols of their own numerolo
    * - part settings (first bin, PRBs)
      - for each numerology at the release of its own symbol 0, at 30 kHz at the strobe with
        sym_index 0 and at 15 kHz at the strobe with sym_index 27, which releases 15 kHz
-       symbol 0. While the read-out is disabled and no period is open, at once
+       symbol 0. While the read-out is disabled and no period is open, at once. Disabled here
+       and below means that ``CONTROL.readout_enable`` is 0 as written, so a setting written
+       after the bit is set and before the strobe that takes it waits as well
    * - FFT size, round period
      - only while the read-out is disabled and no period is open, and then at once. The
        registers take a write at any time, but the read-out keeps its working values while it
@@ -1422,7 +1429,9 @@ symbolId is below 7. The lane takes, for each frame:
 A frame that neither copy matches counts as an unknown eAxC at once. A frame that one of them
 matches and that ends before its O-RAN header counts as a format error, as a frame with a match
 does outside the second half. Outside the second half the active copy alone is used. The choice
-is made for each frame with the copies as they are in the cycle in which its eAxC is looked up. The sender must give every
+of entry is made for each frame with the copies as they are in the cycle in which its eAxC is looked
+up. The frame takes the antenna and numerology of the chosen entry's index from its copy as that
+copy is when the frame's O-RAN header is parsed, a few cycles later. The sender must give every
 frame of a subframe the eAxC that the map of that subframe gives its antenna and numerology, so
 you can swap the eAxCs of two antennas, or move an eAxC to the other numerology, between two
 subframes while the eAxCs are in use.

@@ -92,10 +92,6 @@ Open
   entry after a second table fill, the FCS check's tail count, the decompressor's width latched at every
   cycle). The parser's staged match flag is killed only by the lane's own bench, which does not count at
   a release. The design review's section "Surviving mutants" gives each its test, reason or open case.
-- The parser reads a matched map entry's antenna when the O-RAN header arrives, not at the lookup as the
-  specification's "eAxC map changes" says; the two differ only if a copy changes between a frame's
-  lookup and its header, one or two cycles at the link's rate, which the bench's plan keeps away from
-  (design review, Surviving mutants). Found by reasoning about a mutant; no test shows it.
 - Every flat figure of releases before 1.1 (flat timing, the clock and pointer reports and the lane data
   from the PHYs' clock pins at the top) was read with about half of the coupling capacitance missing:
   the project's join of the flat parasitics grounded a coupling entry at the other net's node, which the
