@@ -87,32 +87,30 @@ Port paths stage
 ----------------
 
 At the top a stage ``ports`` follows the timing ECO, and the fill stage reads its ``ports.odb``; the lane
-has no such stage. It changes two kinds of port path that the project's flat timing check reads
+has no such stage. It guards two kinds of port path that the project's flat timing check reads
 differently from sign-off, because a flat analysis counts the ports' budgets from a lane register's
-clock (the register nearest the mean clock arrival of the whole block), 66 ps earlier at the slow corner
-than the top's own registers that sign-off, with the lanes as blocks, counts from:
+clock (the register nearest the mean clock arrival of the whole block), about 66 ps earlier at the slow
+corner than the top's own registers that sign-off, with the lanes as blocks, counts from:
 
-* The repairs pad ends that meet hold only narrowly, and the IFFT outputs got two or three such buffers
-  each, up to 97 ps at the slow corner. On the layout of commit dc5af0c the flat analysis failed
-  ``ifft_data[17]`` by 6.2 ps and ``ifft_data[95]`` by 4.2 ps. From each ``ifft_*`` port the stage walks
-  back through buffers and inverters that each drive only the next, and removes the buffers that the hold
-  repair inserted (named ``hold*``).
-* The symbol index inputs meet setup by +42 to +67 ps in the flat analysis, but hold by only -0.2 to
-  +8.4 ps at the fast corner. Bits 0, 2 and 4 get two buffer swaps each, listed in ``flow/ports.tcl``
-  with their reason: regular-Vt copies of two low-Vt buffers on bits 2 and 4, and BUFx4 for two BUFx2 on
-  bit 0, whose buffers are all regular-Vt. Each swap was tried alone on the wires of the layout without
-  the IFFT pads, in both analyses; a pad beside the register cost 26 ps of setup for 12 ps of hold and
-  was not taken.
+* The repairs pad ends that meet hold only narrowly, and an IFFT output can get two or three such
+  buffers, up to 97 ps at the slow corner, which the flat analysis then reads as a setup miss. From each
+  ``ifft_*`` port the stage walks back through buffers and inverters that each drive only the next, and
+  removes the buffers that the hold repair inserted (named ``hold*``).
+* The symbol index inputs meet setup with tens of ps to spare but hold only narrowly at the fast corner.
+  A list of buffer swaps on them names instances of one layout, so the stage reads one only from the
+  file that the environment variable ``PORT_SWAPS`` names. ``eco/port_swaps_release_1.1.tcl`` holds the
+  six swaps of release 1.1's top and ran at commit c8e9059; the current layout needs none, and the flow
+  names no file.
 
-The stage routes the changed nets again as a round of the timing ECO does, extracts, and stops with an
-error if the router leaves a violation, if any IFFT output misses 5 ps of hold at the fast corner, or if
-a changed input misses 5 ps of hold or has negative setup. The session holds both corners, and so counts
-each port budget from one register for both, where sign-off picks one for each corner: it reads the
-symbol inputs' setup about 9 ps worse at the slow corner than sign-off does (``sym_index[0]`` +4.6 ps
-against +13.9 ps), which is why setup is held
-there only to no negative slack; sign-off and the flat check judge both in full. Its report is
-``build/gc_top/ports_report.txt``. An earlier form of these checks, inside the timing ECO stage with a
-setup target of 10 ps, was seen to stop on a bad input: the pad beside bit 0's register, at +4.6 ps.
+Where the walk finds no pad and no swap is named, the stage leaves the layout as it is, which is the
+case on the current layout. Otherwise it routes the changed nets again as a round of the timing ECO does.
+Either way it extracts the wires and stops with an error if the router leaves a violation, if any IFFT
+output misses 5 ps of hold at the fast corner, or if bit 0, 2 or 4 of the symbol index misses 5 ps of
+hold or has negative setup. The session holds both corners, and so counts each port budget from one
+register for both, where sign-off picks one for each corner; on release 1.1's layout it read the symbol
+inputs' setup about 9 ps worse at the slow corner than sign-off did, which is why setup is held there only
+to no negative slack. Sign-off and the flat check judge both in full. Its report is
+``build/gc_top/ports_report.txt``, and CI's flow gate takes the top's slacks from it.
 
 Spare cells
 -----------

@@ -24,19 +24,12 @@ set report [list "port paths of $level"]
 # hold at the fast corner with tens of ps to spare, which the check below shows on the extracted wires.
 set unpadded_ports {ifft_*}
 
-# Input ports whose paths are slowed for hold, and the buffers swapped on them
-# On the layout without the IFFT pads, flat timing read the symbol index's bits 0, 2 and 4 at -0.2, +3.2
-# and +3.5 ps of hold at the fast corner, against +49, +67 and +67 ps of setup at the slow one, and the
-# flow's one-corner timing at +30, +47 and +47 ps of setup. Swaps were tried one at a time on that
-# layout's wires in both analyses (run record of the port paths, 2026-12-23). A pad beside the register
-# cost 26 ps of setup for about 12 ps of hold. A low-Vt buffer made regular-Vt gives about 2.3 ps of hold
-# for 7 ps of setup; on bit 0, whose buffers are all regular-Vt, a BUFx2 made BUFx4 gives 3 ps of hold for
-# 3 ps of setup, as the larger input loads the long wire before it. Two swaps a path are taken.
+# Input ports whose hold is checked after the pads come off, and any buffers swapped on them
+# A swap list names instances of one layout, so a file of swaps is read only where PORT_SWAPS names one.
 set padded_inputs {sym_index[0] sym_index[2] sym_index[4]}
-set input_swaps {
-  max_length57372 BUFx4_ASAP7_75t_R max_length57374 BUFx4_ASAP7_75t_R
-  rebuffer171 BUFx12f_ASAP7_75t_R rebuffer173 BUFx12f_ASAP7_75t_R
-  rebuffer178 BUFx12f_ASAP7_75t_R rebuffer40644 BUFx12f_ASAP7_75t_R
+set input_swaps {}
+if {[info exists ::env(PORT_SWAPS)] && $::env(PORT_SWAPS) ne ""} {
+  source $::env(PORT_SWAPS)
 }
 
 # Find the hold buffers that the repairs put on the way from the logic to an output port
@@ -75,56 +68,67 @@ proc port_hold_pads {block port_name} {
   return $pads
 }
 
-# Take the pads off, swap the buffers, and route the changed nets again
+# Find the pads on every output of the group
 set pads {}
 set ports 0
-foreach port [get_ports $unpadded_ports] {
+set walked [get_ports $unpadded_ports]
+if {![llength $walked]} {
+  error "no output port matches $unpadded_ports"
+}
+foreach port $walked {
   set found [port_hold_pads $block [get_full_name $port]]
   if {[llength $found]} {
     incr ports
     lappend pads {*}$found
   }
 }
-if {![llength $pads]} {
-  error "no hold pads found on the ports $unpadded_ports"
-}
-set snapshot [layout_snapshot $block]
-global_route -start_incremental
-remove_buffers {*}[get_cells $pads]
-set left 0
-foreach name $pads {
-  if {[$block findInst $name] ne "NULL"} {
-    incr left
+lappend report "hold pads taken off the ports $unpadded_ports: [llength $pads] buffers on $ports of [llength $walked] ports"
+
+# Take the pads off, swap the buffers, and route the changed nets again
+# remove_buffers with no argument would strip every buffer, so a layout without pads or swaps is left as it is.
+if {[llength $pads] || [dict size $input_swaps]} {
+  set snapshot [layout_snapshot $block]
+  global_route -start_incremental
+  if {[llength $pads]} {
+    remove_buffers {*}[get_cells $pads]
   }
-}
-if {$left} {
-  error "$left of [llength $pads] hold pads on the ports $unpadded_ports were not removed"
-}
-lappend report "hold pads taken off the ports $unpadded_ports: [llength $pads] buffers on $ports ports"
-dict for {name cell} $input_swaps {
-  set inst [$block findInst $name]
-  set master [[ord::get_db] findMaster $cell]
-  if {$inst eq "NULL" || $master eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-    error "the input swap of $name to $cell finds no such buffer or cell"
+  set left 0
+  foreach name $pads {
+    if {[$block findInst $name] ne "NULL"} {
+      incr left
+    }
   }
-  lappend report "input swap: $name [[$inst getMaster] getName] made $cell"
-  $inst swapMaster $master
-}
-legalize_changes $block $snapshot
-set touched [unroute_changes $block $snapshot]
-step "[llength $pads] pads removed, [dict size $input_swaps] buffers swapped, [llength $touched] nets to route again"
-global_route -end_incremental
-set blocked [route_changes $block $route_options]
-set violations [router_violations [file join $build_dir ports_drc.rpt]]
-lappend report "nets routed again [expr {[llength $touched] + [llength $blocked]}], router violations $violations"
-if {$violations} {
-  error "the port paths leave $violations router violations"
+  if {$left} {
+    error "$left of [llength $pads] hold pads on the ports $unpadded_ports were not removed"
+  }
+  dict for {name cell} $input_swaps {
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $cell]
+    if {$inst eq "NULL" || $master eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      error "the input swap of $name to $cell finds no such buffer or cell"
+    }
+    lappend report "input swap: $name [[$inst getMaster] getName] made $cell"
+    $inst swapMaster $master
+  }
+  legalize_changes $block $snapshot
+  set touched [unroute_changes $block $snapshot]
+  step "[llength $pads] pads removed, [dict size $input_swaps] buffers swapped, [llength $touched] nets to route again"
+  global_route -end_incremental
+  set blocked [route_changes $block $route_options]
+  set violations [router_violations [file join $build_dir ports_drc.rpt]]
+  lappend report "nets routed again [expr {[llength $touched] + [llength $blocked]}], router violations $violations"
+  if {$violations} {
+    error "the port paths leave $violations router violations"
+  }
+} else {
+  file delete [file join $build_dir ports_drc.rpt]
+  lappend report "no pads or swaps, layout unchanged"
 }
 
 # Measure the changed paths on the extracted wires
 # This session holds both corners, so each port budget counts from one register for both, where sign-off
-# picks one for each corner: on this layout it reads the symbol inputs' setup about 9 ps worse at the slow
-# corner than sign-off does (sym_index[0] +4.6 ps against +13.9 ps). Setup is held to no negative slack here, hold to the target;
+# picks one for each corner: on release 1.1's layout it read the symbol inputs' setup about 9 ps worse at the
+# slow corner than sign-off did (sym_index[0] +4.6 ps against +13.9 ps). Setup is held to no negative slack here, hold to the target;
 # sign-off and the flat timing check judge both in full.
 extract_routed_wires $spef_path
 file delete $spef_path
