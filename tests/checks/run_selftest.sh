@@ -47,6 +47,12 @@ run_case pointer-no-parasitics fail "parasitics .*absent.spef is missing" pointe
 run_case pointer-partial-parasitics fail "driven nets lack parasitics" pointer-report-gc_lane $lane_layout FINAL_SPEF_gc_lane=$layout/lane_partial.spef
 run_case pointer-no-timer fail "absent-timer" pointer-report-gc_lane $lane_layout FINAL_SPEF_gc_lane=$layout/lane.spef CHECK_TIMER=absent-timer
 
+# One bit's launching or first-stage clock late, with every data path as in the good lane
+late_launch="FINAL_NETLIST_gc_lane=$cases/pointer/lane_late_launch.v CHECK_SDC_gc_lane=$layout/lane.sdc FINAL_SPEF_gc_lane=$cases/pointer/lane_late_launch.spef"
+late_capture="FINAL_NETLIST_gc_lane=$cases/pointer/lane_late_capture.v CHECK_SDC_gc_lane=$layout/lane.sdc FINAL_SPEF_gc_lane=$cases/pointer/lane_late_capture.spef"
+run_case pointer-late-launch-clock fail "write_pointer_sync +slow +[0-9.]+ +500 PASS +[0-9.]+ +120 FAIL" pointer-report-gc_lane $late_launch
+run_case pointer-late-capture-clock fail "read_pointer_sync +slow +[0-9.]+ +500 PASS +[0-9.]+ +120 FAIL" pointer-report-gc_lane $late_capture
+
 # Clock tree report
 run_case clock-good pass "clock_report_gc_lane: PASS" clock-report-gc_lane $lane_layout FINAL_SPEF_gc_lane=$layout/lane.spef
 run_case clock-late-branch fail "^core_clk .* 60 FAIL" clock-report-gc_lane $lane_layout FINAL_SPEF_gc_lane=$layout/lane_bad.spef
