@@ -2202,6 +2202,245 @@ module gc_tb;
     report_case("T2", "early strobe cuts a 15 kHz second half with word 64 in slot 0: the new symbol's grid word 0 reads zeros", 1);
   endtask
 
+  // Check that every frame of a symbol has reached the banks before a cycle, so that its words wait in their slots
+  function automatic bit stored_before(tb_plan p, input tb_symbol symbol, input longint limit);
+    longint arrival;
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (p.frames[lane][f]) begin
+        arrival = p.frames[lane][f].start_cycle + p.frames[lane][f].duration + LATENCY_MARGIN
+                  + (p.frames[lane][f].res + gc_pkg::W - 1) / gc_pkg::W;
+        if (p.frames[lane][f].target == symbol && arrival > limit) begin
+          fail($sformatf("lane %0d antenna %0d sends numerology %0d symbol %0d too late for the case", lane,
+                         p.frames[lane][f].antenna, symbol.numerology, symbol.index));
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  // Cut 15 kHz first halves at FFT 512 so that a block's last read of the cut round is issued in the strobe's cycle 2,
+  // which moves that block's H_k just before the release takes it. The second half's discards must still end at
+  // C(N / 8) - 1, because grid word 64 takes its lower REs from word C(N / 8).
+  // The strobe with sym_index 2 cuts 15 kHz symbol 1 (part from bin 162, C(64) = 23) with block 31's slot of round 62,
+  // so every block has moved H to 22. Strobe 27 cuts the second half after round 1 and releases 15 kHz symbol 0 (part
+  // from bin 139, C(64) = 29), and strobe 0 cuts its first half with block 0's slot of round 63, so only block 0 has
+  // moved its H_k, to 29. Only the 15 kHz part carries traffic, so UNDERRUN stands still from round 7 of each period on.
+  task automatic test_cut_first_halves();
+    tb_plan p;
+    int start_errors;
+    bit stored;
+    bit second_half_good;
+    bit passed_block_good;
+    p = new();
+    p.fft_log2 = 9;
+    p.round_period = 1536;
+    p.first_bin = '{8, 162};
+    p.num_prb = '{4, 16};
+    p.new_first_bin = '{-1, 139};
+    p.new_num_prb = '{-1, 16};
+    p.numerology_mask[0] = 8'h00;
+    p.first_index = 1;
+    p.strobe_jump[2] = 27;
+    p.strobe_count = 4;
+    p.preroll = 40;
+    p.gap_override[2] = p.cut_gap(p.fft_size() / 8 - 2, SLOTS_PER_ROUND - 1);
+    p.gap_override[27] = p.cut_gap(2, 0);
+    p.gap_override[0] = p.cut_gap(p.fft_size() / 8 - 1, 2);
+    prepare_plan(p);
+    for (int antenna = 0; antenna < 32; antenna++) begin
+      p.watch_word("cut_second_half", p.symbols[1][0], antenna, p.fft_size() / 8, WATCH_DATA);
+      p.watch_word("cut_passed_block", p.symbols[1][1], antenna, p.fft_size() / 8, WATCH_DATA);
+    end
+    launch_plan(p, 0);
+    stored = stored_before(p, p.symbols[1][0], p.strobe_cycle[1]) && stored_before(p, p.symbols[1][1], p.strobe_cycle[3]);
+
+    // Write the 15 kHz part of symbol 0 while a period is open, so that strobe 27 takes it
+    wait_cycle(p.strobe_cycle[0] + 300);
+    apb_setting(ADDRESS_PART_FIRST_BIN[1], 32'(p.new_first_bin[1]));
+
+    // Read UNDERRUN once the cut second half has been read, in the quiet rounds of the next period
+    wait_cycle(p.strobe_cycle[2] + round_offset(8, p.round_period));
+    start_errors = errors;
+    check_underrun(p);
+    second_half_good = errors == start_errors;
+    settle_traffic(p);
+    check_drops(p, 3, 1);
+
+    // Read it again once the second half of 15 kHz symbol 0 has been read
+    finish_plan(p);
+    start_errors = errors;
+    check_underrun(p);
+    passed_block_good = errors == start_errors;
+    report_case("cut_second_half", "15 kHz first half cut with block 31's read of round 62 in the strobe's cycle 2: every antenna's grid word 64 reads part word 23 = C(64), no extra UNDERRUN",
+                stored && second_half_good);
+    report_case("cut_passed_block", "15 kHz first half cut with block 0's read of round 63 in the strobe's cycle 2: grid word 64 of antenna 0 reads part word 29 = C(64), no extra UNDERRUN",
+                stored && passed_block_good);
+  endtask
+
+  // Cut a 30 kHz symbol of 192 part words at FFT 1,024 so that block 31's last slot of round 86 is issued in the
+  // strobe's cycle 2. Words 0 to 11 of the next symbol were written ahead into slots 0 to 11, and the discard of
+  // words 172 to 191 must stop at slot 63. Only those words carry traffic, so UNDERRUN stands still between their
+  // last reads and the first read of word 12.
+  task automatic test_cut_next_symbol();
+    tb_plan p;
+    tb_symbol symbol;
+    int start_errors;
+    bit stored;
+    bit next_symbol_good;
+    p = new();
+    p.fft_log2 = 10;
+    p.round_period = 1536;
+    p.first_bin = '{10, 8};
+    p.num_prb = '{64, 4};
+    p.section_prbs = '{4, 4};
+    p.numerology_mask[1] = 8'h00;
+    p.traffic_first = '{0, 0};
+    p.traffic_prbs = '{4, 1 << 20};
+    p.first_index = 7;
+    p.strobe_count = 2;
+    p.preroll = 40;
+    p.gap_override[8] = p.cut_gap(86, SLOTS_PER_ROUND - 1);
+    prepare_plan(p);
+    symbol = p.symbols[0][1];
+    for (int antenna = 0; antenna < 32; antenna++) begin
+      p.watch_word("cut_next_symbol", symbol, antenna, 2, WATCH_DATA);
+      p.watch_word("cut_next_symbol", symbol, antenna, 3, WATCH_DATA);
+    end
+    launch_plan(p, 0);
+    stored = stored_before(p, symbol, p.strobe_cycle[1]);
+    settle_traffic(p);
+    check_drops(p, 1, 1);
+
+    // Read UNDERRUN after the last reads of words 0 and 1, in grid word 4, and before the first read of an empty word
+    wait_cycle(p.read_cycle(symbol, 31, 4) + UNDERRUN_LAG);
+    start_errors = errors;
+    check_underrun(p);
+    if (cycle >= p.read_cycle(symbol, 0, first_use(3 * p.traffic_prbs[0], symbol.first_bin))) begin
+      fail("case cut_next_symbol: UNDERRUN was read after the reads of empty part words began");
+    end
+    next_symbol_good = errors == start_errors;
+    finish_plan(p);
+    report_case("cut_next_symbol", "30 kHz symbol cut with block 31's read of round 86 in the strobe's cycle 2: words 0 and 1 of the next symbol, written ahead into slots 0 and 1, are read in grid words 2 and 3, no extra UNDERRUN",
+                stored && next_symbol_good);
+  endtask
+
+  // Start blocks dropped while a lane's elastic buffer is held
+  // A lone start block comes inside the hold and idle blocks follow, then a whole frame of an eAxC that no map entry
+  // has. The dropped start must not open a frame, so each such pair counts one frame and no aborted frame.
+  localparam int HELD_START_GAP = 200;
+  localparam int LINK_RESET_BLOCKS = 20;
+  localparam int CORE_RESET_BLOCKS = 32;
+
+  // Build a frame of an unknown eAxC
+  function automatic byte_q_t unknown_frame();
+    tb_plan p;
+    tb_symbol symbol;
+    p = new();
+    symbol = new(0, 0, 0, p.first_bin[0], 1, 0);
+    return build_frame(p.header_of(symbol, 16'hBEEF), p.random_section(0, 0, 1, 6), 0);
+  endfunction
+
+  // Send a lone start block after a number of blocks, and the whole frame after the gap
+  // Each queue ends in an idle block, as the plan's frames do, because the sender replaces the last block of a queue
+  // with an idle one. The task returns once the frame's last block has left the decoder, so that a reset that
+  // follows cuts nothing.
+  task automatic send_held_start(input int lane, input int delay, input byte_q_t bytes);
+    block_q_t blocks;
+    blocks = encode_frame(bytes);
+    repeat (delay) @(negedge rx_clk[lane]);
+    sending[lane] = {};
+    sending[lane].push_back(blocks[0]);
+    sending[lane].push_back(idle_block());
+    repeat (HELD_START_GAP) @(negedge rx_clk[lane]);
+    sending[lane] = blocks;
+    sending[lane].push_back(idle_block());
+    wait (sending[lane].size() == 0);
+    repeat (8) @(negedge rx_clk[lane]);
+  endtask
+
+  // Reset a lane's link and send the lone start block a number of blocks after the reset ends
+  task automatic held_start_link(input int lane, input int offset, input byte_q_t bytes);
+    @(negedge rx_clk[lane]);
+    rx_rst_n[lane] = 1'b0;
+    repeat (LINK_RESET_BLOCKS) @(negedge rx_clk[lane]);
+    rx_rst_n[lane] = 1'b1;
+    send_held_start(lane, offset, bytes);
+  endtask
+
+  // Send the lone start block a number of blocks before or after the core reset ends
+  task automatic held_start_core(input int lane, input int offset, input byte_q_t bytes);
+    wait (core_rst_n === 1'b0);
+    send_held_start(lane, CORE_RESET_BLOCKS + offset, bytes);
+  endtask
+
+  // Check a lane's frame counters after a number of held start blocks, each followed by a whole frame
+  task automatic check_held_starts(input int lane, input int pairs, input string when);
+    check_lane_counter(lane, LANE_FRAMES, {"FRAMES after ", when}, pairs);
+    check_lane_counter(lane, LANE_ABORTED_FRAMES, {"ABORTED_FRAMES after ", when}, 0);
+    check_lane_counter(lane, LANE_UNKNOWN_EAXC, {"UNKNOWN_EAXC after ", when}, pairs);
+  endtask
+
+  task automatic test_held_start();
+    byte_q_t bytes;
+    int offsets [2][4];
+    int start_errors;
+    bytes = unknown_frame();
+
+    // Reset every lane's link twice, with the start block 5 to 25 blocks after each reset ends
+    // The counters start from zero, because the run resets the core before this case.
+    start_errors = errors;
+    offsets = '{'{5, 11, 18, 25}, '{8, 14, 21, 24}};
+    for (int round = 0; round < 2; round++) begin
+      fork
+        held_start_link(0, offsets[round][0], bytes);
+        held_start_link(1, offsets[round][1], bytes);
+        held_start_link(2, offsets[round][2], bytes);
+        held_start_link(3, offsets[round][3], bytes);
+      join
+    end
+    repeat (100) @(posedge core_clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_held_starts(lane, 2, $sformatf("start blocks %0d and %0d blocks after link resets", offsets[0][lane], offsets[1][lane]));
+    end
+    report_case("held_start", "lone start block 5 to 25 blocks after a link reset, inside the buffer's hold, then a whole frame of an unknown eAxC: one frame and no aborted frame each",
+                errors == start_errors);
+
+    // Reset the core once, with the start block from 10 blocks before to 10 blocks after the reset ends
+    start_errors = errors;
+    offsets[0] = '{-10, -3, 3, 10};
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (CORE_RESET_BLOCKS) @(negedge rx_clk[0]);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      held_start_core(0, offsets[0][0], bytes);
+      held_start_core(1, offsets[0][1], bytes);
+      held_start_core(2, offsets[0][2], bytes);
+      held_start_core(3, offsets[0][3], bytes);
+    join
+    forget_settings();
+    repeat (100) @(posedge core_clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_held_starts(lane, 1, $sformatf("a start block %0d blocks from the end of a core reset", offsets[0][lane]));
+    end
+    report_case("held_start_core", "lone start block from 10 blocks before to 10 blocks after a core reset ends, then a whole frame of an unknown eAxC: one frame, no aborted frame",
+                errors == start_errors);
+  endtask
+
+  // Releases whose discards start from a bound that the cut round moved just before, and start blocks that a held
+  // elastic buffer drops, each part from a fresh reset
+  task automatic test_discards();
+    test_cut_first_halves();
+    reset_all();
+    test_cut_next_symbol();
+    reset_all();
+    test_held_start();
+  endtask
+
   // FFT 4096 with the 273-PRB carrier at first bin 410, outside the short runs
   task automatic test_carrier_273();
     tb_plan p;
@@ -2284,6 +2523,7 @@ module gc_tb;
       "envelope_overflow": test_envelope_overflow();
       "envelope_break": test_envelope_break();
       "bank_rewrite": test_bank_rewrite();
+      "discards": test_discards();
       "carrier_273": test_carrier_273();
       default: fail({"unknown test ", test_name});
     endcase

@@ -320,6 +320,11 @@ package gc_tb_pkg;
              + ((sym_index == 0 || sym_index == 14) ? LONG_CP_EXTRA * fft_size() / 512 : 0);
     endfunction
 
+    // Strobe gap after which the strobe's cycle 2 issues a given slot of the period that it cuts
+    function int cut_gap(int round, int slot);
+      return int'(round_offset(round, round_period)) + slot;
+    endfunction
+
     // Streams with traffic: lane, antenna and numerology
     function bit stream(int lane, int antenna, int numerology);
       if (extra_streams.exists(16 * lane + 2 * antenna + numerology)) begin

@@ -25,7 +25,7 @@ if ! grep -q -x "$package" "$build/gc_tb.f"; then
 fi
 
 # Run the workload on that build
-runs=${BENCH_RUNS:-workload}
+runs=${BENCH_RUNS:-workload discards}
 BENCH_BUILD="$build" BENCH_FILELIST="$build/gc_tb.f" BENCH_RUNS="$runs" "$root/tests/run_bench.sh"
 status=$?
 
