@@ -71,7 +71,8 @@
       "+test=alignment",
       "+test=staggered",
       "+test=envelope_overflow",
-      "+test=bank_rewrite"
+      "+test=bank_rewrite",
+      "+test=discards"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Testbench workload at W = 1
+# Testbench runs at W = 1
 set -u
 
 # Locate the project and the build folder
@@ -24,7 +24,7 @@ if ! grep -q -x "$package" "$build/gc_tb.f"; then
   exit 1
 fi
 
-# Run the workload on that build
+# Run the default runs on that build
 runs=${BENCH_RUNS:-workload discards}
 BENCH_BUILD="$build" BENCH_FILELIST="$build/gc_tb.f" BENCH_RUNS="$runs" "$root/tests/run_bench.sh"
 status=$?
