@@ -110,8 +110,7 @@
       "+test=alignment",
       "+test=staggered",
       "+test=envelope_overflow",
-      "+test=bank_rewrite",
-      "+test=discards"
+      "+test=bank_rewrite"
     ],
     "timescale": "1ns/1ps"
   },

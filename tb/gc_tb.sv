@@ -2522,7 +2522,11 @@ module gc_tb;
       "staggered": test_staggered();
       "envelope_overflow": test_envelope_overflow();
       "envelope_break": test_envelope_break();
-      "bank_rewrite": test_bank_rewrite();
+      "bank_rewrite": begin
+        test_bank_rewrite();
+        reset_all();
+        test_discards();
+      end
       "discards": test_discards();
       "carrier_273": test_carrier_273();
       default: fail({"unknown test ", test_name});

@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 period_ns=${BENCH_PERIOD_NS:-0.678}
 filelist=${BENCH_FILELIST:-tb/gc_tb.f}
-runs=${BENCH_RUNS:-workload acceptance reset_core reset_rx reset_apb errors reprogram part_offsets alignment staggered envelope_overflow bank_rewrite discards}
+runs=${BENCH_RUNS:-workload acceptance reset_core reset_rx reset_apb errors reprogram part_offsets alignment staggered envelope_overflow bank_rewrite}
 mkdir -p "$build"
 cd "$root"
 
