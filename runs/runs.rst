@@ -1041,6 +1041,94 @@ r the router's extraction on the repair's scaled rules, and s sign-off's own fig
      - n/a
      - 0
      - 56%
+   * - Release 1.1.1 development layout, lane
+     - 2026-12-24 00:50
+     - working tree of commit 6b57ecd, main build
+     - gc_lane
+     - timing ECO to GDS
+     - +3.8
+     - 0
+     - +9.2
+     - 16
+     - 0
+     - 87%
+   * - Release 1.1.1 development layout, top
+     - 00:56
+     - the same tree; stopped in the ports stage (no hold pads on the IFFT outputs), which commit c831800 mended
+     - gc_top
+     - ports stage to GDS
+     - +8.2
+     - 0
+     - +9.1
+     - 15
+     - 0
+     - 56%
+   * - Release 1.1.1 development layout, sign-off timing
+     - 01:03 and 01:20
+     - the same layouts, signoff run --only timing
+     - both
+     - sign-off timing groups
+     - +4.2 s and +7.2 s
+     - 0
+     - +9.2 s and +9.1 s
+     - n/a
+     - n/a
+     - 87%, 56%
+   * - Release 1.1.1 recording, first try
+     - 02:17 and 02:36
+     - commits 57dd943 and 2146c53, fresh clones; stopped by hand, the second after sign-off's design group failed on 13 bench runs (at most 12)
+     - gc_lane
+     - sign-off design group
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Release 1.1.1 recording, lane
+     - 02:51
+     - commit d375ae7, fresh clone, make signoff SIGNOFF_ARGS=--record
+     - gc_lane
+     - sign-off
+     - +4.2 s
+     - 0
+     - +9.2 s
+     - 16
+     - 0
+     - 87%
+   * - Release 1.1.1 recording, top
+     - 03:27
+     - commit d375ae7, the same build
+     - gc_top
+     - sign-off
+     - +7.2 s
+     - 0
+     - +9.1 s
+     - 15
+     - 0
+     - 56%
+   * - Release bars 1.1.1, lane
+     - 04:28
+     - commit d375ae7, the same build, signoff run --release beside make gate-acceptance
+     - gc_lane
+     - sign-off
+     - +4.2 s
+     - 0
+     - +9.2 s
+     - n/a
+     - 0
+     - 87%
+   * - Release bars 1.1.1, top, first try
+     - 04:28
+     - commit d375ae7, the same build, signoff run --release; killed for memory at about 04:34 while the netlist bench compiled
+     - gc_top
+     - sign-off groups to coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -1078,3 +1166,4 @@ The top of run e13 was stopped before detailed routing, so it has no row.
 * `Carried 30 kHz words <2026-12-23-carried-words.rst>`__ covers runs C1 to C9 and R of the carried words.
 * `Release 1.1 <2026-12-23-release-1.1.rst>`__ covers the recording and release runs of release 1.1 (commit c8e9059) and of its first candidate (commit dc5af0c), and their project checks.
 * `Port paths of the top <2026-12-23-port-paths.rst>`__ covers runs Q1 to Q6, the IFFT outputs' hold pads and the symbol inputs' swaps.
+* `Release 1.1.1 <2026-12-24-release-1.1.1.rst>`__ covers the mends of release 1.1.1, their tests, the pointer report and flow gate changes, the development layout and the release runs.

@@ -1,31 +1,31 @@
 name,figure,value
 gc_lane,bench_burst_re_per_cycle,2.26
 gc_lane,bench_release_cycles,6
-gc_lane,cell_area_um2,12470
+gc_lane,cell_area_um2,12417.9
 gc_lane,core_area_um2,14360.7
 gc_lane,die_area_um2,15084.8
 gc_lane,excepted_endpoints,392
 gc_lane,exceptions,10
-gc_lane,hold_slack_ns,0.008919
+gc_lane,hold_slack_ns,0.009191
 gc_lane,max_delays_ns,0.5
 gc_lane,period_ns,0.678
-gc_lane,power_mw,25.5639
-gc_lane,setup_slack_ns,0.015992
-gc_lane,synth_cells,53643
+gc_lane,power_mw,25.5115
+gc_lane,setup_slack_ns,0.004159
+gc_lane,synth_cells,53623
 gc_lane,timed_endpoints,75550
-gc_lane,wire_length_um,415642
+gc_lane,wire_length_um,414574
 gc_top,bench_burst_re_per_cycle,2.26
 gc_top,bench_release_cycles,6
-gc_top,cell_area_um2,24356.4
+gc_top,cell_area_um2,24379
 gc_top,core_area_um2,191140
 gc_top,die_area_um2,193943
 gc_top,excepted_endpoints,426
 gc_top,exceptions,10
-gc_top,hold_slack_ns,0.010122
+gc_top,hold_slack_ns,0.009147
 gc_top,max_delays_ns,0.5
 gc_top,period_ns,0.678
-gc_top,power_mw,275.767
-gc_top,setup_slack_ns,0.010667
-gc_top,synth_cells,88831
-gc_top,timed_endpoints,127720
-gc_top,wire_length_um,1.68769e+06
+gc_top,power_mw,276.366
+gc_top,setup_slack_ns,0.007225
+gc_top,synth_cells,88415
+gc_top,timed_endpoints,127512
+gc_top,wire_length_um,1.70948e+06

@@ -10,23 +10,26 @@ four times.
 
 ![gc_top, placed](runs/gc_top.png)
 
-The placed top of release 1.1 (commit c8e9059, recording run of 2026-12-23 from 08:15): the four lanes
+The placed top of release 1.1.1 (commit d375ae7, recording run of 2026-12-24 from 02:51): the four lanes
 along the bottom edge and the 16 grid banks in a row above them, the top's own logic around the banks.
 
 Status
 ------
 
-Release 1.1 (`doc/release-1.1.rst`) is commit c8e9059. A fresh clone of it with an empty build folder
-gives SIGNOFF PASS at gc_lane (setup +16.0 ps, hold +8.9 ps) and at gc_top (setup +10.7 ps, hold
-+10.1 ps), every one of the project's own checks passes on that layout, flat timing across the hierarchy
-included, and with the release bars `signoff run --release` gives SIGNOFF PASS at both levels too.
-Release 1.1 carries each odd 30 kHz grid word's upper word for a round in the top's read-out
-(specification, Carried words), so that 1-PRB 30 kHz sections of all eight antennas of every lane fit
-under 2 us of lane-to-lane skew wherever the 30 kHz part starts, up to 3,020 cycles (2.05 us); the
-acceptance run checks it with a part at bin 11 (m = 3). Its top also leaves the repairs' hold pads off
-the IFFT outputs (the ports stage, `doc/eco.rst`), which the first candidate of the release, commit
-dc5af0c, carried and failed the flat timing check with. The lane's RTL and layout are those of release
-1.0.1, byte for byte. `signoff/pending` is empty; the section Open below lists what is open.
+Release 1.1.1 (`doc/release-1.1.1.rst`) is commit d375ae7. A fresh clone of it with an empty build
+folder gives SIGNOFF PASS at gc_lane (setup +4.2 ps, hold +9.2 ps) and at gc_top (setup +7.2 ps, hold
++9.1 ps), every one of the project's own checks passes on that layout, flat timing across the hierarchy
+included, and with the release bars `signoff run --release` gives SIGNOFF PASS at gc_lane; the top's
+release run, killed for memory beside the netlist bench, runs again alone (run record). Both
+levels meet every limit and miss the project's setup aim of +10 ps (see Open). Release 1.1.1 mends two
+defects of release 1.1: a release's discard that ran one or two words past its end when the cut round
+had moved its block's bound in the cycle before, and a phantom frame that a lane counted after a start
+block was dropped while its elastic buffer was held. It also makes the pointer report count both clock
+trees in each bus's spread and CI's flow gate read the top's slacks after the ports stage, and both
+levels are laid out again. `signoff/pending` is empty; the section Open below lists what is open.
+Release 1.1's ports stage swapped six buffers on the symbol inputs that only its own layout has; that
+list is kept in `eco/port_swaps_release_1.1.tcl` and runs at commit c8e9059, and the current layout needs
+no swap and carries no hold pad on the IFFT outputs (`doc/eco.rst`, Port paths stage).
 
 **RTL freeze.** The RTL was frozen at commit 48fb606. From there on an RTL change needs a reason from a
 report, a review finding or a failing test. Two changes followed, both from the second review: the staged
@@ -38,49 +41,51 @@ cell area. For release 1.1 the top's read-out carries each odd 30 kHz grid word'
 (specification, Carried words), so that a part whose first bin is not a multiple of four fits the same
 envelope, and each landing FIFO moves its data pointer from a registered pop; the reason was the pending
 row `sr2-envelope-realigned-part` after two attempts (`runs/2026-12-23-carried-words.rst`). It added
-6,887 synthesized cells to the top and 2.2% to its routed cell area, and left the lane as it was. The outline is fixed at the figures below, which the locked limits and the floorplan check
-hold.
+6,887 synthesized cells to the top and 2.2% to its routed cell area, and left the lane as it was. For
+release 1.1.1 two failing testbench cases each gave the reason for a mend (commit 6b57ecd): the read-out's
+words left before a discard's end are registered from the bound that the discard starts at, and a lane's
+elastic buffer drops a first-marked abort word while it drops to the next start block. The outline is
+fixed at the figures below, which the locked limits and the floorplan check hold.
 
 | Outline | Width | Height |
 |---|---|---|
 | Top die (strip, 5.02:1) | 986.688 um | 196.560 um |
 | Lane die, sized from 68% start utilization | 236.736 um | 63.720 um |
 
-Every figure below comes from one fresh clone of commit c8e9059 with an empty build folder, laid out and
-signed off on 2026-12-23 by `make signoff SIGNOFF_ARGS=--record` (from 08:15; the lane's sign-off run
-from about 08:18, the top's from about 08:49; the project's checks after it, to 09:44), slow corner
-unless marked;
-`runs/signoff.csv` holds the figures that sign-off recorded, and `runs/2026-12-23-release-1.1.rst` the run
-record. `runs/runs.rst` lists every run.
+Every figure below comes from one fresh clone of commit d375ae7 with an empty build folder, laid out and
+signed off on 2026-12-24 by `make signoff SIGNOFF_ARGS=--record` (from 02:51; the lane's sign-off run
+from about 02:55, the top's from about 03:27; the project's checks after it, to 04:28), slow corner
+unless marked; `runs/signoff.csv` holds the figures that sign-off recorded, and
+`runs/2026-12-24-release-1.1.1.rst` the run record. `runs/runs.rst` lists every run.
 
 | Target | Limit | gc_lane | gc_top |
 |---|---|---|---|
-| Setup at SS, 678 ps, 5% OCV, SRAM derate 10% | WNS >= 0, aim +10 ps | +16.0 ps | +10.7 ps (a gather register of the read-out) |
-| Hold at SS, TT and FF | >= 0, aim +5 ps | +8.9 ps (FF) | +10.1 ps (FF) |
-| Flow against sign-off on the top's worst 100 setup ends | within 5 ps | - | 96 within 5 ps; the other 4 are symbol inputs that the flow reads 9.2 to 9.4 ps worse (port paths run Q6, same layout); WNS +9.4 ps in the flow's ECO against +10.7 ps at sign-off |
-| Flat timing across the hierarchy | no negative slack | - | func setup +9.4 ps (`u_write_xbar.outside_window[3]`), hold +8.9 ps FF; shift setup +54.5 ps, hold +8.9 ps FF |
-| core_clk insertion | <= 650 ps | 278.2 ps | 548.1 ps flat |
-| core_clk skew | <= 60 ps in a lane, <= 120 ps over the block | 43.8 ps | 72.1 ps flat, 43.8 ps in each lane |
-| rx_clk insertion and skew | <= 380 ps, <= 60 ps | 265.7 ps, 49.2 ps | 287.0 ps, 49.2 ps (each lane, flat) |
-| rx_data from the rx_clk pin (second review, case 1) | no negative slack | hold +37.1 ps FF, setup +80.9 ps | hold +33.7 ps FF, setup +50.9 ps, all lanes |
-| Gray pointer delay and bit spread | <= 500 ps, <= 120 ps | 150.3 ps, 49.7 ps | 150.3 ps, 49.7 ps (all 8 buses, flat) |
-| Write pipeline hops | <= 500 um, what one cycle covers | - | longest 408.3 um |
-| SLVT share | <= 25% of cells | 7.59% | 1.80% of the top's own cells, 5.38% of the whole block |
-| Static IR drop | lane 1.0%, top 2.0% of the 3% | 0.39% on VDD, 0.32% on VSS | 1.04% on VDD, 1.14% on VSS |
+| Setup at SS, 678 ps, 5% OCV, SRAM derate 10% | WNS >= 0, aim +10 ps | +4.2 ps (a phasor input register) | +7.2 ps (`sym_index[1]` into the symbol timer) |
+| Hold at SS, TT and FF | >= 0, aim +5 ps | +9.2 ps (FF) | +9.1 ps (FF) |
+| Flow against sign-off on the top's worst 100 setup ends | within 5 ps | - | not compared end by end on this layout; the flow's worst setup after the ports stage is +8.2 ps against +7.2 ps at sign-off (on release 1.1's layout 96 of 100 agreed within 5 ps) |
+| Flat timing across the hierarchy | no negative slack | - | func setup +6.6 ps (`u_symbol_timer.index[1]`), hold +9.1 ps FF; shift setup +33.7 ps, hold +9.1 ps FF |
+| core_clk insertion | <= 650 ps | 258.7 ps | 505.0 ps flat |
+| core_clk skew | <= 60 ps in a lane, <= 120 ps over the block | 31.3 ps | 49.5 ps flat, 31.3 ps in each lane |
+| rx_clk insertion and skew | <= 380 ps, <= 60 ps | 266.2 ps, 43.4 ps | 285.6 ps, 43.4 ps (each lane, flat) |
+| rx_data from the rx_clk pin (second review, case 1) | no negative slack | hold +43.9 ps FF, setup +78.1 ps | hold +41.2 ps FF, setup +48.5 ps, all lanes |
+| Gray pointer delay and bit spread, both clock trees counted | <= 500 ps, <= 120 ps | 169.9 ps, 76.1 ps | 169.9 ps, 76.1 ps (all 8 buses, flat) |
+| Write pipeline hops | <= 500 um, what one cycle covers | - | longest 442.7 um |
+| SLVT share | <= 25% of cells | 7.23% | 2.08% of the top's own cells, 5.28% of the whole block |
+| Static IR drop | lane 1.0%, top 2.0% of the 3% | 0.29% on VDD, 0.27% on VSS | 1.28% on VDD, 1.13% on VSS |
 | Utilization | 68% at start | 68% at start, 87% routed | 56% of the free core routed |
-| Spare cells | about 0.5% of the cells | 289 in 35 clusters (0.50%) | 636 in 77 clusters (0.50% of 127,348 logic cells at placement; 545 in 66 in release 1.0.1) |
+| Spare cells | about 0.5% of the cells | 289 in 35 clusters (0.50% of 57,898 logic cells at placement) | 627 in 76 clusters (0.50% of 125,910 logic cells at placement) |
 | Router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | Release strobe to first output RE | <= 6 cycles | - | 6 cycles in every bench run |
 | Burst throughput, 6-bit mantissas | >= 2.2 RE per cycle | - | 2.26 in the workload run |
-| Acceptance run, -100 to +100 ppm, 2 us of skew | bit-exact, no overflow or drop | through each lane of the top's bench | bit-exact on the RTL, eight antennas per lane, parts at bins 264 and 11, no drop, no overflow; longest transit 37 of 100 cycles; bit-exact on the routed netlists of commit c8e9059 too (`make gate-acceptance`, 11:21) |
-| Testbench | bit-exact | 12 of 12 runs and the lane's own bench | 12 of 12 runs, 53 s of simulation by sign-off's figure |
+| Acceptance run, -100 to +100 ppm, 2 us of skew | bit-exact, no overflow or drop | through each lane of the top's bench | bit-exact on the RTL, eight antennas per lane, parts at bins 264 and 11, no drop, no overflow; longest transit 37 of 100 cycles; bit-exact on the routed netlists of commit d375ae7 too (`make gate-acceptance`, 05:27) |
+| Testbench | bit-exact | 12 of 12 runs and the lane's own bench | 12 of 12 runs, 77 s of simulation by sign-off's figure |
 | Coverage | 90% of lines and branches | 98.7% of lines, 97.5% of branches (98.5%, 97.1% by the design's bench alone) | 99.2% of lines, 98.3% of branches |
 | Mutants caught | 85% of 30 drawn, 70% of 20 in control, the design's bench alone at a release | 28 of 30, 19 of 20 (27 of 30, 17 of 20 by the design's bench alone) | 28 of 30, 17 of 20 |
-| Power at TT, workload run | - | 25.6 mW | 275.8 mW |
-| Cells | lane about 57,000, top about 35,000 | 53,643 synthesized, 69,047 placed | 88,831 synthesized, 169,967 placed (own logic) |
-| Equivalence, scan shift, four-state reset | proved, pass, pass | proved, pass (4 chains) | proved, pass (21 chains, 106,128 registers), reset check passes |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit c8e9059) | SIGNOFF PASS (commit c8e9059) |
-| Release bars, `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (27 of 30 mutants by the design's bench) | SIGNOFF PASS (28 of 30, 17 of 20) |
+| Power at TT, workload run | - | 25.5 mW | 276.4 mW |
+| Cells | lane about 57,000, top about 35,000 | 53,623 synthesized, 68,449 placed | 88,415 synthesized, 167,289 placed (own logic) |
+| Equivalence, scan shift, four-state reset | proved, pass, pass | proved, pass (4 chains) | proved, pass (21 chains, 106,076 registers), reset check passes |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit d375ae7) | SIGNOFF PASS (commit d375ae7) |
+| Release bars, `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (27 of 30, 17 of 20 mutants by the design's bench) | not yet given: the run was killed for memory beside the netlist bench and runs again alone from 05:38 (run record) |
 
 Open
 ----
@@ -97,20 +102,32 @@ Open
   the project's join of the flat parasitics grounded a coupling entry at the other net's node, which the
   timer dropped. It was fixed for release 1.1 (`runs/2026-12-23-port-paths.rst`, Flat parasitics); the
   earlier releases' records keep their figures as read.
-- The flow's own timing session, which holds both corners, reads the four symbol inputs 9.2 to 9.4 ps
-  worse than sign-off at the slow corner (the other 96 of sign-off's 100 worst setup ends agree within
-  5 ps); the ports stage's checks are therefore pessimistic there, by about 9 ps.
-- `make gate-acceptance` passes on release 1.1's routed netlists, every acceptance phase bit-exact, but
+- The flow's own timing session, which holds both corners, read the four symbol inputs 9.2 to 9.4 ps
+  worse than sign-off at the slow corner on release 1.1's layout (the other 96 of sign-off's 100 worst
+  setup ends agreed within 5 ps). On release 1.1.1's layout the two were not compared end by end; the
+  flow's worst setup after the ports stage is +8.2 ps, sign-off's +7.2 ps.
+- `make gate-acceptance` passes on release 1.1.1's routed netlists, every acceptance phase bit-exact, but
   the netlist bench has no landing-FIFO probe, so it neither measures the transit nor counts the
   realigned phase's words in the new-only interval (it prints 0 for them); the RTL run does both.
 - The router's own extraction, used by its routed repair, reads some nets up to 21 ps away from
   sign-off's; the timing ECO stage and the final extraction use sign-off's extraction.
-- The top's setup aim of +10 ps is met by 0.7 ps at sign-off; the flow's timing ECO stage ends at
-  +9.4 ps by its own figure, after the repairs priced area low (`tools/repair_price.tcl`), and the flat
-  analysis reads +9.4 ps on `u_write_xbar.outside_window[3]` (sign-off +12.1 ps).
-- The bench's runs take 53 s by sign-off's figure of release 1.1 (29 s before the carried words),
-  because the acceptance run's realigned phase needs rounds longer than 2 us of skew; sign-off notes that
-  over 40 s slows its mutant and netlist runs.
+- Both levels miss the project's setup aim of +10 ps at sign-off, and meet the limit. The lane's worst
+  ends (+4.2 ps, `phs_index_in[2]` and 13 more symbol and phasor input registers) each carry three hold
+  buffers that the tree and global-route stages put in on estimates, and meet hold at the fast corner by
+  26.8 ps against the 5 ps target; no later stage takes a pad off. The top's worst end (+7.2 ps) is
+  `sym_index[1]` into the symbol timer, through a hold buffer and four buffers across the strip, with its
+  budget counted from a bank register's clock 66 ps later than the timer register's.
+- The bench's runs take 77 s by sign-off's figure of release 1.1.1 (53 s in release 1.1 on another
+  machine), because the acceptance run's realigned phase needs rounds longer than 2 us of skew; sign-off
+  notes that over 40 s slows its mutant and netlist runs.
+- The bench's sender replaces the last block of every queue of blocks with an idle block (seen in a
+  standalone probe of its conditional pop). The plan's frames end in an idle block and lose nothing, but
+  the frames that `reset_link_quiet` and `sweep_link_start` send go out without their terminate block.
+- The bench does not test a first block after a link reset that the restarted descrambler garbles into
+  a start, nor the 15 kHz slots of blocks 1, 2, 15, 29 and 30 in the strobe's cycle 2 of a cut period.
+- The reference model takes a frame's map entry, antenna included, at the lookup, where the design takes
+  the antenna and numerology at the O-RAN header as the specification's "eAxC map changes" states; no
+  run changes a copy between the two.
 
 Using the repository
 --------------------
@@ -118,8 +135,8 @@ Using the repository
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: testbench, source-only sign-off groups with mutants and coverage at both levels, synthesis, layout of both levels through the timing ECO stage, early sign-off, floorplan and pin order checks, routed-layout gate and equivalence |
-| `make bench` | The twelve runs of the top-level testbench in the simulator |
-| `make bench-w1` | The workload run of the testbench built at W = 1, from a copy of the package (outside CI) |
+| `make bench` | The twelve runs of the top-level testbench in the simulator (`bank_rewrite` ends with the release discard and held start block cases) |
+| `make bench-w1` | The workload run and the discards cases of the testbench built at W = 1, from a copy of the package (outside CI) |
 | `make unit` | The unit benches of every module |
 | `make model` | The Murphi models of the window slot protocol and the bank pipeline (outside CI) |
 | `make views` | Both levels to GDS with every hand-off view in `build/views/` (see `doc/integration.rst`) |
@@ -149,7 +166,7 @@ Where to read
 | `doc/interface.rst` | Ports and registers, and the outcome where requests meet |
 | `doc/integration.rst` | Clocks, resets, port budgets, pin orders, power and the hand-off views |
 | `doc/eco.rst` | The timing ECO stage and how to make a functional ECO after release |
-| `doc/release-1.0.1.rst` | The release note of release 1.0.1; `doc/release-1.0.rst` is release 1.0's |
+| `doc/release-1.1.1.rst` | The release note of release 1.1.1; `doc/release-1.1.rst`, `doc/release-1.0.1.rst` and `doc/release-1.0.rst` are the earlier releases' |
 | `doc/design_review.rst` | The review findings, the surviving mutants, and the test or run that covers each |
 | `runs/runs.rst` | The table of layout and sign-off runs and a record of each run that decided something |
 | `tools/README.rst` | Tool versions and which tool runs each step |
