@@ -24,7 +24,7 @@ limits, uncertainties, derates, outline, pins and power grid are those of releas
 A fresh clone of commit d375ae7 with an empty build folder was laid out and signed off on 2026-12-24 by
 ``make signoff SIGNOFF_ARGS=--record`` from 02:51, and then ``make gate-acceptance`` and ``signoff run
 signoff/gc_lane.toml --release`` ran on that build; ``signoff run signoff/gc_top.toml --release``, killed
-for memory beside the netlist bench, runs again alone (run record of release 1.1.1). The netlist bench
+for memory beside the netlist bench, ran again alone and passed (run record of release 1.1.1). The netlist bench
 passed with every acceptance phase bit-exact, the realigned part at bin 11 included.
 
 .. list-table::
@@ -39,7 +39,7 @@ passed with every acceptance phase bit-exact, the realigned part at bin 11 inclu
      - SIGNOFF PASS
    * - sign-off with the release bars
      - SIGNOFF PASS
-     - not yet given (running again alone from 05:38)
+     - SIGNOFF PASS
    * - setup at SS, 678 ps
      - +4.2 ps
      - +7.2 ps

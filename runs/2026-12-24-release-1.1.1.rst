@@ -174,4 +174,8 @@ built in 1,905 s, 5.7 GB at peak).
 
 The top's ``signoff run --release``, started at 04:28 beside them, was killed by the kernel for memory at
 about 04:34, while the netlist bench was being compiled with four jobs (its log ends after the coverage
-group). It runs again alone from 05:38.
+group). It ran again alone from 05:38 to 06:29::
+
+    SIGNOFF PASS gc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with 28 of 30 mutants and 17 of 20 in control caught, and 99.2% of lines and 98.3% of branches covered.

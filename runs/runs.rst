@@ -1129,6 +1129,17 @@ r the router's extraction on the repair's scaled rules, and s sign-off's own fig
      - n/a
      - n/a
      - n/a
+   * - Release bars 1.1.1, top
+     - 05:38
+     - commit d375ae7, the same build, signoff run --release alone
+     - gc_top
+     - sign-off
+     - +7.2 s
+     - 0
+     - +9.1 s
+     - n/a
+     - 0
+     - 56%
 
 Records
 -------

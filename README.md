@@ -19,8 +19,7 @@ Status
 Release 1.1.1 (`doc/release-1.1.1.rst`) is commit d375ae7. A fresh clone of it with an empty build
 folder gives SIGNOFF PASS at gc_lane (setup +4.2 ps, hold +9.2 ps) and at gc_top (setup +7.2 ps, hold
 +9.1 ps), every one of the project's own checks passes on that layout, flat timing across the hierarchy
-included, and with the release bars `signoff run --release` gives SIGNOFF PASS at gc_lane; the top's
-release run, killed for memory beside the netlist bench, runs again alone (run record). Both
+included, and with the release bars `signoff run --release` gives SIGNOFF PASS at both levels too. Both
 levels meet every limit and miss the project's setup aim of +10 ps (see Open). Release 1.1.1 mends two
 defects of release 1.1: a release's discard that ran one or two words past its end when the cut round
 had moved its block's bound in the cycle before, and a phantom frame that a lane counted after a start
@@ -85,7 +84,7 @@ unless marked; `runs/signoff.csv` holds the figures that sign-off recorded, and
 | Cells | lane about 57,000, top about 35,000 | 53,623 synthesized, 68,449 placed | 88,415 synthesized, 167,289 placed (own logic) |
 | Equivalence, scan shift, four-state reset | proved, pass, pass | proved, pass (4 chains) | proved, pass (21 chains, 106,076 registers), reset check passes |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit d375ae7) | SIGNOFF PASS (commit d375ae7) |
-| Release bars, `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (27 of 30, 17 of 20 mutants by the design's bench) | not yet given: the run was killed for memory beside the netlist bench and runs again alone from 05:38 (run record) |
+| Release bars, `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (27 of 30, 17 of 20 mutants by the design's bench) | SIGNOFF PASS (28 of 30, 17 of 20; run again alone from 05:38 after an out-of-memory kill) |
 
 Open
 ----
