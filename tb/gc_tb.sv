@@ -2431,14 +2431,125 @@ module gc_tb;
                 errors == start_errors);
   endtask
 
-  // Releases whose discards start from a bound that the cut round moved just before, and start blocks that a held
-  // elastic buffer drops, each part from a fresh reset
+  // The first frame after a reset, cut at once
+  // Well after the write side is back, a lane sees a start block and, in the very next block, either the start of a
+  // whole frame of an unknown eAxC or an undefined control block, with the whole frame 60 blocks after the first
+  // start. The first start is the next start block after the reset, so its frame counts and is cut: two frames, one
+  // aborted, one unknown eAxC, no format error, and one block error for the control block.
+  localparam int CUT_FIRST_GAP = 200;
+  localparam int CUT_FIRST_FRAME_GAP = 60;
+  localparam byte unsigned UNDEFINED_TYPE = 8'h2D;
+
+  // Send the start block and what cuts its frame, then wait until the last block has left the decoder
+  task automatic send_cut_first(input int lane, input bit error_block, input byte_q_t bytes);
+    block_q_t blocks;
+    byte unsigned fields [8];
+    blocks = encode_frame(bytes);
+    fields = '{default: 8'h00};
+    repeat (CUT_FIRST_GAP) @(negedge rx_clk[lane]);
+    sending[lane] = {};
+    sending[lane].push_back(blocks[0]);
+    if (error_block) begin
+      sending[lane].push_back(control_block(UNDEFINED_TYPE, fields));
+      sending[lane].push_back(idle_block());
+      repeat (CUT_FIRST_FRAME_GAP) @(negedge rx_clk[lane]);
+      sending[lane] = blocks;
+    end else begin
+      foreach (blocks[k]) begin
+        sending[lane].push_back(blocks[k]);
+      end
+    end
+    sending[lane].push_back(idle_block());
+    wait (sending[lane].size() == 0);
+    repeat (8) @(negedge rx_clk[lane]);
+  endtask
+
+  // Reset one lane's link if the form asks for it, or wait for the core reset, then send the pair
+  task automatic cut_first_lane(input string form, input int lane, input bit error_block, input byte_q_t bytes);
+    if (form == "link") begin
+      @(negedge rx_clk[lane]);
+      rx_rst_n[lane] = 1'b0;
+      repeat (LINK_RESET_BLOCKS) @(negedge rx_clk[lane]);
+      rx_rst_n[lane] = 1'b1;
+    end else if (form == "core") begin
+      wait (core_rst_n === 1'b0);
+      wait (core_rst_n === 1'b1);
+    end
+    send_cut_first(lane, error_block, bytes);
+  endtask
+
+  // Pulse the core reset if the form asks for it
+  task automatic cut_first_core_reset(input string form);
+    if (form == "core") begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (CORE_RESET_BLOCKS) @(negedge rx_clk[0]);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end
+  endtask
+
+  // Reset every domain as at power-on, then one domain if the form asks for it; each lane waits for the gap from the
+  // end of the last reset. Lanes whose number plus the round is odd cut the frame with the control block.
+  task automatic cut_first_round(input string form, input int round, input byte_q_t bytes, output bit good);
+    int start_errors;
+    bit error_block;
+    string cut;
+    start_errors = errors;
+    reset_all();
+    fork
+      cut_first_core_reset(form);
+      cut_first_lane(form, 0, round % 2 == 1, bytes);
+      cut_first_lane(form, 1, (1 + round) % 2 == 1, bytes);
+      cut_first_lane(form, 2, round % 2 == 1, bytes);
+      cut_first_lane(form, 3, (1 + round) % 2 == 1, bytes);
+    join
+    if (form == "core") begin
+      forget_settings();
+    end
+    repeat (100) @(posedge core_clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      error_block = (lane + round) % 2 == 1;
+      cut = error_block ? "a control block" : "a start";
+      check_lane_counter(lane, LANE_FRAMES, $sformatf("FRAMES, first frame after a %s reset cut by %s", form, cut), 2);
+      check_lane_counter(lane, LANE_ABORTED_FRAMES, $sformatf("ABORTED_FRAMES, first frame after a %s reset cut", form), 1);
+      check_lane_counter(lane, LANE_UNKNOWN_EAXC, $sformatf("UNKNOWN_EAXC, first frame after a %s reset cut", form), 1);
+      check_lane_counter(lane, LANE_FORMAT_ERRORS, $sformatf("FORMAT_ERRORS, first frame after a %s reset cut", form), 0);
+      check_lane_counter(lane, LANE_BLOCK_ERRORS, $sformatf("BLOCK_ERRORS, first frame after a %s reset cut by %s", form, cut), error_block ? 1 : 0);
+    end
+    good = errors == start_errors;
+  endtask
+
+  task automatic test_cut_first();
+    byte_q_t bytes;
+    bit good [2];
+    bytes = unknown_frame();
+    for (int round = 0; round < 2; round++) begin
+      cut_first_round("power_on", round, bytes, good[round]);
+    end
+    report_case("cut_first_power_on", "all domains reset as at power-on, then a start block 200 blocks later cut in the next block by a frame's start or an undefined control block: FRAMES 2, ABORTED_FRAMES 1, UNKNOWN_EAXC 1, FORMAT_ERRORS 0, BLOCK_ERRORS 0 or 1",
+                good[0] && good[1]);
+    for (int round = 0; round < 2; round++) begin
+      cut_first_round("link", round, bytes, good[round]);
+    end
+    report_case("cut_first_link", "a start block 200 blocks after a link reset cut in the next block by a frame's start or an undefined control block: FRAMES 2, ABORTED_FRAMES 1, UNKNOWN_EAXC 1, FORMAT_ERRORS 0, BLOCK_ERRORS 0 or 1",
+                good[0] && good[1]);
+    for (int round = 0; round < 2; round++) begin
+      cut_first_round("core", round, bytes, good[round]);
+    end
+    report_case("cut_first_core", "a start block 200 blocks after a core reset cut in the next block by a frame's start or an undefined control block: FRAMES 2, ABORTED_FRAMES 1, UNKNOWN_EAXC 1, FORMAT_ERRORS 0, BLOCK_ERRORS 0 or 1",
+                good[0] && good[1]);
+  endtask
+
+  // Releases whose discards start from a bound that the cut round moved just before, start blocks that a held elastic
+  // buffer drops, and the first frame after a reset cut at once, each part from a fresh reset
   task automatic test_discards();
     test_cut_first_halves();
     reset_all();
     test_cut_next_symbol();
     reset_all();
     test_held_start();
+    test_cut_first();
   endtask
 
   // FFT 4096 with the 273-PRB carrier at first bin 410, outside the short runs
