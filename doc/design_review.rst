@@ -38,8 +38,9 @@ report come from the layout flow. A row whose check fails or does not exist yet 
      - High
      - Each side of a crossing is held by both resets. Pointers stay at zero until both sides
        are free, the parser discards to the next start, and ``apb_pready`` stays low.
-     - ``+test=reset_core``, ``+test=reset_rx``, ``+test=reset_apb``, lane_elastic_buffer_tb,
-       gc_apb_tb
+     - ``+test=reset_core``, ``+test=reset_rx``, ``+test=reset_apb``, ``+test=bank_rewrite``
+       (cases held_start, held_start_core, cut_first_power_on, cut_first_link and
+       cut_first_core), lane_block_decode_tb, lane_elastic_buffer_tb, gc_apb_tb
    * - DR4
      - A frame with a bad block, FCS or length is written before its FCS is known, and a
        truncated frame's partial word merges with the next frame.

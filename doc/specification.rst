@@ -267,7 +267,10 @@ reset ends. While the write side is in reset, the read side delivers the word it
 and then, if a frame is open at the read port, one abort word, so the parser ends that frame as
 an aborted frame. Words offered before the write side comes back, including in the first cycle
 after the reset, are dropped, and after that the write side drops words up to the next start of
-a frame. Everything on core_clk, the other lanes and the read-out run on. Sections of lane L that
+a frame. The decoder writes no word of a frame that was open at any time while the write side was
+held, its abort word included, so a start block dropped in the hold opens nothing, and the next
+start block after it opens a frame that counts even when a start or an error cuts it at once.
+Everything on core_clk, the other lanes and the read-out run on. Sections of lane L that
 are lost in the reset are read as empty slots (zeros, counted as underruns).
 
 ``core_rst_n`` alone resets every core_clk flop. The registers return to their reset values

@@ -105,11 +105,13 @@ module gc_lane (
   logic decode_valid;
   logic [gc_pkg::EB_WORD_BITS-1:0] decode_word;
   logic decode_block_error;
+  logic write_hold;
 
   lane_block_decode u_block_decode (
     .clk(rx_clk),
     .rst(rx_reset),
     .rx_data(rx_data),
+    .hold(write_hold),
     .word_valid(decode_valid),
     .word(decode_word),
     .block_error_event(decode_block_error)
@@ -131,6 +133,7 @@ module gc_lane (
     .block_error(decode_block_error),
     .core_clk(core_clk),
     .core_rst(core_reset),
+    .write_hold(write_hold),
     .read_valid(buffer_valid),
     .read_word(buffer_word),
     .read_ready(buffer_ready),

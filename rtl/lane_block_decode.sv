@@ -4,6 +4,7 @@ module lane_block_decode (
   input  logic                          clk,
   input  logic                          rst,
   input  logic [65:0]                   rx_data,
+  input  logic                          hold,
   output logic                          word_valid,
   output logic [gc_pkg::EB_WORD_BITS-1:0] word,
   output logic                          block_error_event
@@ -114,9 +115,11 @@ module lane_block_decode (
     end
   end
 
-  // Follow the frame
+  // Follow the frame. A frame is taken only when its start block comes while the elastic buffer's
+  // write side takes words, and a hold drops it, so that a start block dropped in a hold leaves no word.
   logic in_frame;
   logic first_pending;
+  logic frame_taken;
   logic is_error;
 
   assign is_error = !is_data && !is_idle && !is_start && !is_terminate;
@@ -125,6 +128,7 @@ module lane_block_decode (
     if (rst) begin
       in_frame <= 1'b0;
       first_pending <= 1'b0;
+      frame_taken <= 1'b0;
       word_valid <= 1'b0;
       block_error_event <= 1'b0;
     end else begin
@@ -132,20 +136,24 @@ module lane_block_decode (
       block_error_event <= 1'b0;
       if (payload_valid) begin
         if (is_start) begin
-          word_valid <= in_frame;
+          word_valid <= in_frame && frame_taken;
           in_frame <= 1'b1;
           first_pending <= 1'b1;
+          frame_taken <= 1'b1;
         end else if (is_data || is_terminate) begin
-          word_valid <= in_frame;
+          word_valid <= in_frame && frame_taken;
           block_error_event <= !in_frame;
           in_frame <= in_frame && is_data;
           first_pending <= 1'b0;
         end else if (is_error) begin
-          word_valid <= in_frame;
+          word_valid <= in_frame && frame_taken;
           block_error_event <= 1'b1;
           in_frame <= 1'b0;
           first_pending <= 1'b0;
         end
+      end
+      if (hold) begin
+        frame_taken <= 1'b0;
       end
     end
   end

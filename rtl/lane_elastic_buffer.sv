@@ -8,6 +8,7 @@ module lane_elastic_buffer (
   input  logic                             block_error,
   input  logic                             core_clk,
   input  logic                             core_rst,
+  output logic                             write_hold,
   output logic                             read_valid,
   output logic [gc_pkg::EB_WORD_BITS-1:0]  read_word,
   input  logic                             read_ready,
@@ -25,7 +26,6 @@ module lane_elastic_buffer (
   // Word fields
   localparam int FIRST_BIT = 68;
   localparam int LAST_BIT = 69;
-  localparam int ABORT_BIT = 70;
   localparam logic [WORD_BITS-1:0] ABORT_WORD = {1'b1, 1'b1, 1'b0, 4'd0, 64'd0};
 
   // A side stays out of use for this many of its cycles after its reset ends.
@@ -120,6 +120,7 @@ module lane_elastic_buffer (
   assign write_clear = rx_reset_delay[CLEAR_DELAY-1] || !core_ready_at_rx;
   assign core_hold = core_rst || !core_ready || !rx_ready_at_core;
   assign read_clear = core_reset_delay[CLEAR_DELAY-1] || !rx_ready_at_core;
+  assign write_hold = rx_hold;
 
   // Bring the pointers across
   logic [ADDRESS_BITS-1:0] write_address;
@@ -150,7 +151,6 @@ module lane_elastic_buffer (
   logic dropping;
   logic word_first;
   logic word_last;
-  logic word_start;
   logic accept;
   logic blocked;
   logic overflow;
@@ -162,13 +162,11 @@ module lane_elastic_buffer (
   assign full = write_pointer_gray == {~read_pointer_gray_at_rx[POINTER_BITS-1:POINTER_BITS-2], read_pointer_gray_at_rx[POINTER_BITS-3:0]};
   assign word_first = write_word[FIRST_BIT];
   assign word_last = write_word[LAST_BIT];
-  // An abort word marked first ends a frame that had no word; it starts none, so dropping goes past it
-  assign word_start = word_first && !write_word[ABORT_BIT];
   assign accept = write_valid && !rx_hold;
   assign blocked = full || abort_pending;
   assign overflow = accept && blocked;
-  assign discard = accept && !blocked && dropping && !word_start;
-  assign store_word = accept && !blocked && !(dropping && !word_start);
+  assign discard = accept && !blocked && dropping && !word_first;
+  assign store_word = accept && !blocked && !(dropping && !word_first);
   assign abort_write = abort_pending && !full && !rx_hold;
   assign write_enable = store_word || abort_write;
 

@@ -6,6 +6,7 @@ module lane_block_decode_tb;
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic [65:0] rx_data = '0;
+  logic hold;
   logic word_valid;
   logic [70:0] word;
   logic block_error_event;
@@ -16,6 +17,7 @@ module lane_block_decode_tb;
     .clk(clk),
     .rst(rst),
     .rx_data(rx_data),
+    .hold(hold),
     .word_valid(word_valid),
     .word(word),
     .block_error_event(block_error_event)
@@ -28,9 +30,22 @@ module lane_block_decode_tb;
   // Scrambler state, bit 0 the newest scrambled bit
   logic [57:0] scrambler;
 
-  // Reference decoder state
+  // The elastic buffer's hold, set with a block and seen by the decoder two edges later, when it takes that block
+  logic hold_send = 1'b0;
+  logic hold_block = 1'b0;
+  logic hold_taken = 1'b0;
+
+  always @(posedge clk) begin
+    hold_taken <= hold_block;
+    hold <= hold_taken;
+  end
+
+  initial hold = 1'b0;
+
+  // Reference decoder state. A frame writes words only if no block of it from its start on came in a hold.
   logic model_in_frame;
   logic model_first;
+  logic model_taken;
   logic [70:0] expected [$];
   int expected_errors = 0;
   int received_errors = 0;
@@ -66,27 +81,31 @@ module lane_block_decode_tb;
     end
     if (header == 2'b10) begin
       if (model_in_frame) begin
-        expected.push_back(make_word(plain, 8, model_first, 1'b0, 1'b0));
+        if (model_taken) begin
+          expected.push_back(make_word(plain, 8, model_first, 1'b0, 1'b0));
+        end
         model_first = 1'b0;
       end else begin
         expected_errors++;
       end
     end else if (header == 2'b01 && (block_type == 8'h1E || block_type == 8'h4B)) begin
-      return;
     end else if (header == 2'b01 && block_type == 8'h78) begin
-      if (model_in_frame) begin
+      if (model_in_frame && model_taken) begin
         expected.push_back(make_word('0, 0, model_first, 1'b1, 1'b1));
       end
       model_in_frame = 1'b1;
       model_first = 1'b1;
+      model_taken = 1'b1;
     end else if (header == 2'b01 && terminate_count >= 0) begin
       if (model_in_frame) begin
         data = '0;
         for (int n = 0; n < terminate_count; n++) begin
           data[8*n +: 8] = plain[8*n+8 +: 8];
         end
-        expected.push_back(make_word(data, terminate_count, model_first, 1'b1, 1'b0));
-        terminate_seen[terminate_count]++;
+        if (model_taken) begin
+          expected.push_back(make_word(data, terminate_count, model_first, 1'b1, 1'b0));
+          terminate_seen[terminate_count]++;
+        end
         model_in_frame = 1'b0;
         model_first = 1'b0;
       end else begin
@@ -94,11 +113,14 @@ module lane_block_decode_tb;
       end
     end else begin
       expected_errors++;
-      if (model_in_frame) begin
+      if (model_in_frame && model_taken) begin
         expected.push_back(make_word('0, 0, model_first, 1'b1, 1'b1));
       end
       model_in_frame = 1'b0;
       model_first = 1'b0;
+    end
+    if (hold_send) begin
+      model_taken = 1'b0;
     end
   endfunction
 
@@ -106,6 +128,7 @@ module lane_block_decode_tb;
   task automatic send(input logic [1:0] header, input logic [63:0] plain, input bit processed = 1'b1);
     @(negedge clk);
     rx_data = {scramble(plain), header};
+    hold_block = hold_send;
     if (processed) begin
       model_block(header, plain);
     end
@@ -163,6 +186,7 @@ module lane_block_decode_tb;
     scrambler = '0;
     model_in_frame = 1'b0;
     model_first = 1'b0;
+    model_taken = 1'b0;
     rx_data = {scramble({56'd0, 8'h1E}), 2'b01};
   endtask
 
@@ -244,8 +268,42 @@ module lane_block_decode_tb;
     send_control(8'h2D);
     drain_and_compare("directed errors");
 
-    $display("lane_block_decode_tb: random traffic with errors");
+    $display("lane_block_decode_tb: frames begun or cut in a hold");
+    hold_send = 1'b1;
+    send_start();
+    repeat (3) send_idle();
+    hold_send = 1'b0;
+    send_start();
+    send_data();
+    send_terminate(5);
+    send_start();
+    send_data();
+    hold_send = 1'b1;
+    repeat (2) send_data();
+    hold_send = 1'b0;
+    send_data();
+    send_terminate(1);
+    hold_send = 1'b1;
+    send_start();
+    hold_send = 1'b0;
+    repeat (2) send_data();
+    send_start();
+    send_terminate(0);
+    hold_send = 1'b1;
+    send_start();
+    hold_send = 1'b0;
+    send_start();
+    send_start();
+    send_control(8'h2D);
+    send_start();
+    send_control(8'h55);
+    drain_and_compare("holds");
+
+    $display("lane_block_decode_tb: random traffic with errors and holds");
     for (int i = 0; i < 3000; i++) begin
+      if ($urandom % 40 == 0) begin
+        hold_send = !hold_send;
+      end
       case ($urandom % 10)
         0: send_error();
         1: send_idle();
@@ -260,6 +318,7 @@ module lane_block_decode_tb;
         end
       endcase
     end
+    hold_send = 1'b0;
     drain_and_compare("random");
 
     $display("lane_block_decode_tb: reset inside a frame");

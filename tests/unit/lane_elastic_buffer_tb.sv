@@ -10,6 +10,7 @@ module lane_elastic_buffer_tb;
   logic write_valid = 1'b0;
   logic [70:0] write_word = '0;
   logic block_error = 1'b0;
+  logic write_hold;
   logic read_valid;
   logic [70:0] read_word;
   logic read_ready = 1'b0;
@@ -26,6 +27,7 @@ module lane_elastic_buffer_tb;
     .block_error(block_error),
     .core_clk(core_clk),
     .core_rst(core_rst),
+    .write_hold(write_hold),
     .read_valid(read_valid),
     .read_word(read_word),
     .read_ready(read_ready),
