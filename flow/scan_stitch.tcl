@@ -82,6 +82,28 @@ proc snake_order {flops} {
   return $ordered
 }
 
+# Keep the registers of each clock net together, in the order of the net's first register
+# At the top the write crossbar's FIFO entries share rows, each on a clock gate of its own. Stitched by place
+# alone, a chain stepped from one entry to the next at almost every register, and after detailed routing one
+# entry's branch ran up to 106 ps behind its neighbour's, so 1,151 shift ends missed hold by up to 38.6 ps
+# and their pads cost the functional paths 65 ps. The lane, whose layout meets, keeps the order by place.
+proc group_by_clock_net {chain} {
+  set order {}
+  set groups [dict create]
+  foreach inst $chain {
+    set key [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $groups $key]} {
+      lappend order $key
+    }
+    dict lappend groups $key $inst
+  }
+  set grouped {}
+  foreach key $order {
+    lappend grouped {*}[dict get $groups $key]
+  }
+  return $grouped
+}
+
 # Cut a group into slices by x
 proc slice_by_x {flops count} {
   set keyed {}
@@ -129,6 +151,9 @@ foreach {clock bits} $scan_groups {
   foreach bit $bits slice [slice_by_x $flops [llength $bits]] {
     set net [port_net $block scan_in\[$bit\]]
     set chain [snake_order $slice]
+    if {$level eq "gc_top"} {
+      set chain [group_by_clock_net $chain]
+    }
     foreach inst $chain {
       [$inst findITerm SI] connect $net
       set net [output_net $block $inst QN]
