@@ -132,6 +132,49 @@ if {[llength $pads] || [dict size $input_swaps]} {
 # sign-off and the flat timing check judge both in full.
 extract_routed_wires $spef_path
 file delete $spef_path
+
+# Swap the buffers of the ends that still miss the setup target to the fastest threshold
+# The repairs leave that threshold to the clock tree, since their many buffers would push it over its share (the
+# top's cells in common.tcl), and the routed repair ends here. A swap keeps the cell's footprint and pins, so the
+# wires stay as routed. Each end swaps its slowest buffers first, until it meets the target or has none left.
+set swap_setup_target 5.0
+set swap_limit 40
+set swaps {}
+lappend report "slacks before the setup swaps: [corner_slacks]"
+foreach end [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $swap_setup_target] {
+  set end_name [get_full_name [$end pin]]
+  set delays {}
+  set previous ""
+  foreach point [$end points] {
+    set pin [$point pin]
+    set arrival [$point arrival]
+    if {$previous ne "" && [regexp {^(.*)/Y$} [get_full_name $pin] -> inst_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [regexp {^(BUF\S+_ASAP7_75t_)[LR]$} [[$inst getMaster] getName] -> stem]} {
+        lappend delays [list [expr {$arrival - [lindex $previous 1]}] $inst ${stem}SL]
+      }
+    }
+    set previous [list $pin $arrival]
+  }
+  foreach item [lsort -real -decreasing -index 0 $delays] {
+    set slack [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $end_name]] 0] slack]]
+    if {$slack >= $swap_setup_target} {
+      break
+    }
+    if {[llength $swaps] >= $swap_limit} {
+      error "the setup swaps would pass $swap_limit buffers"
+    }
+    lassign $item delay inst cell
+    set from [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    lappend swaps [$inst getName]
+    lappend report [format "setup swap for %s at %.1f ps: %s %s made %s" $end_name $slack [$inst getName] $from $cell]
+  }
+  set slack [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $end_name]] 0] slack]]
+  lappend report [format "setup of %s after the swaps: %.1f ps" $end_name $slack]
+}
+lappend report "setup swaps: [llength $swaps] buffers"
 lappend report "slacks: [corner_slacks]"
 set ends [find_timing_paths -path_delay min -to [get_ports $unpadded_ports] -corner fast -sort_by_slack -group_path_count 1]
 if {![llength $ends]} {
