@@ -102,8 +102,16 @@ corner than the top's own registers that sign-off, with the lanes as blocks, cou
   six swaps of release 1.1's top and ran at commit c8e9059; the current layout needs none, and the flow
   names no file.
 
-Where the walk finds no pad and no swap is named, the stage leaves the layout as it is, which is the
-case on the current layout. Otherwise it routes the changed nets again as a round of the timing ECO does.
+* The routed repair keeps the fastest threshold for the clock tree at the top. After the pads and
+  swaps above, the stage takes each end that still misses +5 ps of setup at the slow corner and swaps the
+  buffers on its path to the same cell of the fastest threshold, slowest buffer first, until the end
+  meets +5 ps or has no such buffer left; more than 40 swaps stop the stage. A swap keeps the cell's
+  footprint and pins, so no wire changes. On the current layout it swaps two buffers on
+  ``u_apb.request_write_data[121]``, from -0.5 ps to +8.5 ps.
+
+Where the walk finds no pad and no swap is named, the stage leaves the routed wires as they are.
+Otherwise it routes the changed nets again as a round of the timing ECO does; on the current layout it
+takes 6 pads off 4 IFFT outputs and routes 4 nets again.
 Either way it extracts the wires and stops with an error if the router leaves a violation, if any IFFT
 output misses 5 ps of hold at the fast corner, or if bit 0, 2 or 4 of the symbol index misses 5 ps of
 hold or has negative setup. The session holds both corners, and so counts each port budget from one

@@ -1,19 +1,19 @@
 name,figure,value
 gc_lane,bench_burst_re_per_cycle,2.26
 gc_lane,bench_release_cycles,6
-gc_lane,cell_area_um2,12417.9
+gc_lane,cell_area_um2,12355.5
 gc_lane,core_area_um2,14360.7
 gc_lane,die_area_um2,15084.8
 gc_lane,excepted_endpoints,392
 gc_lane,exceptions,10
-gc_lane,hold_slack_ns,0.009191
+gc_lane,hold_slack_ns,0.008914
 gc_lane,max_delays_ns,0.5
 gc_lane,period_ns,0.678
-gc_lane,power_mw,25.5115
-gc_lane,setup_slack_ns,0.004159
-gc_lane,synth_cells,53623
-gc_lane,timed_endpoints,75550
-gc_lane,wire_length_um,414574
+gc_lane,power_mw,25.5857
+gc_lane,setup_slack_ns,0.013576
+gc_lane,synth_cells,53594
+gc_lane,timed_endpoints,75554
+gc_lane,wire_length_um,410823
 gc_top,bench_burst_re_per_cycle,2.26
 gc_top,bench_release_cycles,6
 gc_top,cell_area_um2,24379

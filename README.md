@@ -16,19 +16,20 @@ along the bottom edge and the 16 grid banks in a row above them, the top's own l
 Status
 ------
 
-Release 1.1.1 (`doc/release-1.1.1.rst`) is commit d375ae7. A fresh clone of it with an empty build
-folder gives SIGNOFF PASS at gc_lane (setup +4.2 ps, hold +9.2 ps) and at gc_top (setup +7.2 ps, hold
-+9.1 ps), every one of the project's own checks passes on that layout, flat timing across the hierarchy
-included, and with the release bars `signoff run --release` gives SIGNOFF PASS at both levels too. Both
-levels meet every limit and miss the project's setup aim of +10 ps (see Open). Release 1.1.1 mends two
-defects of release 1.1: a release's discard that ran one or two words past its end when the cut round
-had moved its block's bound in the cycle before, and a phantom frame that a lane counted after a start
-block was dropped while its elastic buffer was held. It also makes the pointer report count both clock
-trees in each bus's spread and CI's flow gate read the top's slacks after the ports stage, and both
-levels are laid out again. `signoff/pending` is empty; the section Open below lists what is open.
+The RTL of commit 154f4b8 mends a defect of release 1.1.1: a lane lost the first frame after a reset from
+`FRAMES` and `ABORTED_FRAMES` when a start or an error block cut it at once. The block decoder now writes
+no word of a frame that was open while the elastic buffer's write side was held, and the buffer takes a
+first-marked abort word as a frame start again (specification, What a reset of one domain does). Both
+levels were laid out again (commit f3d96c4; the top's scan chains now keep each clock net together and
+its ports stage swaps the buffers of its last setup misses to the fastest threshold, `doc/eco.rst`). On
+that layout gc_lane gives SIGNOFF PASS with `--record` (setup +13.6 ps, hold +8.9 ps) and with
+`--release`, and `make gate-acceptance` passes (`runs/2026-12-24-lane-hold-mend.rst`). **gc_top has not
+been signed off on the new layout**: its flow reads setup +7.1 ps and hold +10.3 ps after the ports
+stage, and `make signoff-top`, `make checks` and the top's `--release` run are still to run. The figures
+in the table below are release 1.1.1's (commit d375ae7) except where a row says otherwise.
 Release 1.1's ports stage swapped six buffers on the symbol inputs that only its own layout has; that
-list is kept in `eco/port_swaps_release_1.1.tcl` and runs at commit c8e9059, and the current layout needs
-no swap and carries no hold pad on the IFFT outputs (`doc/eco.rst`, Port paths stage).
+list is kept in `eco/port_swaps_release_1.1.tcl` and runs at commit c8e9059. The current layout needs no
+such swap; its ports stage takes 6 hold pads off 4 IFFT outputs.
 
 **RTL freeze.** The RTL was frozen at commit 48fb606. From there on an RTL change needs a reason from a
 report, a review finding or a failing test. Two changes followed, both from the second review: the staged
@@ -83,7 +84,7 @@ unless marked; `runs/signoff.csv` holds the figures that sign-off recorded, and
 | Power at TT, workload run | - | 25.5 mW | 276.4 mW |
 | Cells | lane about 57,000, top about 35,000 | 53,623 synthesized, 68,449 placed | 88,415 synthesized, 167,289 placed (own logic) |
 | Equivalence, scan shift, four-state reset | proved, pass, pass | proved, pass (4 chains) | proved, pass (21 chains, 106,076 registers), reset check passes |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit d375ae7) | SIGNOFF PASS (commit d375ae7) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit d375ae7); SIGNOFF PASS on commit f3d96c4's layout, setup +13.6 ps, hold +8.9 ps FF, IR 0.32%, 25.6 mW, mutants 28 of 30 and 19 of 20, coverage 98.7% and 97.7% | SIGNOFF PASS (commit d375ae7); not run on commit f3d96c4's layout |
 | Release bars, `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (27 of 30, 17 of 20 mutants by the design's bench) | SIGNOFF PASS (28 of 30, 17 of 20; run again alone from 05:38 after an out-of-memory kill) |
 
 Open
@@ -122,8 +123,10 @@ Open
 - The bench's sender replaces the last block of every queue of blocks with an idle block (seen in a
   standalone probe of its conditional pop). The plan's frames end in an idle block and lose nothing, but
   the frames that `reset_link_quiet` and `sweep_link_start` send go out without their terminate block.
+- gc_top is not signed off on the layout of commit f3d96c4 (the lane mend's), and `make checks` has not run on
+  it; release 1.1.1's top figures above are of commit d375ae7.
 - The bench does not test a first block after a link reset that the restarted descrambler garbles into
-  a start, nor the 15 kHz slots of blocks 1, 2, 15, 29 and 30 in the strobe's cycle 2 of a cut period.
+  a start (the decoder's unit bench takes random blocks, starts among them, inside holds), nor the 15 kHz slots of blocks 1, 2, 15, 29 and 30 in the strobe's cycle 2 of a cut period.
 - The reference model takes a frame's map entry, antenna included, at the lookup, where the design takes
   the antenna and numerology at the O-RAN header as the specification's "eAxC map changes" states; no
   run changes a copy between the two.
