@@ -47,4 +47,14 @@ Sign-off
   bench alone), 53,594 synthesized cells; equivalence proved, DRC and LVS pass, 0 router violations.
 * gc_lane, ``signoff run signoff/gc_lane.toml --release`` (11:15 to 13:01): SIGNOFF PASS, 28 passed.
 * ``make gate-acceptance`` on the routed netlists of both levels (10:58 to 11:52): PASS.
-* gc_top: not signed off on this layout in this session (see the README, Open).
+* gc_top, ``make signoff-top SIGNOFF_ARGS=--record`` (14:36 to 15:31): SIGNOFF PASS, 29 passed. Setup
+  +7.0 ps (g_bank[0] SRAM rd_out[115] to u_readout.gathered_west_hi[115]), hold +10.3 ps at FF
+  (u_readout.ifft_data[40] to ifft_data[44], shift), IR 1.07% VDD and 1.32% VSS, 276.9 mW at TT, mutants
+  28 of 30 and 16 of 20, coverage 99.2% of lines and 98.4% of branches, 88,373 synthesized cells.
+* ``make checks`` (14:36 to 14:56): every check PASS. Flat timing, functional: setup +7.1 ps at SS, hold
+  +0.9 ps at FF (``sym_index[2]`` into ``u_symbol_timer.index[2]``, a port budget that the flat analysis
+  counts from a lane register's clock); shift: setup +48.9 ps, hold +0.9 ps. core_clk 521.6 ps insertion
+  and 70.7 ps skew flat, 30.3 ps in each lane; pointer delay 161.0 ps and spread 74.0 ps; SLVT 8.54% of
+  the lane, 1.88% of the top's own cells, 6.16% of the whole; scan shift and the reset check pass;
+  longest write hop 391.3 um.
+* gc_top with the release bars (``--release``): not run; it takes about 51 minutes and did not fit.

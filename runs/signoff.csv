@@ -16,16 +16,16 @@ gc_lane,timed_endpoints,75554
 gc_lane,wire_length_um,410823
 gc_top,bench_burst_re_per_cycle,2.26
 gc_top,bench_release_cycles,6
-gc_top,cell_area_um2,24379
+gc_top,cell_area_um2,22750.9
 gc_top,core_area_um2,191140
 gc_top,die_area_um2,193943
 gc_top,excepted_endpoints,426
 gc_top,exceptions,10
-gc_top,hold_slack_ns,0.009147
+gc_top,hold_slack_ns,0.01026
 gc_top,max_delays_ns,0.5
 gc_top,period_ns,0.678
-gc_top,power_mw,276.366
-gc_top,setup_slack_ns,0.007225
-gc_top,synth_cells,88415
+gc_top,power_mw,276.917
+gc_top,setup_slack_ns,0.006987
+gc_top,synth_cells,88373
 gc_top,timed_endpoints,127512
-gc_top,wire_length_um,1.70948e+06
+gc_top,wire_length_um,1.74688e+06

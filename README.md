@@ -23,10 +23,11 @@ first-marked abort word as a frame start again (specification, What a reset of o
 levels were laid out again (commit f3d96c4; the top's scan chains now keep each clock net together and
 its ports stage swaps the buffers of its last setup misses to the fastest threshold, `doc/eco.rst`). On
 that layout gc_lane gives SIGNOFF PASS with `--record` (setup +13.6 ps, hold +8.9 ps) and with
-`--release`, and `make gate-acceptance` passes (`runs/2026-12-24-lane-hold-mend.rst`). **gc_top has not
-been signed off on the new layout**: its flow reads setup +7.1 ps and hold +10.3 ps after the ports
-stage, and `make signoff-top`, `make checks` and the top's `--release` run are still to run. The figures
-in the table below are release 1.1.1's (commit d375ae7) except where a row says otherwise.
+`--release`, gc_top gives SIGNOFF PASS with `--record` (setup +7.0 ps, hold +10.3 ps), every project
+check of `make checks` passes (flat functional hold +0.9 ps at FF, under the +5 ps aim), and `make
+gate-acceptance` passes (`runs/2026-12-24-lane-hold-mend.rst`). **The top's run with the release bars
+(`--release`) has not run on this layout.** The figures in the table below are release 1.1.1's (commit
+d375ae7) except where a row says otherwise.
 Release 1.1's ports stage swapped six buffers on the symbol inputs that only its own layout has; that
 list is kept in `eco/port_swaps_release_1.1.tcl` and runs at commit c8e9059. The current layout needs no
 such swap; its ports stage takes 6 hold pads off 4 IFFT outputs.
@@ -84,7 +85,7 @@ unless marked; `runs/signoff.csv` holds the figures that sign-off recorded, and
 | Power at TT, workload run | - | 25.5 mW | 276.4 mW |
 | Cells | lane about 57,000, top about 35,000 | 53,623 synthesized, 68,449 placed | 88,415 synthesized, 167,289 placed (own logic) |
 | Equivalence, scan shift, four-state reset | proved, pass, pass | proved, pass (4 chains) | proved, pass (21 chains, 106,076 registers), reset check passes |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit d375ae7); SIGNOFF PASS on commit f3d96c4's layout, setup +13.6 ps, hold +8.9 ps FF, IR 0.32%, 25.6 mW, mutants 28 of 30 and 19 of 20, coverage 98.7% and 97.7% | SIGNOFF PASS (commit d375ae7); not run on commit f3d96c4's layout |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit d375ae7); SIGNOFF PASS on commit f3d96c4's layout, setup +13.6 ps, hold +8.9 ps FF, IR 0.32%, 25.6 mW, mutants 28 of 30 and 19 of 20, coverage 98.7% and 97.7% | SIGNOFF PASS (commit d375ae7); SIGNOFF PASS on commit f3d96c4's layout, setup +7.0 ps, hold +10.3 ps FF, IR 1.32%, 276.9 mW, mutants 28 of 30 and 16 of 20, coverage 99.2% and 98.4% |
 | Release bars, `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (27 of 30, 17 of 20 mutants by the design's bench) | SIGNOFF PASS (28 of 30, 17 of 20; run again alone from 05:38 after an out-of-memory kill) |
 
 Open
@@ -123,8 +124,9 @@ Open
 - The bench's sender replaces the last block of every queue of blocks with an idle block (seen in a
   standalone probe of its conditional pop). The plan's frames end in an idle block and lose nothing, but
   the frames that `reset_link_quiet` and `sweep_link_start` send go out without their terminate block.
-- gc_top is not signed off on the layout of commit f3d96c4 (the lane mend's), and `make checks` has not run on
-  it; release 1.1.1's top figures above are of commit d375ae7.
+- On the layout of commit f3d96c4 (the lane mend's) the top's `signoff run --release` has not run, and
+  flat timing reads functional hold +0.9 ps at FF on `sym_index[2]` (aim +5 ps); the table's other top
+  figures are release 1.1.1's (commit d375ae7).
 - The bench does not test a first block after a link reset that the restarted descrambler garbles into
   a start (the decoder's unit bench takes random blocks, starts among them, inside holds), nor the 15 kHz slots of blocks 1, 2, 15, 29 and 30 in the strobe's cycle 2 of a cut period.
 - The reference model takes a frame's map entry, antenna included, at the lookup, where the design takes
