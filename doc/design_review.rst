@@ -501,11 +501,16 @@ run that made them.
        on 30 kHz symbol 11. No run fills twice.
    * - top, control
      - lane 0's elastic buffer owes an abort word after every write-side reset
-     - Killed by ``+test=reset_rx``. The abort word is written in the first cycle that the write
-       side is back and is ignored between frames, but it blocks a frame that starts in exactly
-       that cycle, which then counts as overflows. The run resets lane 0's link once for each
-       start edge from 24 to 40 after the release, sends a frame from it, and requires
-       ``EB_OVERFLOWS`` to stay 0.
+     - Killed by ``+test=bank_rewrite`` (the ``cut_first`` cases). The abort word is written in
+       the first cycle that the write side is back and is ignored between frames. Since the block
+       decoder writes no word of a frame begun in the hold, no word reaches the buffer in that
+       cycle, so the overflow that ``+test=reset_rx`` looks for (a frame from each start edge 24
+       to 40 after the link reset's release, ``EB_OVERFLOWS`` to stay 0) no longer comes, and the
+       mutant survived that run. The word still enters the buffer, and the specification's
+       "Elastic buffer" counts ``EB_HIGH_WATER`` in the words that the core side sees. Each
+       ``cut_first`` round, after a power-on reset, a link reset or a core reset, reads one lane's
+       ``EB_HIGH_WATER`` 100 blocks after the reset, before any frame, and requires 0; the rounds
+       probe every lane. The run fails with the fault put in by hand in a copy of the RTL.
    * - top, control
      - FCS check's tail count updated in every cycle
      - Open. In a cycle without a word the count takes the placement of the next word's index,

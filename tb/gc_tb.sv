@@ -2464,8 +2464,14 @@ module gc_tb;
     repeat (8) @(negedge rx_clk[lane]);
   endtask
 
-  // Reset one lane's link if the form asks for it, or wait for the core reset, then send the pair
-  task automatic cut_first_lane(input string form, input int lane, input bit error_block, input byte_q_t bytes);
+  // Reset one lane's link if the form asks for it, or wait for the core reset, then send the pair. The probed lane
+  // also reads EB_HIGH_WATER 100 blocks after the reset, once its write side is back and before the first start: no
+  // word has entered the buffer since the core reset at the round's start, so it reads 0 (specification, Elastic
+  // buffer). One APB read takes about 55 blocks, so one lane a round is probed.
+  localparam int CUT_FIRST_PROBE_GAP = 100;
+
+  task automatic cut_first_lane(input string form, input int lane, input bit error_block, input byte_q_t bytes,
+                                input bit probe);
     if (form == "link") begin
       @(negedge rx_clk[lane]);
       rx_rst_n[lane] = 1'b0;
@@ -2475,7 +2481,14 @@ module gc_tb;
       wait (core_rst_n === 1'b0);
       wait (core_rst_n === 1'b1);
     end
-    send_cut_first(lane, error_block, bytes);
+    fork
+      send_cut_first(lane, error_block, bytes);
+      if (probe) begin
+        repeat (CUT_FIRST_PROBE_GAP) @(negedge rx_clk[lane]);
+        apb_expect($sformatf("lane %0d EB_HIGH_WATER before the first start after a %s reset", lane, form),
+                   lane_address(lane, LANE_EB_HIGH_WATER), 0);
+      end
+    join
   endtask
 
   // Pulse the core reset if the form asks for it
@@ -2490,19 +2503,22 @@ module gc_tb;
   endtask
 
   // Reset every domain as at power-on, then one domain if the form asks for it; each lane waits for the gap from the
-  // end of the last reset. Lanes whose number plus the round is odd cut the frame with the control block.
+  // end of the last reset. Lanes whose number plus the round is odd cut the frame with the control block. The
+  // probed lane is 0 and 1 in the power-on rounds, 2 and 3 after link resets and 1 and 2 after core resets.
   task automatic cut_first_round(input string form, input int round, input byte_q_t bytes, output bit good);
     int start_errors;
+    int probed;
     bit error_block;
     string cut;
     start_errors = errors;
+    probed = ((form == "link") ? 2 : (form == "core") ? 1 : 0) + round;
     reset_all();
     fork
       cut_first_core_reset(form);
-      cut_first_lane(form, 0, round % 2 == 1, bytes);
-      cut_first_lane(form, 1, (1 + round) % 2 == 1, bytes);
-      cut_first_lane(form, 2, round % 2 == 1, bytes);
-      cut_first_lane(form, 3, (1 + round) % 2 == 1, bytes);
+      cut_first_lane(form, 0, round % 2 == 1, bytes, probed == 0);
+      cut_first_lane(form, 1, (1 + round) % 2 == 1, bytes, probed == 1);
+      cut_first_lane(form, 2, round % 2 == 1, bytes, probed == 2);
+      cut_first_lane(form, 3, (1 + round) % 2 == 1, bytes, probed == 3);
     join
     if (form == "core") begin
       forget_settings();
@@ -2527,17 +2543,17 @@ module gc_tb;
     for (int round = 0; round < 2; round++) begin
       cut_first_round("power_on", round, bytes, good[round]);
     end
-    report_case("cut_first_power_on", "all domains reset as at power-on, then a start block 200 blocks later cut in the next block by a frame's start or an undefined control block: FRAMES 2, ABORTED_FRAMES 1, UNKNOWN_EAXC 1, FORMAT_ERRORS 0, BLOCK_ERRORS 0 or 1",
+    report_case("cut_first_power_on", "all domains reset as at power-on, then a start block 200 blocks later cut in the next block by a frame's start or an undefined control block: FRAMES 2, ABORTED_FRAMES 1, UNKNOWN_EAXC 1, FORMAT_ERRORS 0, BLOCK_ERRORS 0 or 1, EB_HIGH_WATER 0 before the first start",
                 good[0] && good[1]);
     for (int round = 0; round < 2; round++) begin
       cut_first_round("link", round, bytes, good[round]);
     end
-    report_case("cut_first_link", "a start block 200 blocks after a link reset cut in the next block by a frame's start or an undefined control block: FRAMES 2, ABORTED_FRAMES 1, UNKNOWN_EAXC 1, FORMAT_ERRORS 0, BLOCK_ERRORS 0 or 1",
+    report_case("cut_first_link", "a start block 200 blocks after a link reset cut in the next block by a frame's start or an undefined control block: FRAMES 2, ABORTED_FRAMES 1, UNKNOWN_EAXC 1, FORMAT_ERRORS 0, BLOCK_ERRORS 0 or 1, EB_HIGH_WATER 0 before the first start",
                 good[0] && good[1]);
     for (int round = 0; round < 2; round++) begin
       cut_first_round("core", round, bytes, good[round]);
     end
-    report_case("cut_first_core", "a start block 200 blocks after a core reset cut in the next block by a frame's start or an undefined control block: FRAMES 2, ABORTED_FRAMES 1, UNKNOWN_EAXC 1, FORMAT_ERRORS 0, BLOCK_ERRORS 0 or 1",
+    report_case("cut_first_core", "a start block 200 blocks after a core reset cut in the next block by a frame's start or an undefined control block: FRAMES 2, ABORTED_FRAMES 1, UNKNOWN_EAXC 1, FORMAT_ERRORS 0, BLOCK_ERRORS 0 or 1, EB_HIGH_WATER 0 before the first start",
                 good[0] && good[1]);
   endtask
 
