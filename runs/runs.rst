@@ -1140,6 +1140,160 @@ r the router's extraction on the repair's scaled rules, and s sign-off's own fig
      - n/a
      - 0
      - 56%
+   * - Lane hold mend, lane
+     - ended 08:48
+     - commit 154f4b8, main build, a new run from synthesis
+     - gc_lane
+     - timing ECO to GDS
+     - +18.6
+     - 0
+     - +8.9
+     - n/a
+     - 0
+     - 86%
+   * - Lane hold mend, top A
+     - ended 08:48
+     - commit 154f4b8, the new lane views; stopped in the ports stage (IFFT outputs' hold 0.6 ps short without their pads); routed hold -38.6 ps on 1,151 scan shift ends before repair
+     - gc_top
+     - ports stage
+     - -5.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Lane hold mend, top B
+     - ended 09:27
+     - A with every clock gate moved to its registers' middle; routed setup -62.9 ps; stopped in the ports stage (sym_index[2] 21.9 ps short of setup); dropped
+     - gc_top
+     - ports stage
+     - -62.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Lane hold mend, top C
+     - ended 10:49
+     - commits 22bdc2a (chains one clock net at a time) and f3d96c4 (the ports stage's swaps to the fastest threshold); routed hold +6.3 ps before repair, setup -0.5 ps after the timing ECO
+     - gc_top
+     - ports stage to GDS
+     - +7.1
+     - 0
+     - +10.3
+     - n/a
+     - 0
+     - 56%
+   * - Lane hold mend recording, lane
+     - 10:58
+     - commit f3d96c4, the main build of C, make signoff-lane SIGNOFF_ARGS=--record
+     - gc_lane
+     - sign-off
+     - +13.6 s
+     - 0
+     - +8.9 s
+     - n/a
+     - 0
+     - 86%
+   * - Lane hold mend release bars, lane
+     - 11:15
+     - commit f3d96c4, the same build, signoff run --release beside make gate-acceptance
+     - gc_lane
+     - sign-off
+     - +13.6 s
+     - 0
+     - +8.9 s
+     - n/a
+     - 0
+     - 86%
+   * - Lane hold mend recording, top
+     - 14:36
+     - commit f3d96c4, the same build, make signoff-top SIGNOFF_ARGS=--record
+     - gc_top
+     - sign-off
+     - +7.0 s
+     - 0
+     - +10.3 s
+     - n/a
+     - 0
+     - 56%
+   * - Lane hold mend release bars, top, first try
+     - 17:08
+     - commit 2272517, the same build, signoff run --release; stopped at 17:32 for the bench of commit 4163757
+     - gc_top
+     - sign-off groups to lvs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Release 1.1.2 recording, lane
+     - 17:33
+     - commit 4163757, main build, make -j2 signoff-lane signoff-top SIGNOFF_ARGS=--record
+     - gc_lane
+     - sign-off
+     - +13.6 s
+     - 0
+     - +8.9 s
+     - n/a
+     - 0
+     - 86%
+   * - Release 1.1.2 recording, top, first try
+     - 17:33
+     - the same make, beside the lane's run; killed for memory at about 17:45
+     - gc_top
+     - sign-off groups to equiv
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Release 1.1.2 recording, top
+     - 18:09
+     - commit 4163757, the same build, signoff run --record alone
+     - gc_top
+     - sign-off
+     - +7.0 s
+     - 0
+     - +10.3 s
+     - n/a
+     - 0
+     - 56%
+   * - Release bars 1.1.2, top
+     - 19:08
+     - commit 4163757, the same build, signoff run --release beside make checks
+     - gc_top
+     - sign-off
+     - +7.0 s
+     - 0
+     - +10.3 s
+     - n/a
+     - 0
+     - 56%
+   * - Release bars 1.1.2, lane
+     - 20:05
+     - commit 4163757, the same build, signoff run --release beside the fresh clone's top layout
+     - gc_lane
+     - sign-off
+     - +13.6 s
+     - 0
+     - +8.9 s
+     - n/a
+     - 0
+     - 86%
+   * - Release 1.1.2 fresh clone
+     - ended 20:26
+     - commit 2272517 (the layout files of 4163757), empty build folder, make gc_lane-layout gc_top-layout (the top's route stage, stopped by hand at 17:19 to leave memory to the bench builds and sign-off, ran again from its saved database at 20:05); DEFs, netlists, extraction and GDS equal the main build's
+     - both
+     - extract
+     - +7.1
+     - 0
+     - +10.3
+     - n/a
+     - 0
+     - 56%
 
 Records
 -------
@@ -1178,3 +1332,4 @@ The top of run e13 was stopped before detailed routing, so it has no row.
 * `Release 1.1 <2026-12-23-release-1.1.rst>`__ covers the recording and release runs of release 1.1 (commit c8e9059) and of its first candidate (commit dc5af0c), and their project checks.
 * `Port paths of the top <2026-12-23-port-paths.rst>`__ covers runs Q1 to Q6, the IFFT outputs' hold pads and the symbol inputs' swaps.
 * `Release 1.1.1 <2026-12-24-release-1.1.1.rst>`__ covers the mends of release 1.1.1, their tests, the pointer report and flow gate changes, the development layout and the release runs.
+* `Lane hold mend <2026-12-24-lane-hold-mend.rst>`__ covers the bench cases of the first frame after a reset, the mend, the layouts A to C and the recording and release runs of the mend.
